@@ -1,0 +1,172 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst  Review findings of the Menaggio-CLS plan
+   ---------------------------------------------------------------------------
+
+======================================
+Menaggio-CLS Design Review
+======================================
+
+The plan of Menaggio-CLS was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Findings R1 to R11 come from that review. Findings S1 to S5 come from a second
+review of the revised plan. Every fix below is part of the Menaggio-CLS Design
+Specification or the Menaggio-CLS Interface Specification, and no requirement
+was relaxed. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A 32-bit table write rewrote a whole 128-bit word, because the SRAMs
+       have no write mask, and destroyed the neighbouring entries. The kit's
+       macro model ORs the write data, so a rewrite that cleared a bit read
+       back wrong and gave false parity errors.
+     - A write replaces one whole word from WDATA0 to WDATA3, and software
+       merges a change by read-back. The project's macro model replaces the
+       word. No address is formed from a read made with chip enable low.
+     - Bench run ``rewrite``
+   * - R2
+     - high
+     - 1,024 actions of 32 bits with one parity bit each need 33,792 bits,
+       more than one 256x128 macro holds (32,768). Storing 31 action bits
+       lost bit 31.
+     - Full 32-bit actions in the macro, and one parity bit for each 128-bit
+       word in 256 flops beside it.
+     - Bench runs ``r8`` and ``workload`` (actions with bit 31 set) and
+       ``parity``
+   * - R3
+     - medium
+     - The gather ORed the result registers of all engines, which hold their
+       last value between keys, so every result after the first was the OR of
+       two results.
+     - Each engine's result data is ANDed with its valid and lane before the
+       OR.
+     - Bench run ``workload``, four-state reset simulation
+   * - R4
+     - low
+     - The 256x64 macro was taken as 16.72 x 84 um. It is 16.72 x 42 um, with
+       its address pins at mid-height.
+     - Sizes corrected, and ``port_pair`` placed in the south half of its
+       tier-2 slot.
+     - Floorplan check (``scripts/check_floorplan.py``)
+   * - R5
+     - high
+     - A fabric reset during a write, then a command in the first fabric
+       cycle after it. The acknowledge was still low, so the new command
+       started while the core ran the old one and was never carried out. A
+       core reset caused the same loss.
+     - Commands are posted. The core returns a core-idle level, a command
+       starts only while it is high and gets ERROR otherwise, and a sticky
+       flag marks a command cut by a core reset.
+     - Bench runs ``fabric_reset_cmd`` and ``core_reset_cmd``
+   * - R6
+     - high
+     - Reset synchronizers and a reset pipeline released the engines 4 or
+       more cycles after ``core_rst_n`` rose, with one cycle of metastable
+       spread, so the key in the first cycle after release was dropped. The
+       AHB slave, released two cycles later, answered a write in the first
+       cycle with OKAY and lost it.
+     - Both resets are synchronous to their own clock and timed as inputs.
+       The core reset is pipelined at a fixed depth N = 3 to the key input
+       and every engine, and the fabric reset drives the slave directly.
+     - Bench runs ``core_reset`` and ``fabric_reset``
+   * - R7
+     - medium
+     - The fabric had no view of the core reset. A command during a held
+       core reset waited for ever, and sampling the raw reset in the fabric
+       would be an unlisted crossing.
+     - A synchronized core-reset level is a listed crossing beside the
+       core-idle level, and commands are posted.
+     - Bench run ``core_reset`` (AHB access during a held core reset),
+       crossings check of sign-off
+   * - R8
+     - high
+     - A fixed 6/4/2 split of the final index ran out of labels with four
+       rules for TCP, UDP, ICMP and GRE (five protocol classes), and with
+       sixteen exact destination ports (17 classes in a 4-bit label).
+     - The split is a CONTROL field (1 to 7 bits each, 12 in all). The
+       protocol label has 3 bits and the misc table 512 entries of up to 4
+       bits. The compiler names the table that ran out.
+     - Bench run ``r8``, model self-check (``model/check_model.py``)
+   * - R9
+     - medium
+     - With the key registered at edge 0 and the result at edge 18, the
+       result is on the port in cycle *t* + 19, not *t* + 18.
+     - The latency is 19 cycles, at the limit.
+     - Every bench run (latency asserted), locked latency goals
+   * - R10
+     - medium
+     - The line rate of 2,380.95 Mpps fills 95.24% of the key slots and
+       leaves 4.76% for table writes, not 5%. At the full rate the trie
+       macros are read in every cycle, so free slots are the only write
+       cycles.
+     - No structural change gives both at this clock and width. The 5% is
+       read as the free share at the line rate, and the throughput target
+       stays the full line rate.
+     - Bench runs ``workload`` and ``fullrate``
+   * - R11
+     - low
+     - The top outline of about 800 x 330 um is 2.4:1, not about 2:1.
+     - None. A single row reaches 2:1 only with about 70 um of empty strip,
+       and two rows of four engines give about 1.5:1. The floorplan targets
+       state 2.4:1 with this reason.
+     - Floorplan check (``scripts/check_floorplan.py``)
+   * - S1
+     - medium
+     - A core reset alone could return CONTROL and DEFAULT_ACTION to reset
+       values while the tables were kept. Keys after the reset would then
+       form a wrong index into intact final tables, whose entries have good
+       parity.
+     - Neither register, nor the later policy field, is reset. They keep
+       their values through a core reset like the tables and must be
+       written after power-up.
+     - Bench run ``core_reset`` (no reload after the reset)
+   * - S2
+     - high
+     - A table write cut by a core reset can leave the engines with
+       different tables, and a read-back from one engine can hide it.
+     - A cut write may have reached any subset of the engines. Read-back
+       names its engine (COMMAND.engine), and software must repeat the
+       write.
+     - Bench run ``core_reset_cmd``
+   * - S3
+     - high
+     - A read-merge-write of an action word, whose parity bit is outside the
+       word, turns a detected parity error into a valid wrong action in all
+       engines.
+     - The action read-back returns the stored parity bit and an error flag
+       in STATUS. A word read with an error must be rewritten whole from
+       software's copy.
+     - Bench run ``readback``
+   * - S4
+     - high
+     - The synchronized core-idle level stays high for a few fabric cycles
+       after a command starts, so a second command or a STATUS read right
+       after it could be lost or see old data.
+     - Busy is 1 while the request is high, the synchronized acknowledge is
+       high or the synchronized core-idle level is low, and during the data
+       phase of a COMMAND write. STATUS and the responses use it, and a WDATA
+       write while busy gets ERROR.
+     - Bench run ``ahb``
+   * - S5
+     - medium
+     - The top's IR-drop analysis had no stated load for the eight engines
+       (212 mW of SRAM alone), so a weak top grid could pass.
+     - Each engine counts in the top's analysis with its 26.5 mW of SRAM and
+       its standard-cell power from the workload.
+     - IR-drop check of the top's sign-off, at the first routed top
+
+The testbench runs, the model self-check and the floorplan check are part of
+the project's regular checks and cover their rows from the first landing on
+which they pass. The crossings check (R7) and the locked latency goals (R9)
+are judged by the sign-off command, and the four-state reset simulation (R3)
+is one of the project's sign-off scripts. These wait for the sign-off stage.
+The IR-drop check of S5 needs the routed top and has not been run.

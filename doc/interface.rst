@@ -452,9 +452,10 @@ reset on one edge, N = 3 cycles after the port. Cycle numbers below count the
 first cycle in which ``core_rst_n`` is 0 as cycle *A*, and the first cycle in
 which it is 1 again as cycle *R*.
 
-* A key in cycle *t* gives its result if *t* + 19 < *A* + 3. Every later key
-  up to cycle *R* + 2 is discarded and gives no result.
-* ``result0_valid`` and ``result1_valid`` are 0 from cycle *A* + 3 until the
+* A key in cycle *t* gives its result if *t* + 19 <= *A* + 3, so the last
+  result comes in cycle *A* + 3. Every later key up to cycle *R* + 2 is
+  discarded and gives no result.
+* ``result0_valid`` and ``result1_valid`` are 0 from cycle *A* + 4 until the
   first result of a key accepted after release.
 * A key in cycle *R* + 3 or later is accepted. Its result comes 19 cycles
   later.
@@ -481,7 +482,8 @@ phase is in a cycle with ``fabric_rst_n`` = 0 is ignored and gets OKAY with
 read data 0. The slave answers a transfer whose address phase is in the first
 cycle with ``fabric_rst_n`` = 1.
 
-A fabric reset alone clears the command request and ``cut``, and leaves
+A fabric reset alone clears the command request, ``cut``, ``read_parity``
+and ``read_parity_error``, and leaves
 lookups running. COMMAND, WDATA and RDATA keep their contents. The
 synchronized status levels are reset to busy and core reset, so ``busy`` and
 ``core_reset`` read 1 for the first two or three fabric cycles after release

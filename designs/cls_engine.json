@@ -9,7 +9,6 @@
     "rtl/cls_flop_tables.v",
     "rtl/cls_pair_stage.v",
     "rtl/cls_final_stage.v",
-    "rtl/cls_write_data.v",
     "rtl/cls_read_stage.v",
     "rtl/cls_command_tier.v",
     "rtl/cls_engine_command.v",

@@ -1,0 +1,35 @@
+#------------------------------------------------------------------------------
+# cls_engine.toml  Sign-off configuration of the engine partition
+#------------------------------------------------------------------------------
+include = "signoff/cls_engine.limits.toml"
+design  = "designs/cls_engine.json"
+
+[files]
+synth = "build/cls_engine/results/asap7/cls_engine/base/1_synth.v"
+odb   = "build/cls_engine/results/asap7/cls_engine/base/6_final.odb"
+gds   = "build/cls_engine/results/asap7/cls_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cls_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cls_engine.shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are stitched into chains after global placement"

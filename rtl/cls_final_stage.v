@@ -123,13 +123,27 @@ module cls_final_stage (
     end
   endgenerate
 
-  // The stored bit is selected from its own index register, loaded with the
-  // rule of a lookup or with the index of a command granted the macro. The
-  // two never share a cycle, so lookups and read-backs share the select and
-  // the parity tree, and the command index stays off the result path.
-  reg  [7:0] parity_index;
-  reg        stored_parity;
-  wire       parity_index_clk;
+  // The stored bit is selected in two steps. At the final read the row of
+  // sixteen bits is taken with the upper half of the index, so only a 16:1
+  // select on a registered column stays on the action output path. The row
+  // and column are loaded with the rule of a lookup or with the index of a
+  // command granted the macro, which never share a cycle, so lookups and
+  // read-backs share the select and the parity tree.
+  wire [7:0]  parity_index = action_lookup ? final_entry[9:2] : command_index;
+  reg  [15:0] parity_row_select;
+  reg  [15:0] parity_row_bits;
+  reg  [3:0]  parity_column;
+  reg         stored_parity;
+  wire        parity_index_clk;
+
+  always @(*) begin : row_select
+    integer i;
+
+    parity_row_select = 16'h0000;
+    for (i = 0; i < 16; i = i + 1)
+      if (parity_index[7:4] == i[3:0])
+        parity_row_select = parity_row_select | parity_bits[16*i +: 16];
+  end
 
   cls_clock_gate u_parity_index_gate (
     .clk        (clk),
@@ -138,16 +152,18 @@ module cls_final_stage (
     .gated_clk  (parity_index_clk)
   );
 
-  always @(posedge parity_index_clk)
-    parity_index <= action_lookup ? final_entry[9:2] : command_index;
+  always @(posedge parity_index_clk) begin
+    parity_row_bits <= parity_row_select;
+    parity_column   <= parity_index[3:0];
+  end
 
   always @(*) begin : parity_select
     integer i;
 
     stored_parity = 1'b0;
-    for (i = 0; i < 256; i = i + 1)
-      if (parity_index == i[7:0])
-        stored_parity = stored_parity | parity_bits[i];
+    for (i = 0; i < 16; i = i + 1)
+      if (parity_column == i[3:0])
+        stored_parity = stored_parity | parity_row_bits[i];
   end
 
   assign action_parity       = stored_parity;

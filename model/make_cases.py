@@ -15,11 +15,13 @@ ROOT = Path(__file__).resolve().parent.parent
 if str(ROOT) not in sys.path:
     sys.path.insert(0, str(ROOT))
 
+from model import dense
 from model.classbench import Profile, generate, with_action
 from model.compiler import TableOverflow, compile_rules
 from model.fields import (
     SA_HI, SA_LO, DA_HI, DA_LO, SP_TRIE, DP_TRIE, ADDR_PAIR, FINAL0, FINAL1,
-    ACTION, TABLE_NAMES, table_command, parity, unpack_result)
+    ACTION, MISC, FLOP_LABEL_BITS, TABLE_INDEX_BITS, TABLE_NAMES, table_command,
+    control_split, parity, unpack_key, unpack_result)
 from model.image import Image, format_command
 from model.interpreter import classify
 from model.keys import KeySampler, tagged
@@ -104,6 +106,12 @@ SEED_LIMIT          = 200
 PATCH_KEY_SEED      = 7
 ACTION_ALL_ONES     = 0xFFFFFFFF
 ACTION_CLEARED      = 0x80000001
+
+DENSE_SEED_LIMIT    = 8
+DENSE_COMMAND_LIMIT = 250
+DENSE_KEY_MINIMUM   = 2560
+DENSE_FINAL_LIMIT   = 512
+DENSE_MISC_MINIMUM  = 448
 
 #------------------------------------------------------------------------------
 # Case records
@@ -419,6 +427,124 @@ def rewrite_case(small, image):
     return Case("rewrite", patch, keys, expect, base="small", summary=summary)
 
 #------------------------------------------------------------------------------
+# Dense random image
+#------------------------------------------------------------------------------
+
+def dense_image_checks(image, commands):
+    a, p, m = control_split(image.control)
+    require(a == 0 and a + p + m < 12,
+            f"dense: split ({a}, {p}, {m}) needs a = 0 and a sum below 12")
+    require(len(commands) <= DENSE_COMMAND_LIMIT,
+            f"dense: {len(commands)} commands, limit {DENSE_COMMAND_LIMIT}")
+
+    # Flop tables
+    for table in FLOP_LABEL_BITS:
+        require(len(image.words[table]) == 1 << TABLE_INDEX_BITS[table],
+                f"dense: {TABLE_NAMES[table]} not written whole")
+    misc = sum(1 for word in image.words[MISC].values() for e in range(32)
+               if (word >> (4 * e)) & 0xF)
+    require(misc >= DENSE_MISC_MINIMUM, f"dense: only {misc} of 512 misc labels non-zero")
+
+    # Final entries and actions
+    entries, labels = dense.reachable(image)
+    finals = len(entries["final"])
+    require(finals <= DENSE_FINAL_LIMIT, f"dense: {finals} reachable final entries")
+    require(all(entry & 0x4000 for entry in labels["final"]),
+            "dense: a reachable final entry has match 0")
+    words = {index for _, index, _ in entries["action"]}
+    require(set(dense.FORCED_WORDS) <= words,
+            f"dense: action words {sorted(set(dense.FORCED_WORDS) - words)} not reached")
+    require(all(parity(word) == image.action_parity[index]
+                for index, word in image.words[ACTION].items()),
+            "dense: an action word is stored with wrong parity")
+    actions = [(word >> (32 * k)) & 0xFFFFFFFF
+               for word in image.words[ACTION].values() for k in range(4)]
+    denied  = sum(action >> 31 for action in actions)
+    require(0.35 <= denied / len(actions) <= 0.65,
+            f"dense: {denied} of {len(actions)} actions with bit 31 set")
+
+    # Pair labels with bit 6 set
+    for name in ("AP", "PP"):
+        require(any(label & 0x40 for label in labels[name]),
+                f"dense: no reachable {name} label with bit 6 set")
+
+    # Odd port values split at the last level
+    for name, table in (("SP", SP_TRIE), ("DP", DP_TRIE)):
+        mask = 0x1F if name == "SP" else 0x3F
+        for _, index, nibble in entries[name]:
+            if index >> 6 == 3 and nibble & 1:
+                word = image.read(table, index)
+                odd  = (word >> (8 * nibble)) & mask
+                even = (word >> (8 * (nibble - 1))) & mask
+                require(odd != even, f"dense: {name} word {index} entry {nibble} "
+                                     f"has the label of its even neighbour")
+    return entries, labels
+
+
+def dense_key_checks(image, keys, expect, entries):
+    require(len(keys) >= DENSE_KEY_MINIMUM, f"dense: only {len(keys)} keys")
+
+    # Small fields seen by every engine
+    values = [[set() for _ in range(4)] for _ in range(dense.ENGINES)]
+    for n, key in enumerate(keys):
+        fields = unpack_key(key)
+        require(fields.protocol == (n >> 3) & 0xFF, f"dense: key {n} has protocol {fields.protocol}")
+        small  = (fields.protocol, fields.dscp, fields.flags, fields.ingress)
+        for seen, value in zip(values[n % dense.ENGINES], small):
+            seen.add(value)
+    require(all([len(s) for s in seen] == [256, 64, 64, 64] for seen in values),
+            "dense: an engine misses a protocol, DSCP, flags or ingress port value")
+
+    # Entries read and walk depths per engine
+    tries  = {name: set(tables) for name, tables, _, _ in dense.TRIES}
+    ends   = {name: set() for name in tries}
+    reads  = [set() for _ in range(dense.ENGINES)]
+    for n, key in enumerate(keys):
+        trace = []
+        classify(image, key, trace)
+        reads[n % dense.ENGINES] |= set(trace)
+        for name, tables in tries.items():
+            ends[name].add(sum(1 for table, _, _ in trace if table in tables) - 1)
+    for name in ("SP", "DP"):
+        require(ends[name] == {0, 1, 2, 3}, f"dense: {name} walks end at levels {sorted(ends[name])}")
+    for name in ("SA", "DA"):
+        require(min(ends[name]) < 4 <= max(ends[name]),
+                f"dense: {name} walks end at levels {sorted(ends[name])}")
+
+    wanted = set().union(*(entries[name] for name in entries if name != "MI"))
+    for engine, seen in enumerate(reads):
+        missing = sorted(wanted - seen)
+        require(not missing, f"dense: engine {engine} misses {len(missing)} entries, "
+                             f"first {missing[:1]}")
+
+    for key, result in zip(keys, expect):
+        fields = unpack_result(result)
+        require(fields.hit and not fields.parity_error,
+                f"dense: key {key:032x} gives {result:013x}")
+
+
+def dense_case():
+    failure = None
+    for seed in range(DENSE_SEED_LIMIT):
+        commands, keys = dense.build(seed)
+        image  = Image(commands)
+        expect = interpret(image, keys)
+        try:
+            entries, _ = dense_image_checks(image, commands)
+            dense_key_checks(image, keys, expect, entries)
+        except CaseError as error:
+            failure = error
+            continue
+
+        words   = len({index for _, index, _ in entries["action"]})
+        summary = (f"random image, seed {seed}, split {dense.DENSE_SPLIT}, "
+                   f"{len(entries['final'])} final entries, {words} action words, "
+                   f"all read in each engine")
+        return Case("dense", commands, keys, expect, split=dense.DENSE_SPLIT,
+                    summary=summary)
+    raise CaseError(f"no dense seed below {DENSE_SEED_LIMIT} fits: {failure}")
+
+#------------------------------------------------------------------------------
 # Output
 #------------------------------------------------------------------------------
 
@@ -458,6 +584,12 @@ def write_readme(folder, cases):
         "commands are loaded first. A rule-set case holds ``rules.txt``, the",
         "rules in priority order.",
         "",
+        "The dense case is a random table image without a rule set, so its",
+        "results come from the table walk alone. Its keys are chosen so that",
+        "every engine reads every reachable entry, assuming that key n is",
+        "looked up by engine n mod 8. That holds when the count of keys since",
+        "the core reset is a multiple of eight at its first key.",
+        "",
     ]
     width = max(len(case.name) for case in cases)
     rule  = f"{'=' * width}  {'=' * 8}  {'=' * 5}  {'=' * 60}"
@@ -478,6 +610,7 @@ def build_cases():
     cases = [base_case(), small, r8_case()]
     cases += parity_cases(small, image)
     cases.append(rewrite_case(small, image))
+    cases.append(dense_case())
     return cases
 
 

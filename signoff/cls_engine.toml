@@ -33,3 +33,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched into chains after global placement"
+
+# Boundary budgets: every engine port is registered on both sides, and the
+# 800 ps period is split evenly between the top and the engine.
+[[timing.port]]
+name     = "*"
+modes    = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name     = "*"
+modes    = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0

@@ -57,7 +57,8 @@
       "+test=readback",
       "+test=rewrite",
       "+test=r8",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=dense"
     ],
     "instance": "dut.u_engine0"
   },

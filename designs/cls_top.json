@@ -69,7 +69,8 @@
       "+test=readback",
       "+test=rewrite",
       "+test=r8",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=dense"
     ]
   },
   "spec": "doc/specification.rst",

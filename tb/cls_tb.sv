@@ -294,6 +294,15 @@ module cls_tb;
     endcase
   endfunction
 
+  function automatic int table_words(input int table_number);
+    case (table_number)
+      TABLE_PROTOCOL:                       return 8;
+      TABLE_MISC:                           return 16;
+      TABLE_DSCP, TABLE_FLAGS, TABLE_PORT:  return 2;
+      default:                              return 256;
+    endcase
+  endfunction
+
   function automatic logic same_word(input logic [31:0] first, input logic [31:0] second);
     return first[31:30] == second[31:30] && first[19:16] == second[19:16] && first[7:0] == second[7:0];
   endfunction
@@ -1352,9 +1361,13 @@ module cls_tb;
     logic [127:0] held_first;
     logic [127:0] held_second;
     logic [127:0] word;
+    logic [127:0] flagged;
     logic [31:0]  command_first;
     logic [31:0]  command_second;
+    logic [31:0]  command_read;
     logic [31:0]  status;
+    int           spare;
+    realtime      release_time;
 
     first  = find_unwritten(TABLE_SA_LO);
     second = find_unwritten(TABLE_SP_TRIE);
@@ -1411,6 +1424,45 @@ module cls_tb;
     for (int w = 0; w < 4; w++)
       read_register(ADDR_RDATA0 + 16'(4 * w), word[32 * w +: 32], "RDATA after an interrupted read");
 
+    // RDATA and read parity bits left by an action word
+    spare   = find_unwritten(TABLE_ACTION);
+    flagged = {32'hFFFF_0000, 32'h0000_FFFF, 32'h5555_AAAA, 32'h0F0F_F0F0};
+    run_command({make_command(OP_TABLE_WRITE, 0, 1'b1, TABLE_ACTION, spare), flagged});
+    read_word(OP_TABLE_READ, TABLE_ACTION, spare, 2, word, status);
+    check_status(status, 5'b11000, 5'b11000, "after reading an action word with a bad parity bit");
+
+    // taken read that finishes during a fabric reset
+    // Full traffic holds the trie read in the core until the reset is asserted,
+    // and the line rate then lets it finish while the reset is still held, so
+    // the core holds new read data that must not reach RDATA.
+    command_read = make_command(OP_TABLE_READ, 6, 1'b0, TABLE_SA_LO, first);
+    traffic_mode = TRAFFIC_FULL;
+    repeat (2 * LATENCY) @(negedge core_clk);
+    bus_write(ADDR_COMMAND, command_read, 1'b0);
+    for (int poll = 0; poll < 8; poll++) begin
+      read_status(status);
+      if (status[BUSY] !== 1'b1) begin
+        fail("trie read done while both lanes carried a key in every cycle");
+        break;
+      end
+    end
+    bus_idle(1);
+    fabric_rst_n = 1'b0;
+    traffic_mode = TRAFFIC_LINE;
+    bus_idle(24);
+    fabric_rst_n = 1'b1;
+    release_time = $realtime;
+    wait_idle(1'b0, status);
+    check_status(status, 5'b11111, 5'b00000, "once busy falls after a fabric reset cut a read");
+    $display("INFO busy falls %0.1f ns after the fabric reset that cut a read", $realtime - release_time);
+    if ($realtime - release_time > 6 * FABRIC_PERIOD)
+      fail($sformatf("busy still 1 %0.1f ns after the fabric reset, so the cut read did not finish inside it",
+                     $realtime - release_time));
+    for (int w = 0; w < 4; w++)
+      read_register(ADDR_RDATA0 + 16'(4 * w), flagged[32 * w +: 32], "RDATA after a read cut by a fabric reset");
+    read_register(ADDR_COMMAND, command_read, "COMMAND after a read cut by a fabric reset");
+    check_readback(TABLE_SA_LO, first, 6, held_first, 1'b0);
+
     // next command
     check_readback(TABLE_SP_TRIE, second, 6, held_second, 1'b0);
     stop_traffic();
@@ -1458,6 +1510,9 @@ module cls_tb;
     logic [127:0] word;
     logic [127:0] even_word;
     logic [127:0] odd_word;
+    logic [127:0] pattern;
+    logic         parity;
+    logic [31:0]  value;
     logic [31:0]  control;
     logic [31:0]  default_action;
 
@@ -1557,6 +1612,39 @@ module cls_tb;
     if (word_position[TABLE_PORT][1] >= 0)
       run_command(base_commands[word_position[TABLE_PORT][1]]);
 
+    // every table and register of every engine
+    // Each word is read as a random pattern and as its complement, so that a
+    // read-back bit stuck at either level shows in whichever engine holds it.
+    for (int t = 0; t < 16; t++) begin
+      index = t < TABLE_PROTOCOL ? find_unwritten(t) : t % table_words(t);
+      if (index < 0) begin
+        fail($sformatf("table %0d has no unwritten word", t));
+        continue;
+      end
+      pattern = {$urandom(), $urandom(), $urandom(), $urandom()};
+      for (int inverted = 0; inverted < 2; inverted++) begin
+        word   = inverted ? ~pattern : pattern;
+        parity = ^word ^ inverted[0];
+        run_command({make_command(OP_TABLE_WRITE, 0, parity, t, index), word});
+        for (engine = 0; engine < ENGINES; engine++)
+          check_readback(t, index, engine, word, parity);
+      end
+      if (word_position[t][index] >= 0)
+        run_command(base_commands[word_position[t][index]]);
+    end
+    value = $urandom();
+    for (int inverted = 0; inverted < 2; inverted++) begin
+      run_command({make_command(OP_REG_WRITE, 0, 1'b0, 0, REG_CONTROL), 96'h0, value});
+      run_command({make_command(OP_REG_WRITE, 0, 1'b0, 0, REG_DEFAULT), 96'h0, ~value});
+      for (engine = 0; engine < ENGINES; engine++) begin
+        check_register(REG_CONTROL, engine, value);
+        check_register(REG_DEFAULT, engine, ~value);
+      end
+      value = ~value;
+    end
+    run_command(base_commands[register_position[REG_CONTROL]]);
+    run_command(base_commands[register_position[REG_DEFAULT]]);
+
     // COMMAND holds the last accepted command
     read_register(ADDR_COMMAND, last_command, "COMMAND after a command");
   endtask
@@ -1599,6 +1687,30 @@ module cls_tb;
     start_traffic(TRAFFIC_LINE, -1, key_count);
     wait_traffic();
     start_traffic(TRAFFIC_RANDOM, -1, key_count);
+    wait_traffic();
+    drain();
+  endtask
+
+  //----------------------------------------------------------------------------
+  // dense
+  //----------------------------------------------------------------------------
+  task automatic test_dense;
+    logic [127:0] word;
+
+    // remaining action words
+    // Words that no key hits are written with random contents and good parity
+    // after the rule set, so that a write which disturbs the stored parity bit
+    // of another word shows in the keys that hit it.
+    for (int i = 0; i < 256; i++)
+      if (word_position[TABLE_ACTION][i] < 0) begin
+        word = {$urandom(), $urandom(), $urandom(), $urandom()};
+        run_command({make_command(OP_TABLE_WRITE, 0, ^word, TABLE_ACTION, i), word});
+      end
+
+    // line rate, then full rate
+    start_traffic(TRAFFIC_LINE, -1, key_count);
+    wait_traffic();
+    start_traffic(TRAFFIC_FULL, -1, key_count);
     wait_traffic();
     drain();
   endtask
@@ -1880,6 +1992,8 @@ module cls_tb;
       case_name = "base";
     else if (test_name == "r8")
       case_name = "r8";
+    else if (test_name == "dense")
+      case_name = "dense";
     else if (test_name == "parity" || test_name == "rewrite" || test_name == "ahb")
       case_name = "";
     else
@@ -1909,6 +2023,8 @@ module cls_tb;
       test_rewrite();
     else if (test_name == "r8")
       test_r8();
+    else if (test_name == "dense")
+      test_dense();
     else if (test_name == "ahb")
       test_ahb();
     else

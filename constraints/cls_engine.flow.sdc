@@ -1,0 +1,68 @@
+#-------------------------------------------------------------------------------
+# cls_engine.flow.sdc  Engine partition, implementation constraints
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Clocks
+#-------------------------------------------------------------------------------
+create_clock -name core_clk -period 800 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+#-------------------------------------------------------------------------------
+# Drive and load
+#-------------------------------------------------------------------------------
+# The clock port has no driving cell, because write_timing_model would count it
+# into every arc of the engine's timing views.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports core_clk]]
+set_load 5 [all_outputs]
+
+#-------------------------------------------------------------------------------
+# Port budgets on core_clk
+#-------------------------------------------------------------------------------
+# The functional budgets of cls_engine.func.sdc apply. scan_en is left free and
+# timed as an input, so that the shift paths get hold repair in the flow.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Keys
+set_input_delay  {*}$outside -max 400 [get_ports {key_lane0[*] key_lane1[*] key_take key_lane}]
+set_input_delay  {*}$outside -min 0   [get_ports {key_lane0[*] key_lane1[*] key_take key_lane}]
+
+# Results
+set_output_delay {*}$outside -max 400 [get_ports {result_valid result_lane result_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {result_valid result_lane result_data[*]}]
+
+# Table configuration
+set_input_delay  {*}$outside -max 400 [get_ports {cfg_load cfg_start cfg_word[*] cfg_op[*] cfg_table[*] cfg_index[*] cfg_parity cfg_wdata[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {cfg_load cfg_start cfg_word[*] cfg_op[*] cfg_table[*] cfg_index[*] cfg_parity cfg_wdata[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {cfg_done cfg_rdata[*]}]
+
+# Reset
+set_input_delay  {*}$outside -max 400 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports core_rst_n]
+
+# Scan
+set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+# scan_en changes only between shift and capture, where the test program
+# leaves at least four core_clk periods, so its paths to every scan flop and
+# clock gate get four cycles and keep their hold check.
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold  -from [get_ports scan_en]
+
+#-------------------------------------------------------------------------------
+# On-chip variation
+#-------------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The fakeram macros have a typical view only, so they are derated by 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]

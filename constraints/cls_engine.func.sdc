@@ -1,0 +1,70 @@
+#-------------------------------------------------------------------------------
+# cls_engine.func.sdc  Engine partition, functional mode
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Clocks
+#-------------------------------------------------------------------------------
+create_clock -name core_clk -period 800 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+#-------------------------------------------------------------------------------
+# Mode
+#-------------------------------------------------------------------------------
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+#-------------------------------------------------------------------------------
+# Drive and load
+#-------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+#-------------------------------------------------------------------------------
+# Port budgets on core_clk
+#-------------------------------------------------------------------------------
+# Every engine port is registered inside the engine and again in the top, so a
+# boundary path is one register-to-register wire within the 800 ps period. The
+# top keeps 400 ps for the clock-to-output of its register and the wire to the
+# engine's edge, and the engine keeps 400 ps from its edge to its register,
+# setup included. Each side may assume the other register's clock-to-output for
+# hold, so the minimum external delay is 0.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Keys
+set_input_delay  {*}$outside -max 400 [get_ports {key_lane0[*] key_lane1[*] key_take key_lane}]
+set_input_delay  {*}$outside -min 0   [get_ports {key_lane0[*] key_lane1[*] key_take key_lane}]
+
+# Results
+set_output_delay {*}$outside -max 400 [get_ports {result_valid result_lane result_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {result_valid result_lane result_data[*]}]
+
+# Table configuration
+set_input_delay  {*}$outside -max 400 [get_ports {cfg_load cfg_start cfg_word[*] cfg_op[*] cfg_table[*] cfg_index[*] cfg_parity cfg_wdata[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {cfg_load cfg_start cfg_word[*] cfg_op[*] cfg_table[*] cfg_index[*] cfg_parity cfg_wdata[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {cfg_done cfg_rdata[*]}]
+
+# Reset
+set_input_delay  {*}$outside -max 400 [get_ports core_rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports core_rst_n]
+
+# Scan
+set_input_delay  {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
+#-------------------------------------------------------------------------------
+# On-chip variation
+#-------------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The fakeram macros have a typical view only, so they are derated by 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]

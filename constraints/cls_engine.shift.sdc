@@ -1,0 +1,65 @@
+#-------------------------------------------------------------------------------
+# cls_engine.shift.sdc  Engine partition, scan shift mode
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Clocks
+#-------------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+#-------------------------------------------------------------------------------
+# Mode
+#-------------------------------------------------------------------------------
+# Scan shift holds scan_en high for the whole pattern load.
+set_case_analysis 1 [get_ports scan_en]
+
+# The synchronous reset is held inactive so that it cannot disturb the chains.
+set_case_analysis 1 [get_ports core_rst_n]
+
+#-------------------------------------------------------------------------------
+# Drive and load
+#-------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+#-------------------------------------------------------------------------------
+# Port budgets on core_clk
+#-------------------------------------------------------------------------------
+# The tester's shift clock leaves half of its 10 ns period to the path outside
+# the engine at every port.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Scan
+set_input_delay  {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
+
+# Keys
+set_input_delay  {*}$outside -max 5000 [get_ports {key_lane0[*] key_lane1[*] key_take key_lane}]
+set_input_delay  {*}$outside -min 0    [get_ports {key_lane0[*] key_lane1[*] key_take key_lane}]
+
+# Results
+set_output_delay {*}$outside -max 5000 [get_ports {result_valid result_lane result_data[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {result_valid result_lane result_data[*]}]
+
+# Table configuration
+set_input_delay  {*}$outside -max 5000 [get_ports {cfg_load cfg_start cfg_word[*] cfg_op[*] cfg_table[*] cfg_index[*] cfg_parity cfg_wdata[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {cfg_load cfg_start cfg_word[*] cfg_op[*] cfg_table[*] cfg_index[*] cfg_parity cfg_wdata[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0    [get_ports {cfg_done cfg_rdata[*]}]
+
+#-------------------------------------------------------------------------------
+# On-chip variation
+#-------------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The fakeram macros have a typical view only, so they are derated by 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]

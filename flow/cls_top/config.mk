@@ -1,0 +1,85 @@
+#-------------------------------------------------------------------------------
+# config.mk  Top-level flow settings
+#-------------------------------------------------------------------------------
+
+#-------------------------------------------------------------------------------
+# Design
+#-------------------------------------------------------------------------------
+CLS_ROOT    ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+CLS_BUILD   ?= $(CLS_ROOT)/build
+CLS_SCRIPTS  = $(CLS_ROOT)/flow/scripts
+ENGINE_VIEW  = $(CLS_BUILD)/cls_engine/results/asap7/cls_engine/base
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = cls_top
+export DESIGN_NICKNAME = cls_top
+export VERILOG_FILES  := $(addprefix $(CLS_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CLS_ROOT)/designs/cls_top.json))
+export SDC_FILE        = $(CLS_ROOT)/constraints/cls_top.flow.sdc
+
+# LVT gives the flops and the clock tree. SLVT is for repair only, and RVT is
+# read for the clock gates that the RTL instantiates and for the SDC's driver.
+export ASAP7_USE_VT    = LVT SLVT RVT
+
+# The engines are hard macros on the views of the placed engine, one corner a
+# file. Their Liberty cell takes the place of the engine's RTL in synthesis.
+export ADDITIONAL_LEFS = $(ENGINE_VIEW)/cls_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEW)/cls_engine_slow.lib
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEW)/cls_engine_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEW)/cls_engine_fast.lib
+
+# Scan
+export SCAN_ENABLE_PORT     = scan_en
+export SCAN_EXCLUDE_MODULES = cls_sync
+
+#-------------------------------------------------------------------------------
+# Synthesis
+#-------------------------------------------------------------------------------
+export SYNTH_CANONICALIZE_TCL = $(CLS_SCRIPTS)/synth_keep.tcl
+export ABC_AREA               = 0
+
+#-------------------------------------------------------------------------------
+# Floorplan
+#-------------------------------------------------------------------------------
+# Eight engines in one row with 10 um channels, a 25 um south strip for the key
+# lanes and a 35 um north strip for the AHB slave, the table sequencer and the
+# result gather. The outline follows the engine's abstract, with 20 um at the
+# west and east ends and a die margin of four rows.
+TOP_ENGINE_SIZE := $(shell awk '/^ *SIZE / { print $$2, $$4; exit }' $(ENGINE_VIEW)/cls_engine.lef)
+export TOP_CHANNEL = 10
+export TOP_SIDE    = 20
+export TOP_SOUTH   = 25
+export TOP_NORTH   = 35
+TOP_MARGIN       = 1.08
+TOP_CORE_WIDTH  := $(shell awk 'BEGIN { print 2 * $(TOP_SIDE) + 8 * $(word 1,$(TOP_ENGINE_SIZE)) + 7 * ($(TOP_CHANNEL) + 0.5) }')
+TOP_CORE_HEIGHT := $(shell awk 'BEGIN { print $(TOP_SOUTH) + $(word 2,$(TOP_ENGINE_SIZE)) + $(TOP_NORTH) }')
+export DIE_AREA  := 0 0 $(shell awk 'BEGIN { print $(TOP_CORE_WIDTH) + 2 * $(TOP_MARGIN), $(TOP_CORE_HEIGHT) + 2 * $(TOP_MARGIN) }')
+export CORE_AREA := $(TOP_MARGIN) $(TOP_MARGIN) $(shell awk 'BEGIN { print $(TOP_CORE_WIDTH) + $(TOP_MARGIN), $(TOP_CORE_HEIGHT) + $(TOP_MARGIN) }')
+
+export MACRO_PLACEMENT_TCL = $(CLS_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export MACRO_HALO          = 1
+
+export PDN_TCL             = $(CLS_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL  = $(CLS_SCRIPTS)/scan_replace.tcl
+
+export MAX_ROUTING_LAYER   = M7
+
+#-------------------------------------------------------------------------------
+# Placement
+#-------------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL  = $(CLS_SCRIPTS)/top_pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(CLS_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CLS_SCRIPTS)/supply_connect.tcl
+
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export SCAN_BAND           = 10.8
+
+# Scan chains as clock, input and output. The engine chains on bits 31 to 0
+# pass through the engines' own ports.
+export SCAN_CHAINS         = core_clk   scan_in[32] scan_out[32] \
+                             fabric_clk scan_in[33] scan_out[33]

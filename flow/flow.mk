@@ -1,0 +1,185 @@
+#-------------------------------------------------------------------------------
+# flow.mk  Physical-design stages of the engine and the top
+#-------------------------------------------------------------------------------
+
+CLS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CLS_BUILD   ?= $(CLS_ROOT)/build
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_CORES  ?= 6
+FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+ENGINE_BUILD  = $(CLS_BUILD)/cls_engine
+TOP_BUILD     = $(CLS_BUILD)/cls_top
+ENGINE_RESULT = $(ENGINE_BUILD)/results/asap7/cls_engine/base
+TOP_RESULT    = $(TOP_BUILD)/results/asap7/cls_top/base
+
+# design_files(level): the RTL files of a level's design description
+design_files = $(addprefix $(CLS_ROOT)/,$(shell $(FLOW_PYTHON) -c \
+               'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+               $(CLS_ROOT)/designs/$(1).json))
+
+ENGINE_RTL = $(call design_files,cls_engine)
+TOP_RTL    = $(call design_files,cls_top)
+SCRIPTS    = $(CLS_ROOT)/flow/scripts
+
+#-------------------------------------------------------------------------------
+# Cell choice
+#-------------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line
+# with the platform's own entries repeated. DFFHQx4 has no scan twin, so flops
+# map to DFFHQN. RVT is never chosen by a tool, and SLVT only by repair.
+DONT_USE_FLOW  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+DONT_USE_SYNTH = $(DONT_USE_FLOW) *_ASAP7_75t_SL
+
+#-------------------------------------------------------------------------------
+# Helpers
+#-------------------------------------------------------------------------------
+# orfs(level, dont_use cells, extra settings)
+orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CLS_ROOT)/flow/$(1)/config.mk WORK_HOME=$(CLS_BUILD)/$(1) \
+       CLS_ROOT=$(CLS_ROOT) CLS_BUILD=$(CLS_BUILD) \
+       NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(2)' $(3)
+
+# config_section(level, titles): the named sections of a level's config.mk
+config_section = awk -v titles='$(2)' 'BEGIN { n = split(titles, t, " "); for (i = 1; i <= n; i++) want[t[i]] = 1 } \
+                 /^\#-+$$/ { if (closing) { section = pending; closing = 0 } else opening = 1; next } \
+                 opening && /^\# / { pending = substr($$0, 3); opening = 0; closing = 1; next } \
+                 { opening = 0; closing = 0 } section in want' $(CLS_ROOT)/flow/$(1)/config.mk
+
+# stage_key(level, stage, files, config titles, settings)
+# A stage runs when the hash of its inputs changes, not when a file is only
+# touched. The key holds the hash of the input files, of the named sections of
+# the level's config.mk, of the settings and of the previous stage's key, and is
+# rewritten only when that hash changes. A stage's done marker is newer than its
+# key once the stage has passed, and ORFS keeps the database of every step, so
+# a stage restarts from the one before it.
+define stage_key
+$(CLS_BUILD)/$(1)/$(2).key: $(filter %.key,$(3)) FORCE
+	@mkdir -p $$(@D)
+	@{ for file in $(3); do test -f $$$$file || { echo "missing input $$$$file" >&2; exit 1; }; \
+	     printf '%s %s\n' "$$$$(sha256sum < $$$$file | cut -c1-64)" "$$$$(basename $$$$file)"; done; \
+	   $$(call config_section,$(1),$(4)); \
+	   echo '$(5)'; } > $$@.text
+	@sha256sum < $$@.text > $$@.new && rm -f $$@.text
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# place_reports(level): slow-corner timing after global and detailed placement
+place_reports = for step in 3_3_place_gp 3_5_place_dp; do \
+                  $(call orfs,$(1),$(DONT_USE_FLOW),RUN_SCRIPT=$(SCRIPTS)/report_place.tcl \
+                    RUN_LOG_NAME_STEM=report_$$step REPORT_STEP=$$step) run >/dev/null || exit 1; \
+                  cat $(CLS_BUILD)/$(1)/reports/asap7/$(1)/base/timing_$$step.rpt | sed -n '1,/^Startpoint/p' | head -n -1; \
+                done
+
+# checks(level): constraints in every mode, then the floorplan and scan rules
+checks = for mode in flow func shift; do \
+           $(call orfs,$(1),$(DONT_USE_FLOW),RUN_SCRIPT=$(SCRIPTS)/check_design.tcl \
+             RUN_LOG_NAME_STEM=check_$$mode CHECK_MODE=$$mode \
+             CHECK_SDC=$(CLS_ROOT)/constraints/$(1).$$mode.sdc) run >/dev/null || \
+             { grep -E 'FAIL|ERROR|Error' $(CLS_BUILD)/$(1)/logs/asap7/$(1)/base/check_$$mode.log; exit 1; }; \
+         done && \
+         $(call orfs,$(1),$(DONT_USE_FLOW),RUN_SCRIPT=$(CLS_ROOT)/scripts/check_floorplan.py \
+           RUN_LOG_NAME_STEM=check_floorplan CHECK_CONFIG=$(CLS_ROOT)/flow/$(1)/config.mk) run
+
+# timed(level, stage, command)
+timed = start=$$(date +%s); $(3) && \
+        echo "$(2) $$(( $$(date +%s) - start )) s on $(FLOW_CORES) threads" >> $(CLS_BUILD)/$(1)/stage_times.log
+
+.PHONY: FORCE
+FORCE:
+
+#-------------------------------------------------------------------------------
+# Engine
+#-------------------------------------------------------------------------------
+ENGINE_SYNTH_FILES = $(ENGINE_RTL) $(CLS_ROOT)/constraints/cls_engine.flow.sdc $(SCRIPTS)/synth_keep.tcl
+ENGINE_PLAN_FILES  = $(ENGINE_BUILD)/synth.key $(SCRIPTS)/engine_macros.tcl \
+                     $(SCRIPTS)/engine_pdn.tcl $(SCRIPTS)/scan_replace.tcl
+ENGINE_PLACE_FILES = $(ENGINE_BUILD)/floorplan.key $(SCRIPTS)/engine_pins.tcl \
+                     $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl \
+                     $(SCRIPTS)/report_place.tcl
+ENGINE_CHECK_FILES = $(ENGINE_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
+                     $(CLS_ROOT)/scripts/check_floorplan.py \
+                     $(CLS_ROOT)/constraints/cls_engine.func.sdc \
+                     $(CLS_ROOT)/constraints/cls_engine.shift.sdc
+ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/place.key
+
+$(eval $(call stage_key,cls_engine,synth,$(ENGINE_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
+$(eval $(call stage_key,cls_engine,floorplan,$(ENGINE_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,place,$(ENGINE_PLACE_FILES),Placement,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,check,$(ENGINE_CHECK_FILES),Floorplan Placement,))
+$(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),,slow fast))
+
+$(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/synth.key
+	@$(call timed,cls_engine,synth,$(call orfs,cls_engine,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys do-1_synth)
+	@cp $(ENGINE_RESULT)/1_2_yosys.v $(ENGINE_RESULT)/1_synth.v
+	@touch $@
+
+$(ENGINE_BUILD)/floorplan.done: $(ENGINE_BUILD)/floorplan.key $(ENGINE_BUILD)/synth.done
+	@$(call timed,cls_engine,floorplan,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-floorplan)
+	@touch $@
+
+$(ENGINE_BUILD)/place.done: $(ENGINE_BUILD)/place.key $(ENGINE_BUILD)/floorplan.done
+	@$(call timed,cls_engine,place,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-place)
+	@$(call place_reports,cls_engine)
+	@touch $@
+
+$(ENGINE_BUILD)/check.done: $(ENGINE_BUILD)/check.key $(ENGINE_BUILD)/place.done
+	@$(call timed,cls_engine,check,$(call checks,cls_engine))
+	@touch $@
+
+$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/place.done
+	@$(call timed,cls_engine,views,\
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=slow) do-generate_abstract && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=fast) do-generate_abstract)
+	@touch $@
+
+.PHONY: engine-synth engine-floorplan engine-place engine-views engine
+engine-synth:     $(ENGINE_BUILD)/synth.done
+engine-floorplan: $(ENGINE_BUILD)/floorplan.done
+engine-place:     $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/check.done
+engine-views:     $(ENGINE_BUILD)/views.done
+engine:           engine-place engine-views
+
+#-------------------------------------------------------------------------------
+# Top
+#-------------------------------------------------------------------------------
+TOP_SYNTH_FILES = $(TOP_RTL) $(CLS_ROOT)/constraints/cls_top.flow.sdc $(SCRIPTS)/synth_keep.tcl \
+                  $(ENGINE_BUILD)/views.key
+TOP_PLAN_FILES  = $(TOP_BUILD)/synth.key $(SCRIPTS)/top_macros.tcl \
+                  $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/scan_replace.tcl
+TOP_PLACE_FILES = $(TOP_BUILD)/floorplan.key $(SCRIPTS)/top_pins.tcl \
+                  $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl \
+                  $(SCRIPTS)/report_place.tcl
+TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
+                  $(CLS_ROOT)/scripts/check_floorplan.py \
+                  $(CLS_ROOT)/constraints/cls_top.func.sdc \
+                  $(CLS_ROOT)/constraints/cls_top.shift.sdc
+
+$(eval $(call stage_key,cls_top,synth,$(TOP_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
+$(eval $(call stage_key,cls_top,floorplan,$(TOP_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_top,place,$(TOP_PLACE_FILES),Placement,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_top,check,$(TOP_CHECK_FILES),Floorplan Placement,))
+
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.key $(ENGINE_BUILD)/views.done
+	@$(call timed,cls_top,synth,$(call orfs,cls_top,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys do-1_synth)
+	@cp $(TOP_RESULT)/1_2_yosys.v $(TOP_RESULT)/1_synth.v
+	@touch $@
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.key $(TOP_BUILD)/synth.done
+	@$(call timed,cls_top,floorplan,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-floorplan)
+	@touch $@
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.key $(TOP_BUILD)/floorplan.done
+	@$(call timed,cls_top,place,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-place)
+	@$(call place_reports,cls_top)
+	@touch $@
+
+$(TOP_BUILD)/check.done: $(TOP_BUILD)/check.key $(TOP_BUILD)/place.done
+	@$(call timed,cls_top,check,$(call checks,cls_top))
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top
+top-synth:     $(TOP_BUILD)/synth.done
+top-floorplan: $(TOP_BUILD)/floorplan.done
+top-place:     $(TOP_BUILD)/place.done $(TOP_BUILD)/check.done
+top:           top-place

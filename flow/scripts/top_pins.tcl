@@ -1,0 +1,26 @@
+#-------------------------------------------------------------------------------
+# top_pins.tcl  Top pin sides by interface
+#-------------------------------------------------------------------------------
+
+# Keys enter at the west edge and results leave at the east edge. The AHB-Lite
+# slave, clocks, resets and scan use the north edge.
+set block [ord::get_db_block]
+set west  {}
+set east  {}
+set north {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {[string match key* $name]} {
+    lappend west $name
+  } elseif {[string match result* $name]} {
+    lappend east $name
+  } else {
+    lappend north $name
+  }
+}
+puts "Top pins: [llength $west] west, [llength $east] east, [llength $north] north"
+
+set_io_pin_constraint -pin_names $west  -region left:*
+set_io_pin_constraint -pin_names $east  -region right:*
+set_io_pin_constraint -pin_names $north -region top:*

@@ -107,7 +107,7 @@ $(eval $(call stage_key,cls_engine,synth,$(ENGINE_SYNTH_FILES),Design Synthesis,
 $(eval $(call stage_key,cls_engine,floorplan,$(ENGINE_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,place,$(ENGINE_PLACE_FILES),Placement,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,check,$(ENGINE_CHECK_FILES),Floorplan Placement,))
-$(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),,slow fast))
+$(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),,slow fast typ))
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/synth.key
 	@$(call timed,cls_engine,synth,$(call orfs,cls_engine,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys do-1_synth)
@@ -130,7 +130,8 @@ $(ENGINE_BUILD)/check.done: $(ENGINE_BUILD)/check.key $(ENGINE_BUILD)/place.done
 $(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/place.done
 	@$(call timed,cls_engine,views,\
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=slow) do-generate_abstract && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=fast) do-generate_abstract)
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=fast) do-generate_abstract && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=typ) do-generate_abstract)
 	@touch $@
 
 .PHONY: engine-synth engine-floorplan engine-place engine-views engine

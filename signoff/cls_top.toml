@@ -30,7 +30,43 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "cls_engine"
 lef  = "build/cls_engine/results/asap7/cls_engine/base/cls_engine.lef"
 gds  = "build/cls_engine/results/asap7/cls_engine/base/6_final.gds"
-lib  = { slow = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_slow.lib", fast = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_fast.lib" }
+lib  = { slow = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_slow.lib", typical = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_typ.lib", fast = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_fast.lib" }
+
+# Budgets of the ports that the specification leaves to the design: the
+# resets have the budget of their own interface, the scan chains that of the
+# keys and results (bit 33, the fabric chain, that of AHB-Lite), and shift
+# mode runs every clock at 10 ns with half the period each way.
+[[timing.port]]
+name      = "core_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.38]
+
+[[timing.port]]
+name      = "fabric_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 1.25]
+
+[[timing.port]]
+name      = "scan_in[33]"
+modes     = ["func"]
+input_ns  = [0.0, 1.25]
+
+[[timing.port]]
+name      = "scan_out[33]"
+modes     = ["func"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [power]
 workload = "test=workload"

@@ -86,3 +86,9 @@ export SCAN_CHAINS         = core_clk scan_in[0] scan_out[0] \
                              core_clk scan_in[1] scan_out[1] \
                              core_clk scan_in[2] scan_out[2] \
                              core_clk scan_in[3] scan_out[3]
+
+#-------------------------------------------------------------------------------
+# Views
+#-------------------------------------------------------------------------------
+# The typical view is written for sign-off's typical corner only.
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

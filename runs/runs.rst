@@ -1,0 +1,30 @@
+..
+   ---------------------------------------------------------------------------
+   runs.rst  Table of the runs that decided something
+   ---------------------------------------------------------------------------
+
+Runs
+====
+
+Each run that decided something is listed in the following table, with a
+record of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV and 25 ps of setup uncertainty. The SRAMs have a typical view only, so
+every slack that crosses an SRAM is an estimate. Hold is at the fast corner
+before any hold repair. Overflow and DRC counts come with routing, which no
+run has reached yet.
+
+=====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
+Run    Commit       Level     Stage reached        WNS (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Cell area
+=====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
+R01    92cfc44      engine    detailed placement   6.2       0.0         -16.1       --        --     3,398 um2
+R02    7fee703      engine    detailed placement   -2.2      -2.6        -13.0       --        --     3,386 um2
+R03    dde448b      top       RTL bench            --        --          --          --        --     --
+R04    dde448b      top       RTL mutants          --        --          --          --        --     --
+=====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
+
+The global-placement figures of R01 and R02 are -3.7 and -21.1 ps of WNS.
+
+* R01_engine_place.rst: first placement, action output path at 6 ps.
+* R02_engine_place.rst: stored parity row selected at edge 15.
+* R03_top_bench.rst: the testbench on the RTL, all runs passing.
+* R04_top_mutants.rst: first mutant draw, 22 of 30 caught.

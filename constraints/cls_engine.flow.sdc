@@ -44,16 +44,16 @@ set_input_delay  {*}$outside -max 400 [get_ports core_rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports core_rst_n]
 
 # Scan
-set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 400 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
-# scan_en changes only between shift and capture, where the test program
-# leaves at least four core_clk periods, so its paths to every scan flop and
-# clock gate get four cycles and keep their hold check.
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold  -from [get_ports scan_en]
+# scan_en is held by case analysis in both sign-off modes, so its delay here
+# only shapes the buffer tree to every scan flop and clock gate. It is given
+# the whole period, which needs no exception.
+set_input_delay  {*}$outside -max 0 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0 [get_ports scan_en]
 
 #-------------------------------------------------------------------------------
 # On-chip variation

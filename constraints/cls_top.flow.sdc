@@ -39,14 +39,12 @@ set_input_delay  {*}$core -max 380 [get_ports core_rst_n]
 set_input_delay  {*}$core -min 0   [get_ports core_rst_n]
 
 # Scan enable
-# scan_en is left free and timed as a core_clk input, so that the shift paths
-# get hold repair in the flow. It changes only between shift and capture, where
-# the test program leaves at least four core_clk periods, so its paths get four
-# cycles and keep their hold check.
-set_input_delay  {*}$core -max 380 [get_ports scan_en]
-set_input_delay  {*}$core -min 0   [get_ports scan_en]
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold  -from [get_ports scan_en]
+# scan_en is left free so that the shift paths get hold repair in the flow,
+# and held by case analysis in both sign-off modes, so its delay here only
+# shapes its buffer tree. It is given the whole period, which needs no
+# exception.
+set_input_delay  {*}$core -max 0 [get_ports scan_en]
+set_input_delay  {*}$core -min 0 [get_ports scan_en]
 
 # Scan
 # The engine chains and the top's own core chain (bits 31 to 0 and 32) have

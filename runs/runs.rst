@@ -20,11 +20,14 @@ R01    92cfc44      engine    detailed placement   6.2       0.0         -16.1  
 R02    7fee703      engine    detailed placement   -2.2      -2.6        -13.0       --        --     3,386 um2
 R03    dde448b      top       RTL bench            --        --          --          --        --     --
 R04    dde448b      top       RTL mutants          --        --          --          --        --     --
+R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5         --        --     1,217 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 
-The global-placement figures of R01 and R02 are -3.7 and -21.1 ps of WNS.
+The global-placement figures of R01, R02 and R05 are -3.7, -21.1 and -34.7 ps
+of WNS. The top's cell area excludes the eight engines.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
 * R03_top_bench.rst: the testbench on the RTL, all runs passing.
 * R04_top_mutants.rst: first mutant draw, 22 of 30 caught.
+* R05_top_place.rst: first placement of the top on the engine's abstract.

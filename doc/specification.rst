@@ -28,8 +28,9 @@ SRAMs (88 in all) and in flops. An engine can take a new key every 4 cycles,
 because each trie memory is read four times for one key. Eight engines
 therefore accept 2 keys per cycle, which is 2,500 Mlookups/s. Minimum-size
 frames at the line rate need 2,380.95 Mlookups/s, and table writes use the
-remaining slots (section 10.1). The estimates are 20,000 standard cells for an
-engine and 12,000 for the top, about 172,000 in all, in an outline of about
+remaining slots (section 10.1). The first estimates were 20,000 standard
+cells for an engine and 12,000 for the top. The trial synthesis gave about
+18,000 and 5,000, about 150,000 in all (section 10.7), in an outline of about
 800 x 330 um.
 
 2 Lookup Algorithm and Table Formats
@@ -775,6 +776,20 @@ Here A_cells is the standard-cell area of the scan netlist. The three macro
 tiers alone are 252 um tall. The first estimate of about 86 x 268 um holds for
 a cell area of about 4,300 um2. The outline is fixed from the formula at RTL
 freeze.
+
+The trial synthesis set the address label width. With A = 6 the engine has
+17,864 cells at synthesis, macros and clock gates included, and 18,980 cells
+of 3,386 um2 after placement (run R02). A = 5 narrows only the address-pair
+index and the labels, so it lowers the count, and A = 6 is the width nearest
+the planned 20,000 cells. The corrected planned size is 18,000 cells for an
+engine and 5,000 for the top at synthesis (4,867 measured, 7,699 after
+placement, run R05), about 150,000 in all.
+
+At that cell area the formula gives a height below the 252 um of the tiers,
+so the tiers and the 4 bands set the outline at 85.91 x 269.46 um, and
+utilization outside the macros is 40.3% at placement against the 52% asked
+at RTL freeze. The clock tree and the hold buffers of the SRAM inputs add
+area before freeze. The shortfall stands as an open item.
 
 The south edge carries 258 key pins over 85.88 um, about 0.33 um for each pin,
 and the north edge carries 148 pins.

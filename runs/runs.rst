@@ -21,6 +21,7 @@ R02    7fee703      engine    detailed placement   -2.2      -2.6        -13.0  
 R03    dde448b      top       RTL bench            --        --          --          --        --     --
 R04    dde448b      top       RTL mutants          --        --          --          --        --     --
 R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5         --        --     1,217 um2
+R06    69eabc2      top       RTL mutants          --        --          --          --        --     --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 
 The global-placement figures of R01, R02 and R05 are -3.7, -21.1 and -34.7 ps
@@ -31,3 +32,4 @@ of WNS. The top's cell area excludes the eight engines.
 * R03_top_bench.rst: the testbench on the RTL, all runs passing.
 * R04_top_mutants.rst: first mutant draw, 22 of 30 caught.
 * R05_top_place.rst: first placement of the top on the engine's abstract.
+* R06_top_mutants.rst: second mutant draw with the dense case, 27 of 30 caught.

@@ -9,7 +9,7 @@ from model.fields import (
     FINAL0, ACTION, PROTOCOL, DSCP, FLAGS, PORT, MISC, FLOP_LABEL_BITS,
     TABLE_INDEX_BITS, TRIE_NODES_PER_LEVEL, REG_CONTROL, REG_DEFAULT_ACTION,
     Key, pack_key, table_command, register_command, control_value,
-    control_split, parity, with_parity)
+    control_split, parity, with_parity, TABLE_NAMES)
 from model.image import Image
 from model.interpreter import classify
 
@@ -27,8 +27,10 @@ DA_LABELS    = (3, 3)
 SP_LABELS    = 8
 DP_LABELS    = (4, 4)
 FORCED_WORDS = range(224, 240)
+SPLIT_PATCH  = (0, 1, 4)
 ENGINES      = 8
-KEY_COUNT    = 2560
+KEY_COUNT    = 4096
+SPLIT_KEYS   = 512
 CANDIDATES   = 24
 
 TRIES = (
@@ -197,11 +199,39 @@ def build_image(rng):
 # Keys
 #------------------------------------------------------------------------------
 
-def cycled(step, stride, offset):
-    # An odd stride visits all 64 values in every run of 64 steps, and the
-    # offset per run keeps DSCP, flags and ingress port from repeating as one
-    # pattern.
-    return (stride * step + offset * (step >> 6)) & 0x3F
+SMALL_FIELDS = (
+    # table     values  shift  width
+    (PROTOCOL,  256,    0,     3),
+    (DSCP,      64,     3,     2),
+    (FLAGS,     64,     5,     2),
+    (PORT,      64,     7,     2),
+)
+
+
+def label_groups(image):
+    groups = {}
+    for table, values, _, width in SMALL_FIELDS:
+        groups[table] = [[] for _ in range(1 << width)]
+        for value in range(values):
+            label = (image.read(table, value >> 5) >> (4 * (value & 31))) & ((1 << width) - 1)
+            groups[table][label].append(value)
+        for label, members in enumerate(groups[table]):
+            if not members:
+                raise ValueError(f"{TABLE_NAMES[table]} table has no value with label {label}")
+    return groups
+
+
+def small_fields(groups, step):
+    # The labels run through all 512 misc indices once every 512 steps. The
+    # step bits left over choose among the values of a label, so each engine
+    # still sees every protocol, DSCP, flags and ingress port value.
+    fields = []
+    for table, _, shift, width in SMALL_FIELDS:
+        label   = (step >> shift) & ((1 << width) - 1)
+        spare   = ((step >> (shift + width)) << shift) | (step & ((1 << shift) - 1))
+        members = groups[table][label]
+        fields.append(members[spare % len(members)])
+    return fields
 
 
 def field_value(rng, trie):
@@ -214,19 +244,20 @@ def build_keys(rng, image, tries, count=KEY_COUNT):
     sa, da, sp, dp = tries
     covered = [set() for _ in range(ENGINES)]
     keys    = []
+    groups  = label_groups(image)
     for n in range(count):
-        step  = n >> 3
         reads = covered[n % ENGINES]
         best  = None
+        protocol, dscp, flags, ingress = small_fields(groups, n >> 3)
         for _ in range(CANDIDATES):
             key = Key(source=field_value(rng, sa),
                       destination=field_value(rng, da),
                       source_port=field_value(rng, sp),
                       destination_port=field_value(rng, dp),
-                      protocol=step & 0xFF,
-                      dscp=cycled(step, 5, 1),
-                      flags=cycled(step, 13, 3),
-                      ingress=cycled(step, 29, 7),
+                      protocol=protocol,
+                      dscp=dscp,
+                      flags=flags,
+                      ingress=ingress,
                       tag=n & 0x3F)
             trace = []
             classify(image, pack_key(key), trace)
@@ -238,11 +269,56 @@ def build_keys(rng, image, tries, count=KEY_COUNT):
     return keys
 
 
+def pair_label(image, trace):
+    for table, index, position in trace:
+        if table == ADDR_PAIR:
+            return (image.read(table, index) >> (8 * position)) & 0x7F
+    raise ValueError("key trace holds no addr_pair read")
+
+
+def build_split_keys(rng, image, tries, count=SPLIT_KEYS):
+    # Three steps in four want an AP label with bit 6 set, which a final index
+    # with a = 0 must drop. The rest keep bit 6 clear as a control group.
+    sa, da, sp, dp = tries
+    covered = [set() for _ in range(ENGINES)]
+    keys    = []
+    for n in range(count):
+        reads  = covered[n % ENGINES]
+        wanted = 0x40 if (n >> 3) & 3 != 3 else 0
+        best   = None
+        for _ in range(CANDIDATES):
+            key = Key(source=field_value(rng, sa),
+                      destination=field_value(rng, da),
+                      source_port=field_value(rng, sp),
+                      destination_port=field_value(rng, dp),
+                      protocol=rng.getrandbits(8),
+                      dscp=rng.getrandbits(6),
+                      flags=rng.getrandbits(6),
+                      ingress=rng.getrandbits(6),
+                      tag=n & 0x3F)
+            trace = []
+            classify(image, pack_key(key), trace)
+            score = (pair_label(image, trace) & 0x40 == wanted, len(set(trace) - reads))
+            if best is None or score > best[0]:
+                best = (score, key, trace)
+        reads |= set(best[2])
+        keys.append(pack_key(best[1]))
+    return keys
+
+
 def build(seed):
     rng             = random.Random(seed)
     commands, tries = build_image(rng)
     keys            = build_keys(rng, Image(commands), tries)
-    return commands, keys
+    return commands, keys, tries
+
+
+def split_patch():
+    return [(register_command(REG_CONTROL), control_value(SPLIT_PATCH))]
+
+
+def build_split(seed, image, tries):
+    return build_split_keys(random.Random(seed), image, tries)
 
 #------------------------------------------------------------------------------
 # Reachable entries

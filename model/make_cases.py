@@ -22,7 +22,7 @@ from model.fields import (
     SA_HI, SA_LO, DA_HI, DA_LO, SP_TRIE, DP_TRIE, ADDR_PAIR, FINAL0, FINAL1,
     ACTION, MISC, FLOP_LABEL_BITS, TABLE_INDEX_BITS, TABLE_NAMES, table_command,
     control_split, parity, unpack_key, unpack_result)
-from model.image import Image, format_command
+from model.image import Image, UnwrittenWord, format_command
 from model.interpreter import classify
 from model.keys import KeySampler, tagged
 from model.rules import classify_linear, format_rule
@@ -109,9 +109,12 @@ ACTION_CLEARED      = 0x80000001
 
 DENSE_SEED_LIMIT    = 8
 DENSE_COMMAND_LIMIT = 250
-DENSE_KEY_MINIMUM   = 2560
+DENSE_KEY_MINIMUM   = 4096
+DENSE_KEY_LIMIT     = 4200
 DENSE_FINAL_LIMIT   = 512
 DENSE_MISC_MINIMUM  = 448
+SPLIT_BIT6_SHARE    = 0.5
+SPLIT_CHANGED_SHARE = 0.5
 
 #------------------------------------------------------------------------------
 # Case records
@@ -482,13 +485,13 @@ def dense_image_checks(image, commands):
 
 
 def dense_key_checks(image, keys, expect, entries):
-    require(len(keys) >= DENSE_KEY_MINIMUM, f"dense: only {len(keys)} keys")
+    require(DENSE_KEY_MINIMUM <= len(keys) <= DENSE_KEY_LIMIT and len(keys) % dense.ENGINES == 0,
+            f"dense: {len(keys)} keys")
 
     # Small fields seen by every engine
     values = [[set() for _ in range(4)] for _ in range(dense.ENGINES)]
     for n, key in enumerate(keys):
         fields = unpack_key(key)
-        require(fields.protocol == (n >> 3) & 0xFF, f"dense: key {n} has protocol {fields.protocol}")
         small  = (fields.protocol, fields.dscp, fields.flags, fields.ingress)
         for seen, value in zip(values[n % dense.ENGINES], small):
             seen.add(value)
@@ -511,7 +514,8 @@ def dense_key_checks(image, keys, expect, entries):
         require(min(ends[name]) < 4 <= max(ends[name]),
                 f"dense: {name} walks end at levels {sorted(ends[name])}")
 
-    wanted = set().union(*(entries[name] for name in entries if name != "MI"))
+    require(len(entries["MI"]) == 512, f"dense: only {len(entries['MI'])} misc entries reachable")
+    wanted = set().union(*entries.values())
     for engine, seen in enumerate(reads):
         missing = sorted(wanted - seen)
         require(not missing, f"dense: engine {engine} misses {len(missing)} entries, "
@@ -526,7 +530,12 @@ def dense_key_checks(image, keys, expect, entries):
 def dense_case():
     failure = None
     for seed in range(DENSE_SEED_LIMIT):
-        commands, keys = dense.build(seed)
+        try:
+            commands, keys, tries = dense.build(seed)
+        except ValueError as error:
+            failure = error
+            continue
+
         image  = Image(commands)
         expect = interpret(image, keys)
         try:
@@ -539,10 +548,54 @@ def dense_case():
         words   = len({index for _, index, _ in entries["action"]})
         summary = (f"random image, seed {seed}, split {dense.DENSE_SPLIT}, "
                    f"{len(entries['final'])} final entries, {words} action words, "
-                   f"all read in each engine")
-        return Case("dense", commands, keys, expect, split=dense.DENSE_SPLIT,
-                    summary=summary)
+                   f"{len(entries['MI'])} misc entries, all read in each engine")
+        case = Case("dense", commands, keys, expect, split=dense.DENSE_SPLIT, summary=summary)
+        return case, tries
     raise CaseError(f"no dense seed below {DENSE_SEED_LIMIT} fits: {failure}")
+
+
+def dense_split_case(base, tries):
+    patch   = dense.split_patch()
+    image   = Image(base.commands)
+    patched = Image(base.commands + patch)
+    require(len(patch) == 1 and control_split(patched.control) == dense.SPLIT_PATCH,
+            f"dense_split: patch is not one CONTROL write of {dense.SPLIT_PATCH}")
+
+    # Final entries reachable under the new split
+    try:
+        entries, labels = dense.reachable(patched)
+    except UnwrittenWord as error:
+        raise CaseError(f"dense_split: {error}") from None
+    require(all(entry & 0x4000 for entry in labels["final"]),
+            "dense_split: a reachable final entry has match 0")
+
+    keys = dense.build_split(PATCH_KEY_SEED, patched, tries)
+
+    # Keys per engine with AP bit 6 set
+    counts = [0] * dense.ENGINES
+    for n, key in enumerate(keys):
+        trace = []
+        classify(patched, key, trace)
+        counts[n % dense.ENGINES] += dense.pair_label(patched, trace) >> 6
+    per_engine = len(keys) // dense.ENGINES
+    require(min(counts) >= SPLIT_BIT6_SHARE * per_engine,
+            f"dense_split: AP bit 6 set for {counts} keys per engine")
+
+    expect  = interpret(patched, keys)
+    before  = interpret(image, keys)
+    changed = sum(a != b for a, b in zip(expect, before))
+    require(changed >= SPLIT_CHANGED_SHARE * len(keys),
+            f"dense_split: only {changed} of {len(keys)} results change")
+    for key, result in zip(keys, expect):
+        fields = unpack_result(result)
+        require(fields.hit and not fields.parity_error,
+                f"dense_split: key {key:032x} gives {result:013x}")
+
+    spread  = f"{min(counts)}" if min(counts) == max(counts) else f"{min(counts)} to {max(counts)}"
+    summary = (f"CONTROL split {dense.SPLIT_PATCH}, {len(entries['final'])} final entries, "
+               f"AP bit 6 set in {spread} of {per_engine} keys per engine, "
+               f"{changed} of {len(keys)} results change")
+    return Case("dense_split", patch, keys, expect, base="dense", summary=summary)
 
 #------------------------------------------------------------------------------
 # Output
@@ -586,9 +639,14 @@ def write_readme(folder, cases):
         "",
         "The dense case is a random table image without a rule set, so its",
         "results come from the table walk alone. Its keys are chosen so that",
-        "every engine reads every reachable entry, assuming that key n is",
-        "looked up by engine n mod 8. That holds when the count of keys since",
-        "the core reset is a multiple of eight at its first key.",
+        "every engine reads every reachable entry, all 512 misc entries",
+        "included, assuming that key n is looked up by engine n mod 8. That",
+        "holds when the count of keys since the core reset is a multiple of",
+        "eight at its first key.",
+        "",
+        "The dense_split case is applied after the dense keys and writes only",
+        "CONTROL, with a = 0 and p + m = 5. Most of its keys reach AP labels",
+        "with bit 6 set, which must not reach the final index when a = 0.",
         "",
     ]
     width = max(len(case.name) for case in cases)
@@ -610,7 +668,8 @@ def build_cases():
     cases = [base_case(), small, r8_case()]
     cases += parity_cases(small, image)
     cases.append(rewrite_case(small, image))
-    cases.append(dense_case())
+    dense_full, tries = dense_case()
+    cases += [dense_full, dense_split_case(dense_full, tries)]
     return cases
 
 

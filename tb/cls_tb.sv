@@ -12,7 +12,7 @@ module cls_tb;
   localparam int  RESET_DEPTH   = 3;
   localparam int  ENGINES       = 8;
   localparam int  MAX_COMMANDS  = 4096;
-  localparam int  MAX_KEYS      = 4096;
+  localparam int  MAX_KEYS      = 8192;
   localparam int  QUEUE_DEPTH   = 64;
   localparam int  MAX_ERRORS    = 8;
   localparam int  POLL_LIMIT    = 200;
@@ -1344,11 +1344,22 @@ module cls_tb;
              held === new_word ? "new" : "old");
   endtask
 
-  task automatic fabric_reset_pulse;
+  task automatic fabric_reset_pulse(input int cycles);
     bus_idle(1);
     fabric_rst_n = 1'b0;
-    bus_idle(3);
+    bus_idle(cycles);
     fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_pending(input string what, input int polls);
+    logic [31:0] status;
+    for (int poll = 0; poll < polls; poll++) begin
+      read_status(status);
+      if (status[BUSY] !== 1'b1) begin
+        fail($sformatf("%s done while both lanes carried a key in every cycle", what));
+        break;
+      end
+    end
   endtask
 
   task automatic test_fabric_reset_cmd;
@@ -1366,6 +1377,7 @@ module cls_tb;
     logic [31:0]  command_second;
     logic [31:0]  command_read;
     logic [31:0]  status;
+    logic [127:0] short_word;
     int           spare;
     realtime      release_time;
 
@@ -1396,7 +1408,7 @@ module cls_tb;
         break;
       end
     end
-    fabric_reset_pulse();
+    fabric_reset_pulse(3);
     bus_write(ADDR_COMMAND, make_command(OP_TABLE_READ, 0, 1'b0, TABLE_SP_TRIE, second), 1'b1);
     traffic_mode = TRAFFIC_LINE;
     wait_idle(1'b0, status);
@@ -1407,7 +1419,7 @@ module cls_tb;
     // reset right after the command write
     write_wdata(new_second);
     bus_write(ADDR_COMMAND, command_second, 1'b0);
-    fabric_reset_pulse();
+    fabric_reset_pulse(3);
     bus_write(ADDR_WDATA0, 32'h0BAD_0BAD, 1'b1);
     wait_idle(1'b0, status);
     check_status(status, 5'b00111, 5'b00000, "once busy falls after a fabric reset");
@@ -1417,7 +1429,7 @@ module cls_tb;
     // interrupted read leaves RDATA alone
     read_word(OP_TABLE_READ, TABLE_SA_LO, first, 0, word, status);
     bus_write(ADDR_COMMAND, make_command(OP_TABLE_READ, 1, 1'b0, TABLE_SP_TRIE, second), 1'b0);
-    fabric_reset_pulse();
+    fabric_reset_pulse(3);
     read_status(status);
     check_status(status, 5'b00011, 5'b00011, "in the first fabric cycle after a fabric reset");
     wait_idle(1'b0, status);
@@ -1465,6 +1477,40 @@ module cls_tb;
 
     // next command
     check_readback(TABLE_SP_TRIE, second, 6, held_second, 1'b0);
+
+    // one-cycle reset during a pending trie write
+    // A one-cycle reset releases while the synchronized core-reset level still
+    // holds its reset value of 1, so a command request that outlived the reset
+    // would be cut there and leave cut = 1.
+    short_word   = {4{32'h5555_0000 | second}};
+    traffic_mode = TRAFFIC_FULL;
+    repeat (2 * LATENCY) @(negedge core_clk);
+    write_wdata(short_word);
+    bus_write(ADDR_COMMAND, command_second, 1'b0);
+    expect_pending("trie write", 8);
+    fabric_reset_pulse(1);
+    read_status(status);
+    check_status(status, 5'b00011, 5'b00011, "in the first fabric cycle after a one-cycle fabric reset");
+    traffic_mode = TRAFFIC_LINE;
+    wait_idle(1'b0, status);
+    check_status(status, 5'b11111, 5'b00000, "once busy falls after a one-cycle fabric reset during a write");
+    check_alike(TABLE_SP_TRIE, second, held_second, short_word, held_second);
+
+    // one-cycle reset during a pending trie read
+    command_read = make_command(OP_TABLE_READ, 3, 1'b0, TABLE_SA_LO, first);
+    traffic_mode = TRAFFIC_FULL;
+    repeat (2 * LATENCY) @(negedge core_clk);
+    bus_write(ADDR_COMMAND, command_read, 1'b0);
+    expect_pending("trie read", 8);
+    fabric_reset_pulse(1);
+    traffic_mode = TRAFFIC_LINE;
+    wait_idle(1'b0, status);
+    check_status(status, 5'b11111, 5'b00000, "once busy falls after a one-cycle fabric reset during a read");
+    for (int w = 0; w < 4; w++)
+      read_register(ADDR_RDATA0 + 16'(4 * w), held_second[32 * w +: 32],
+                    "RDATA after a read cut by a one-cycle fabric reset");
+    read_register(ADDR_COMMAND, command_read, "COMMAND after a read cut by a one-cycle fabric reset");
+    check_readback(TABLE_SA_LO, first, 3, held_first, 1'b0);
     stop_traffic();
     drain();
   endtask
@@ -1713,6 +1759,20 @@ module cls_tb;
     start_traffic(TRAFFIC_FULL, -1, key_count);
     wait_traffic();
     drain();
+
+    // split with a zero-width AP label
+    // The patch keys are aimed at engine n mod 8 for patch key n, so the count
+    // since the core reset must already be a multiple of 8, and no filler key
+    // is sent to make it one.
+    read_patch("dense_split");
+    if (dealt_since_reset % ENGINES != 0)
+      fail($sformatf("%0d keys since the core reset before the dense_split keys, not a multiple of %0d",
+                     dealt_since_reset, ENGINES));
+    apply_patch();
+    start_traffic(TRAFFIC_LINE, -1, key_count);
+    wait_traffic();
+    drain();
+    check_patch_readback();
   endtask
 
   //----------------------------------------------------------------------------

@@ -131,7 +131,13 @@ def entry_words(entries, entry_bits, per_word):
 
 def flop_table(rng, table):
     entries = 32 << TABLE_INDEX_BITS[table]
-    labels  = {e: rng.getrandbits(FLOP_LABEL_BITS[table]) for e in range(entries)}
+    # Misc labels are never 0 or 15, so that a misc entry that a fault selects
+    # wrongly changes the label it is ORed into, and the complemented table of
+    # the dense_misc patch has every label bit at 1 in one of the two images.
+    if table == MISC:
+        labels = {e: rng.randrange(1, 15) for e in range(entries)}
+    else:
+        labels = {e: rng.getrandbits(FLOP_LABEL_BITS[table]) for e in range(entries)}
     return entry_words(labels, 4, 32)
 
 
@@ -315,6 +321,13 @@ def build(seed):
 
 def split_patch():
     return [(register_command(REG_CONTROL), control_value(SPLIT_PATCH))]
+
+
+def misc_patch(image):
+    control = (register_command(REG_CONTROL), control_value(DENSE_SPLIT))
+    words   = [(table_command(MISC, index), ~image.read(MISC, index) & ((1 << 128) - 1))
+               for index in range(16)]
+    return [control] + words
 
 
 def build_split(seed, image, tries):

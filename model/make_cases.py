@@ -112,7 +112,7 @@ DENSE_COMMAND_LIMIT = 250
 DENSE_KEY_MINIMUM   = 4096
 DENSE_KEY_LIMIT     = 4200
 DENSE_FINAL_LIMIT   = 512
-DENSE_MISC_MINIMUM  = 448
+DENSE_MISC_MINIMUM  = 512
 SPLIT_BIT6_SHARE    = 0.5
 SPLIT_CHANGED_SHARE = 0.5
 
@@ -597,6 +597,25 @@ def dense_split_case(base, tries):
                f"{changed} of {len(keys)} results change")
     return Case("dense_split", patch, keys, expect, base="dense", summary=summary)
 
+
+def dense_misc_case(base):
+    patch   = dense.misc_patch(Image(base.commands))
+    image   = Image(base.commands)
+    patched = Image(base.commands + patch)
+    for index in range(16):
+        before = image.read(MISC, index)
+        after  = patched.read(MISC, index)
+        require(before ^ after == (1 << 128) - 1, f"dense_misc: misc word {index} is not the complement")
+
+    keys    = base.keys
+    expect  = interpret(patched, keys)
+    changed = sum(a != b for a, b in zip(expect, base.expect))
+    require(changed >= SPLIT_CHANGED_SHARE * len(keys),
+            f"dense_misc: only {changed} of {len(keys)} results change")
+    summary = (f"misc table complemented, split {dense.DENSE_SPLIT} again, "
+               f"{changed} of {len(keys)} results change")
+    return Case("dense_misc", patch, keys, expect, base="dense", summary=summary)
+
 #------------------------------------------------------------------------------
 # Output
 #------------------------------------------------------------------------------
@@ -669,7 +688,7 @@ def build_cases():
     cases += parity_cases(small, image)
     cases.append(rewrite_case(small, image))
     dense_full, tries = dense_case()
-    cases += [dense_full, dense_split_case(dense_full, tries)]
+    cases += [dense_full, dense_split_case(dense_full, tries), dense_misc_case(dense_full)]
     return cases
 
 

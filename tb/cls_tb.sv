@@ -1773,6 +1773,16 @@ module cls_tb;
     wait_traffic();
     drain();
     check_patch_readback();
+
+    // complemented misc table
+    // Every misc label bit is 1 in one of the two tables, so a label bit stuck
+    // at 0 shows in one of them.
+    read_patch("dense_misc");
+    apply_patch();
+    start_traffic(TRAFFIC_LINE, -1, key_count);
+    wait_traffic();
+    drain();
+    check_patch_readback();
   endtask
 
   //----------------------------------------------------------------------------

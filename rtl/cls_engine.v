@@ -480,6 +480,7 @@ module cls_engine (
     .flags        (flags),
     .ingress_port (ingress_port),
     .misc_load    (key_valid[7]),
+    .misc_hold_load(key_valid[8]),
     .misc_label   (misc_label),
     .command_start(command_start),
     .command_table(command_table),

@@ -11,6 +11,7 @@ module cls_flop_tables (
   input  wire [5:0]   flags,
   input  wire [5:0]   ingress_port,
   input  wire         misc_load,
+  input  wire         misc_hold_load,
   output reg  [3:0]   misc_label,
 
   input  wire         command_start,
@@ -193,29 +194,52 @@ module cls_flop_tables (
   end
 
   //----------------------------------------------------------------------------
-  // Misc lookup and register S8
+  // Misc lookup, registers S8 and S9
   //----------------------------------------------------------------------------
-  reg  [3:0] misc_lookup;
-  wire       misc_clk;
+  // The 512-entry select spans the whole flop-table area, so it takes two
+  // cycles. At edge 8 each group of 64 entries (one protocol label) is ORed
+  // into a partial label, and at edge 9 the eight partials are ORed into the
+  // misc label, which S11 takes at edge 11.
+  reg  [31:0] misc_lookup;
+  reg  [31:0] misc_partial;
+  wire        partial_clk;
+  wire        misc_clk;
 
   always @(*) begin : misc_select
     integer n;
 
-    misc_lookup = 4'd0;
+    misc_lookup = 32'd0;
     for (n = 0; n < 512; n = n + 1)
       if (protocol_dscp_select[n[8:4]] & flags_port_select[n[3:0]])
-        misc_lookup = misc_lookup | misc_labels[4*n +: 4];
+        misc_lookup[4*n[8:6] +: 4] = misc_lookup[4*n[8:6] +: 4] | misc_labels[4*n +: 4];
   end
+
+  cls_clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (misc_load),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always @(posedge partial_clk)
+    misc_partial <= misc_lookup;
 
   cls_clock_gate u_misc_gate (
     .clk        (clk),
-    .enable     (misc_load),
+    .enable     (misc_hold_load),
     .test_enable(scan_en),
     .gated_clk  (misc_clk)
   );
 
   always @(posedge misc_clk)
-    misc_label <= misc_lookup;
+    misc_label <= misc_partial[3:0]
+                | misc_partial[7:4]
+                | misc_partial[11:8]
+                | misc_partial[15:12]
+                | misc_partial[19:16]
+                | misc_partial[23:20]
+                | misc_partial[27:24]
+                | misc_partial[31:28];
 
   //----------------------------------------------------------------------------
   // Read-back select

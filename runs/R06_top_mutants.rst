@@ -32,6 +32,7 @@ caught by the dense run. Three survive:
   the four small fields together, so each engine reads 232 of the 512 misc
   entries, and not this one.
 
-The bench gets a one-cycle fabric reset during an outstanding command, a
-patch case with the split a = 0, p = 1, m = 4, and dense keys that give every
-engine all 512 misc indices.
+The bench then got a one-cycle fabric reset during an outstanding command,
+a patch case with the split a = 0, p = 1, m = 4, dense keys that give every
+engine all 512 misc indices, and a patch that complements the misc table
+(run R07).

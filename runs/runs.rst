@@ -22,6 +22,7 @@ R03    dde448b      top       RTL bench            --        --          --     
 R04    dde448b      top       RTL mutants          --        --          --          --        --     --
 R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5         --        --     1,217 um2
 R06    69eabc2      top       RTL mutants          --        --          --          --        --     --
+R07    ff60475      top       RTL mutants          --        --          --          --        --     --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 
 The global-placement figures of R01, R02 and R05 are -3.7, -21.1 and -34.7 ps
@@ -33,3 +34,4 @@ of WNS. The top's cell area excludes the eight engines.
 * R04_top_mutants.rst: first mutant draw, 22 of 30 caught.
 * R05_top_place.rst: first placement of the top on the engine's abstract.
 * R06_top_mutants.rst: second mutant draw with the dense case, 27 of 30 caught.
+* R07_top_mutants.rst: third mutant draw, all caught, in the CI run on a fresh clone.

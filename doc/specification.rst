@@ -135,7 +135,9 @@ Edge   Place                   Operation
 7      tier 3, flop tables     PR, DS, FL and IP labels registered
 7-10   tiers 1 and 2           ``sa_lo`` and ``da_lo`` read levels 4 to 7,
                                ``sp_trie`` and ``dp_trie`` read levels 0 to 3
-8      tier 3, flop tables     MI label registered
+8      tier 3, flop tables     Eight partial MI labels registered, one for
+                               each protocol label
+9      tier 3, flop tables     MI label registered
 11     band 1-2                Trie labels, MI, tag, lane and error flag
                                registered
 12     tier 2                  ``addr_pair`` and ``port_pair`` read
@@ -362,7 +364,11 @@ misc           512        4             16      2,048
 =============  =========  ============  ======  ============
 
 With the 256 action parity flops, the engine holds 3,456 table flops. The misc
-table is indexed by {PR, DS, FL, IP}, which is 9 bits.
+table is indexed by {PR, DS, FL, IP}, which is 9 bits. Its select spans the
+whole flop-table area, so it takes two cycles: at edge 8 the 64 entries of
+each protocol label are reduced to a partial label, and at edge 9 the eight
+partials are ORed into MI. The S7 labels are held as two one-hot halves,
+{PR, DS} and {FL, IP}, so that each entry is picked by one AND2.
 
 4.6 Write-data and read-back staging
 ------------------------------------

@@ -23,10 +23,11 @@ R04    dde448b      top       RTL mutants          --        --          --     
 R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5         --        --     1,217 um2
 R06    69eabc2      top       RTL mutants          --        --          --          --        --     --
 R07    ff60475      top       RTL mutants          --        --          --          --        --     --
+R08    4375144      engine    detailed placement   -11.8     -22.5       -14.3       --        --     3,385 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 
-The global-placement figures of R01, R02 and R05 are -3.7, -21.1 and -34.7 ps
-of WNS. The top's cell area excludes the eight engines.
+The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
+and -37.2 ps of WNS. The top's cell area excludes the eight engines.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -35,3 +36,4 @@ of WNS. The top's cell area excludes the eight engines.
 * R05_top_place.rst: first placement of the top on the engine's abstract.
 * R06_top_mutants.rst: second mutant draw with the dense case, 27 of 30 caught.
 * R07_top_mutants.rst: third mutant draw, all caught, in the CI run on a fresh clone.
+* R08_engine_place.rst: misc select in two steps, engine placed in the CI run.

@@ -31,12 +31,13 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07, commit ff60475 |
-| Core clock | 800 ps at SS, 0.63 V, 100 C | engine placed WNS -2.2 ps (global placement -21.1 ps) | R02, commit 7fee703 |
+| Core clock | 800 ps at SS, 0.63 V, 100 C | engine placed WNS -11.8 ps (global placement -37.2 ps) | R08, commit 4375144 |
 | Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | top placed WNS -33.4 ps on a scan-enable path, boundary -21.7 ps (key highway to u_engine7) | R05, commit 645ba94 |
-| Engine cells | 20,000 estimated | 17,864 synthesized, 18,980 placed (address label width 6) | R02, commit 7fee703 |
+| Engine cells | 20,000 estimated | 17,864 synthesized, 18,967 placed (address label width 6) | R08, commit 4375144 |
 | Top cells | 12,000 estimated | 4,867 synthesized, 7,699 placed | R05, commit 645ba94 |
-| Engine utilization | 52% outside macros at RTL freeze | 40.3% at placement | R02, commit 7fee703 |
-| SLVT share | at most 32% of cells | 0.0% at placement | R02, commit 7fee703 |
+| Engine utilization | 52% outside macros at RTL freeze | 40.8% at placement | R08, commit 4375144 |
+| SLVT share | at most 32% of cells | 0.0% at placement | R08, commit 4375144 |
+| Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 9 um between facing SRAMs | floorplan scripts |
 | Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 100% (20 of 20) | R07, commit ff60475 |
 

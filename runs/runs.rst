@@ -24,6 +24,7 @@ R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5    
 R06    69eabc2      top       RTL mutants          --        --          --          --        --     --
 R07    ff60475      top       RTL mutants          --        --          --          --        --     --
 R08    4375144      engine    detailed placement   -11.8     -22.5       -14.3       --        --     3,385 um2
+R09    4375144      top       detailed placement   -373.6    -159,892.6  2.7         --        --     1,211 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -37,3 +38,4 @@ and -37.2 ps of WNS. The top's cell area excludes the eight engines.
 * R06_top_mutants.rst: second mutant draw with the dense case, 27 of 30 caught.
 * R07_top_mutants.rst: third mutant draw, all caught, in the CI run on a fresh clone.
 * R08_engine_place.rst: misc select in two steps, engine placed in the CI run.
+* R09_top_place.rst: top placed again; the scan_en tree of the flow SDC dominates.

@@ -32,7 +32,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07, commit ff60475 |
 | Core clock | 800 ps at SS, 0.63 V, 100 C | engine placed WNS -11.8 ps (global placement -37.2 ps) | R08, commit 4375144 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | top placed WNS -33.4 ps on a scan-enable path, boundary -21.7 ps (key highway to u_engine7) | R05, commit 645ba94 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | top placed WNS -373.6 ps on the flow SDC's scan-enable tree (not timed at sign-off); functional worst and boundary -27.1 ps (key highway to u_engine7) | R09, commit 4375144 |
 | Engine cells | 20,000 estimated | 17,864 synthesized, 18,967 placed (address label width 6) | R08, commit 4375144 |
 | Top cells | 12,000 estimated | 4,867 synthesized, 7,699 placed | R05, commit 645ba94 |
 | Engine utilization | 52% outside macros at RTL freeze | 40.8% at placement | R08, commit 4375144 |

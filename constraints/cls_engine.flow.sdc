@@ -20,8 +20,7 @@ set_load 5 [all_outputs]
 #-------------------------------------------------------------------------------
 # Port budgets on core_clk
 #-------------------------------------------------------------------------------
-# The functional budgets of cls_engine.func.sdc apply. scan_en is left free and
-# timed as an input, so that the shift paths get hold repair in the flow.
+# The functional budgets of cls_engine.func.sdc apply.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -49,11 +48,9 @@ set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 
-# scan_en is held by case analysis in both sign-off modes, so its delay here
-# only shapes the buffer tree to every scan flop and clock gate. It is given
-# the whole period, which needs no exception.
-set_input_delay  {*}$outside -max 0 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0 [get_ports scan_en]
+# scan_en gets no input delay here, so its tree is sized for slew only and the
+# shift paths through the scan muxes still get hold repair. Both sign-off modes
+# hold it by case analysis.
 
 #-------------------------------------------------------------------------------
 # On-chip variation

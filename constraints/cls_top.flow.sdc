@@ -39,12 +39,9 @@ set_input_delay  {*}$core -max 380 [get_ports core_rst_n]
 set_input_delay  {*}$core -min 0   [get_ports core_rst_n]
 
 # Scan enable
-# scan_en is left free so that the shift paths get hold repair in the flow,
-# and held by case analysis in both sign-off modes, so its delay here only
-# shapes its buffer tree. It is given the whole period, which needs no
-# exception.
-set_input_delay  {*}$core -max 0 [get_ports scan_en]
-set_input_delay  {*}$core -min 0 [get_ports scan_en]
+# scan_en gets no input delay here, so its tree is sized for slew only and the
+# shift paths through the scan muxes still get hold repair. Both sign-off modes
+# hold it by case analysis.
 
 # Scan
 # The engine chains and the top's own core chain (bits 31 to 0 and 32) have

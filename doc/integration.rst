@@ -138,7 +138,7 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 6 Physical Integration
 ======================
 
-The outline is about 800 x 330 um. The exact size is given by the LEF. The
+The outline is about 850 x 330 um. The exact size is given by the LEF. The
 ports are placed by interface on the edges given in the following table.
 
 =========================================================  =====

@@ -31,7 +31,7 @@ frames at the line rate need 2,380.95 Mlookups/s, and table writes use the
 remaining slots (section 10.1). The first estimates were 20,000 standard
 cells for an engine and 12,000 for the top. The trial synthesis gave about
 18,000 and 5,000, about 150,000 in all (section 10.7), in an outline of about
-800 x 330 um.
+850 x 330 um.
 
 2 Lookup Algorithm and Table Formats
 ====================================
@@ -417,10 +417,12 @@ least 4 cycles.
 5.2 Key highway
 ---------------
 
-The deal is registered at edge 1 at mid-row in the south strip, which halves
-the longest wire from a key register to an engine. Both lanes (``key_lane0``
-and ``key_lane1``, 256 bits) are broadcast to all eight engines, and each
-engine gets a ``key_take`` and a ``key_lane`` signal.
+The deal is registered at edge 1 in the south strip. The key data registers
+of both lanes (``key_lane0`` and ``key_lane1``, 256 bits) come in two copies,
+each with its own clock gates: the west copy feeds engines 0 to 3 and the east
+copy engines 4 to 7. A single copy at mid-row drove all eight engines and left
+the path to the far engine 27 ps short at placement (run R09). Each engine gets
+a ``key_take`` and a ``key_lane`` signal.
 
 5.3 Result gather and output
 ----------------------------
@@ -581,16 +583,18 @@ the reset by 16 core cycles, which the fabric's synchronizers always catch
 7 Engine Floorplan
 ==================
 
-The engine is a column of three tiers of four macro slots, about 86 um wide.
+The engine is a column of three tiers of four macro slots, about 92 um wide.
 Keys enter at the south edge and results leave at the north edge, and data
 flows north through the tiers. Each tier holds two facing pairs. The left
 macro of a pair is mirrored (MY), so that its pins face the pins of the right
-macro (R0) across a 9 um channel, which holds both trie loops of the pair. The
+macro (R0) across a 12 um channel, which holds both trie loops of the pair. The
 backs of the two pairs are placed 1 um apart, and the outer backs are flush
 with the core edge. All signal pins of a macro are on one long edge (M4).
 Measured from the west core edge, the left macros of pairs A and B start at
-0 and 43.44 um and the right macros at 25.72 and 69.16 um, which gives a core
-width of 85.88 um. The macros are assigned to the slots as given in the
+0 and 46.44 um and the right macros at 28.72 and 75.16 um, which gives a core
+width of 91.88 um. With 9 um channels (85.88 um) the placed cells filled 63%
+of the free area between the halos, and global routing kept about 18,000
+tracks of overflow beside the flop tables (run R10). The macros are assigned to the slots as given in the
 following table, where the first memory of a pair is the left one.
 
 ==========  ==========================  ================================================
@@ -629,7 +633,7 @@ the result gather, whose results run east to the output registers. The keys
 have their pins on the west edge and the results on the east edge. AHB-Lite,
 the clocks, the resets and scan have their pins on the north edge.
 
-The outline is about 800 x 330 um, an aspect ratio of 2.4:1. This is the
+The outline is about 850 x 330 um, an aspect ratio of 2.6:1. This is the
 arrangement nearest to 2:1 that the 84 um macro columns allow without empty
 area (section 10.8).
 
@@ -773,10 +777,10 @@ register.
 ----------------------------
 
 The macros of one engine take 10 x 16.72 x 84 + 16.72 x 42 = 14,747 um2. The
-width is fixed by the slots of section 7 at W = 85.88 um. The height H gives
+width is fixed by the slots of section 7 at W = 91.88 um. The height H gives
 52% standard-cell utilization outside the macros::
 
-    H = (A_cells / 0.52 + 14,747 um2) / 85.88 um
+    H = (A_cells / 0.52 + 14,747 um2) / 91.88 um
 
 Here A_cells is the standard-cell area of the scan netlist. The three macro
 tiers alone are 252 um tall. The first estimate of about 86 x 268 um holds for
@@ -792,21 +796,22 @@ engine and 5,000 for the top at synthesis (4,867 measured, 7,699 after
 placement, run R05), about 150,000 in all.
 
 At that cell area the formula gives a height below the 252 um of the tiers,
-so the tiers and the 4 bands set the outline at 85.91 x 269.46 um, and
-utilization outside the macros is 40.3% at placement against the 52% asked
-at RTL freeze. The clock tree and the hold buffers of the SRAM inputs add
+so the tiers and the 4 bands set the outline, at 85.91 x 269.46 um with 9 um
+channels and 91.91 x 269.46 um with 12 um channels. Utilization outside the
+macros was 40.3% at placement with 9 um channels against the 52% asked at RTL
+freeze. The clock tree and the hold buffers of the SRAM inputs add
 area before freeze. The shortfall stands as an open item.
 
-The south edge carries 258 key pins over 85.88 um, about 0.33 um for each pin,
+The south edge carries 258 key pins over 91.88 um, about 0.36 um for each pin,
 and the north edge carries 148 pins.
 
 10.8 Top outline
 ----------------
 
-Eight engines and seven channels are 8 x 85.88 + 7 x 10 = 757 um wide, and the
-key input and result output registers at the ends bring the width to about 800
+Eight engines and seven channels are 8 x 91.88 + 7 x 10 = 805 um wide, and the
+key input and result output registers at the ends bring the width to about 850
 um. The engine height plus the south and north strips (25 and 35 um) give
-about 330 um, and the aspect ratio is about 2.4:1. A height of 400 um for 2:1
+about 330 um, and the aspect ratio is about 2.6:1. A height of 400 um for 2:1
 would add about 70 um of strip with nothing to place, 17.5% of the outline.
 Two rows of four engines give about 1.5:1, no nearer to 2:1, and need a key
 highway and a result gather for each row. The west edge carries 258 key pins,

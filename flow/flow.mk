@@ -101,13 +101,24 @@ ENGINE_CHECK_FILES = $(ENGINE_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
                      $(CLS_ROOT)/scripts/check_floorplan.py \
                      $(CLS_ROOT)/constraints/cls_engine.func.sdc \
                      $(CLS_ROOT)/constraints/cls_engine.shift.sdc
-ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/place.key
+# The top is built on the finished engine's views. The placed engine's views
+# serve the top's synthesis in CI.
+ENGINE_VIEW_SOURCE ?= 6_final
+ENGINE_VIEW_STAGE   = $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),place,final)
+
+ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
+ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
+ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
+ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key
 
 $(eval $(call stage_key,cls_engine,synth,$(ENGINE_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
 $(eval $(call stage_key,cls_engine,floorplan,$(ENGINE_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,place,$(ENGINE_PLACE_FILES),Placement,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,check,$(ENGINE_CHECK_FILES),Floorplan Placement,))
-$(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),,slow fast typ))
+$(eval $(call stage_key,cls_engine,cts,$(ENGINE_CTS_FILES),Clocking,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,route,$(ENGINE_ROUTE_FILES),Routing,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,final,$(ENGINE_FINAL_FILES),Finishing,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),Views,slow fast typ $(ENGINE_VIEW_SOURCE)))
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/synth.key
 	@$(call timed,cls_engine,synth,$(call orfs,cls_engine,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys do-1_synth)
@@ -127,17 +138,34 @@ $(ENGINE_BUILD)/check.done: $(ENGINE_BUILD)/check.key $(ENGINE_BUILD)/place.done
 	@$(call timed,cls_engine,check,$(call checks,cls_engine))
 	@touch $@
 
-$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/place.done
-	@$(call timed,cls_engine,views,\
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=slow) do-generate_abstract && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=fast) do-generate_abstract && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=3_place CORNERS=typ) do-generate_abstract)
+$(ENGINE_BUILD)/cts.done: $(ENGINE_BUILD)/cts.key $(ENGINE_BUILD)/place.done
+	@$(call timed,cls_engine,cts,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-cts)
 	@touch $@
 
-.PHONY: engine-synth engine-floorplan engine-place engine-views engine
+$(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/route.key $(ENGINE_BUILD)/cts.done
+	@$(call timed,cls_engine,route,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-route)
+	@touch $@
+
+$(ENGINE_BUILD)/final.done: $(ENGINE_BUILD)/final.key $(ENGINE_BUILD)/route.done
+	@$(call timed,cls_engine,final,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-finish do-gds)
+	@touch $@
+
+# Each corner's view is written in a session of its own. With several corners
+# loaded, the fast view gets the slow clock-to-output.
+$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).done
+	@$(call timed,cls_engine,views,\
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow) do-generate_abstract && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast) do-generate_abstract && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typ) do-generate_abstract)
+	@touch $@
+
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views engine
 engine-synth:     $(ENGINE_BUILD)/synth.done
 engine-floorplan: $(ENGINE_BUILD)/floorplan.done
 engine-place:     $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/check.done
+engine-cts:       $(ENGINE_BUILD)/cts.done
+engine-route:     $(ENGINE_BUILD)/route.done
+engine-final:     $(ENGINE_BUILD)/final.done
 engine-views:     $(ENGINE_BUILD)/views.done
 engine:           engine-place engine-views
 
@@ -155,11 +183,17 @@ TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
                   $(CLS_ROOT)/scripts/check_floorplan.py \
                   $(CLS_ROOT)/constraints/cls_top.func.sdc \
                   $(CLS_ROOT)/constraints/cls_top.shift.sdc
+TOP_CTS_FILES   = $(TOP_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
+TOP_ROUTE_FILES = $(TOP_BUILD)/cts.key
+TOP_FINAL_FILES = $(TOP_BUILD)/route.key $(SCRIPTS)/final_layers.tcl
 
 $(eval $(call stage_key,cls_top,synth,$(TOP_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
 $(eval $(call stage_key,cls_top,floorplan,$(TOP_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_top,place,$(TOP_PLACE_FILES),Placement,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_top,check,$(TOP_CHECK_FILES),Floorplan Placement,))
+$(eval $(call stage_key,cls_top,cts,$(TOP_CTS_FILES),Clocking,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_top,route,$(TOP_ROUTE_FILES),Routing,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_top,final,$(TOP_FINAL_FILES),Finishing,$(DONT_USE_FLOW)))
 
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.key $(ENGINE_BUILD)/views.done
 	@$(call timed,cls_top,synth,$(call orfs,cls_top,$(DONT_USE_SYNTH)) do-yosys-canonicalize do-yosys do-1_synth)
@@ -179,8 +213,23 @@ $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.key $(TOP_BUILD)/place.done
 	@$(call timed,cls_top,check,$(call checks,cls_top))
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.key $(TOP_BUILD)/place.done
+	@$(call timed,cls_top,cts,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-cts)
+	@touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/route.key $(TOP_BUILD)/cts.done
+	@$(call timed,cls_top,route,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-route)
+	@touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
+	@$(call timed,cls_top,final,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-finish do-gds)
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top
 top-synth:     $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place:     $(TOP_BUILD)/place.done $(TOP_BUILD)/check.done
-top:           top-place
+top-cts:       $(TOP_BUILD)/cts.done
+top-route:     $(TOP_BUILD)/route.done
+top-final:     $(TOP_BUILD)/final.done
+top:           top-place top-final

@@ -17,21 +17,24 @@ from model.interpreter import classify
 # Image shape
 #------------------------------------------------------------------------------
 
-DENSE_SPLIT  = (0, 3, 4)
-SA_NODES     = (1, 2, 1, 1, 2, 1, 1, 1)
-DA_NODES     = (1, 1, 2, 1, 1, 2, 1, 1)
-SP_NODES     = (1, 2, 2, 2)
-DP_NODES     = (1, 2, 2, 2)
-SA_LABELS    = 6
-DA_LABELS    = (3, 3)
-SP_LABELS    = 8
-DP_LABELS    = (4, 4)
-FORCED_WORDS = range(224, 240)
-SPLIT_PATCH  = (0, 1, 4)
-ENGINES      = 8
-KEY_COUNT    = 4096
-SPLIT_KEYS   = 512
-CANDIDATES   = 24
+DENSE_SPLIT    = (0, 3, 4)
+SA_NODES       = (1, 2, 1, 1, 2, 1, 1, 1)
+DA_NODES       = (1, 1, 2, 1, 1, 2, 1, 1)
+SP_NODES       = (1, 2, 2, 2)
+DP_NODES       = (1, 2, 2, 2)
+SA_LABELS      = 6
+DA_LABELS      = (3, 3)
+SP_LABELS      = 8
+DP_LABELS      = (4, 4)
+FORCED_WORDS   = range(224, 240)
+SPLIT_PATCH    = (0, 1, 4)
+ACTION_SPLIT   = (2, 3, 4)
+ACTION_WORDS   = 256
+ACTION_PATTERN = 0xA5C30F96_3C5AF00F_0FF05AA5_00005A00
+ENGINES        = 8
+KEY_COUNT      = 4096
+SPLIT_KEYS     = 512
+CANDIDATES     = 24
 
 TRIES = (
     ("SA", (SA_HI, SA_LO),     32, 6),
@@ -377,6 +380,13 @@ def pair_reach(image, table, left, right, per_word):
     return entries, labels
 
 
+def final_index(split, ap, pp, mi):
+    a, p, m = split
+    return ((ap & ((1 << a) - 1)) << (p + m)
+            | (pp & ((1 << p) - 1)) << m
+            | (mi & ((1 << m) - 1))) & 0xFFF
+
+
 def reachable(image):
     entries = {}
     labels  = {}
@@ -398,13 +408,150 @@ def reachable(image):
     entries["PP"], labels["PP"] = pair_reach(image, PORT_PAIR, labels["SP"], labels["DP"], 8)
 
     # Final entries and actions
-    a, p, m = control_split(image.registers()[0])
-    finals  = {((ap & ((1 << a) - 1)) << (p + m)
-                | (pp & ((1 << p) - 1)) << m
-                | (mi & ((1 << m) - 1))) & 0xFFF
+    split   = control_split(image.registers()[0])
+    finals  = {final_index(split, ap, pp, mi)
                for ap in labels["AP"] for pp in labels["PP"] for mi in labels["MI"]}
     entries["final"] = {(FINAL0 + (i >> 11), (i >> 3) & 0xFF, i & 7) for i in finals}
     labels["final"]  = {(image.read(t, w) >> (16 * e)) & 0xFFFF for t, w, e in entries["final"]}
     rules = {entry & 0x3FF for entry in labels["final"] if entry & 0x4000}
     entries["action"] = {(ACTION, r >> 2, r & 3) for r in rules}
     return entries, labels
+
+#------------------------------------------------------------------------------
+# Action sweep
+#------------------------------------------------------------------------------
+
+def leaf_prefixes(trie, label_bits):
+    prefixes = {}
+    for level, node, nibble in trie.leaves:
+        label  = trie.entries[level, node][nibble] & ((1 << label_bits) - 1)
+        prefix = (trie.prefixes[level, node] << 4) | nibble
+        prefixes.setdefault(label, []).append((prefix, trie.width - 4 * (level + 1)))
+    return prefixes
+
+
+def pair_choices(image, table, left, right, per_word, low_bits):
+    choices = {}
+    for high in sorted(left):
+        for low in sorted(right):
+            index = (high << 6) | low
+            label = (image.read(table, index // per_word) >> (8 * (index % per_word))) & 0x7F
+            choices.setdefault(label & ((1 << low_bits) - 1), []).append((high, low))
+    return choices
+
+
+def misc_choices(image, groups):
+    choices = {}
+    for pr in range(len(groups[PROTOCOL])):
+        for ds in range(4):
+            for fl in range(4):
+                for ip in range(4):
+                    index = (pr << 6) | (ds << 4) | (fl << 2) | ip
+                    label = (image.read(MISC, index >> 5) >> (4 * (index & 31))) & 0xF
+                    choices.setdefault(label, []).append((pr, ds, fl, ip))
+    return choices
+
+
+def action_targets(image, tries):
+    # Final index of every reachable label combination under ACTION_SPLIT,
+    # with the label pairs and flop labels that reach it.
+    sa, da, sp, dp = tries
+    a, p, m = ACTION_SPLIT
+    groups  = label_groups(image)
+    ap      = pair_choices(image, ADDR_PAIR, sa.labels, da.labels, 16, a)
+    pp      = pair_choices(image, PORT_PAIR, {l & 0x1F for l in sp.labels}, dp.labels, 8, p)
+    mi      = misc_choices(image, groups)
+    targets = {}
+    for ap_low in ap:
+        for pp_low in pp:
+            for mi_label in mi:
+                index = final_index(ACTION_SPLIT, ap_low, pp_low, mi_label)
+                targets[index] = (ap[ap_low], pp[pp_low], mi[mi_label])
+    return targets, groups
+
+
+def sweep_nibble(step):
+    return 0 if step == 0 else 1 if step == 15 else step + 1
+
+
+def action_writes():
+    # Every action word with good parity equal to the parity of its index.
+    # Both nibbles of the index run 0, 2, 3 to 15, then 1, so that the first
+    # and last words written in every row and column of the parity flops
+    # differ in parity, and so do the words one index bit apart. A decode
+    # fault that loads a flop on another word's write then shows either here
+    # or when the writes are replayed backwards with every bit inverted.
+    commands = []
+    for step in range(ACTION_WORDS):
+        index = (sweep_nibble(step >> 4) << 4) | sweep_nibble(step & 15)
+        word  = ACTION_PATTERN | (index << 24) | ((index ^ 0xFF) << 16)
+        word ^= parity(word) ^ parity(index)
+        commands.append((table_command(ACTION, index, parity(index)), word))
+    return commands
+
+
+def action_patch(rng, image, targets):
+    # Every action word is the rule word of at least one reachable final
+    # entry, with rule[1:0] = 0. The other entries of the words written get
+    # random rules. The misc table goes back to that of the image, whatever
+    # was written between.
+    indices = rng.sample(sorted(targets), len(targets))
+    if len(indices) < ACTION_WORDS:
+        raise ValueError(f"only {len(indices)} final entries reachable under split {ACTION_SPLIT}")
+    words   = rng.sample(range(ACTION_WORDS), ACTION_WORDS)
+    rules   = {index: words[n % ACTION_WORDS] << 2 for n, index in enumerate(indices)}
+    size    = 1 << sum(ACTION_SPLIT)
+    entries = {i: with_parity(0x4000 | rules.get(i, rng.randrange(1024)), 15) for i in range(size)}
+
+    commands  = [(table_command(MISC, i), image.read(MISC, i)) for i in range(16)]
+    commands += [(register_command(REG_CONTROL), control_value(ACTION_SPLIT))]
+    for i, word in sorted(entry_words(entries, 16, 8).items()):
+        commands.append((table_command(FINAL0 + (i >> 8), i & 0xFF), word))
+    return commands + action_writes(), rules
+
+
+def draw_leaf(rng, prefixes, label):
+    prefix, spare = rng.choice(prefixes[label])
+    return (prefix << spare) | rng.getrandbits(spare)
+
+
+def build_action_keys(rng, tries, targets, groups, rules):
+    # Key n is meant for engine n mod 8 and hits action word n / 8, so every
+    # engine looks up every word once. The engines reach a word through
+    # different final entries where it has more than one.
+    sa, da, sp, dp = tries
+    addresses = (leaf_prefixes(sa, 6), leaf_prefixes(da, 6))
+    ports     = (leaf_prefixes(sp, 5), leaf_prefixes(dp, 6))
+    by_word   = {}
+    for index, rule in sorted(rules.items()):
+        by_word.setdefault(rule >> 2, []).append(index)
+
+    keys = []
+    for n in range(ENGINES * ACTION_WORDS):
+        options = by_word[n // ENGINES]
+        index   = options[(n % ENGINES) % len(options)]
+        address_pairs, port_pairs, flop_labels = targets[index]
+        source, destination = rng.choice(address_pairs)
+        source_port, destination_port = rng.choice(port_pairs)
+        labels = rng.choice(flop_labels)
+        values = [rng.choice(groups[table][label])
+                  for (table, _, _, _), label in zip(SMALL_FIELDS, labels)]
+        key = Key(source=draw_leaf(rng, addresses[0], source),
+                  destination=draw_leaf(rng, addresses[1], destination),
+                  source_port=draw_leaf(rng, ports[0], source_port),
+                  destination_port=draw_leaf(rng, ports[1], destination_port),
+                  protocol=values[0],
+                  dscp=values[1],
+                  flags=values[2],
+                  ingress=values[3],
+                  tag=n & 0x3F)
+        keys.append(pack_key(key))
+    return keys
+
+
+def build_action(seed, image, tries):
+    rng             = random.Random(seed)
+    targets, groups = action_targets(image, tries)
+    patch, rules    = action_patch(rng, image, targets)
+    keys            = build_action_keys(rng, tries, targets, groups, rules)
+    return patch, keys, len(targets)

@@ -115,6 +115,7 @@ DENSE_FINAL_LIMIT   = 512
 DENSE_MISC_MINIMUM  = 512
 SPLIT_BIT6_SHARE    = 0.5
 SPLIT_CHANGED_SHARE = 0.5
+ACTION_KEY_SEED     = 11
 
 #------------------------------------------------------------------------------
 # Case records
@@ -616,6 +617,27 @@ def dense_misc_case(base):
                f"{changed} of {len(keys)} results change")
     return Case("dense_misc", patch, keys, expect, base="dense", summary=summary)
 
+
+def dense_action_case(base, tries):
+    image   = Image(base.commands)
+    patch, keys, reach = dense.build_action(ACTION_KEY_SEED, image, tries)
+    patched = Image(base.commands + patch)
+    require(control_split(patched.control) == dense.ACTION_SPLIT,
+            f"dense_action: split is not {dense.ACTION_SPLIT}")
+    require(sorted(patched.words[ACTION]) == list(range(dense.ACTION_WORDS)),
+            "dense_action: action table not written whole")
+
+    expect = interpret(patched, keys)
+    for n, (key, result) in enumerate(zip(keys, expect)):
+        fields = unpack_result(result)
+        require(fields.hit and not fields.parity_error and fields.rule == (n // dense.ENGINES) << 2,
+                f"dense_action: key {n} ({key:032x}) gives {result:013x}")
+
+    finals  = sum(1 for command, _ in patch if (command >> 16) & 0xF in (FINAL0, FINAL1))
+    summary = (f"CONTROL split {dense.ACTION_SPLIT}, {finals} final words, {reach} final entries "
+               f"reachable, every action word written and hit once in each engine")
+    return Case("dense_action", patch, keys, expect, base="dense", summary=summary)
+
 #------------------------------------------------------------------------------
 # Output
 #------------------------------------------------------------------------------
@@ -667,6 +689,12 @@ def write_readme(folder, cases):
         "CONTROL, with a = 0 and p + m = 5. Most of its keys reach AP labels",
         "with bit 6 set, which must not reach the final index when a = 0.",
         "",
+        "The dense_action case is applied after dense_misc and writes the misc",
+        "table of dense again. It writes every action word with good parity",
+        "equal to the parity of its index, in the order the testbench replays",
+        "backwards with every bit inverted. Key n hits action word n / 8, so",
+        "each engine looks up every action word once.",
+        "",
     ]
     width = max(len(case.name) for case in cases)
     rule  = f"{'=' * width}  {'=' * 8}  {'=' * 5}  {'=' * 60}"
@@ -688,7 +716,8 @@ def build_cases():
     cases += parity_cases(small, image)
     cases.append(rewrite_case(small, image))
     dense_full, tries = dense_case()
-    cases += [dense_full, dense_split_case(dense_full, tries), dense_misc_case(dense_full)]
+    cases += [dense_full, dense_split_case(dense_full, tries), dense_misc_case(dense_full),
+              dense_action_case(dense_full, tries)]
     return cases
 
 

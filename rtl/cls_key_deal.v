@@ -9,8 +9,10 @@ module cls_key_deal (
   input  wire [127:0] lane0_data,
   input  wire         lane1_valid,
   input  wire [127:0] lane1_data,
-  output reg  [127:0] key_lane0,
-  output reg  [127:0] key_lane1,
+  output reg  [127:0] key_lane0_west,
+  output reg  [127:0] key_lane1_west,
+  output reg  [127:0] key_lane0_east,
+  output reg  [127:0] key_lane1_east,
   output reg  [7:0]   key_take,
   output reg  [7:0]   key_lane
 );
@@ -19,8 +21,10 @@ module cls_key_deal (
   wire [2:0] lane1_engine;
   wire [7:0] lane0_select;
   wire [7:0] lane1_select;
-  wire       lane0_clk;
-  wire       lane1_clk;
+  wire       lane0_west_clk;
+  wire       lane1_west_clk;
+  wire       lane0_east_clk;
+  wire       lane1_east_clk;
 
   // Engine selection
   assign lane1_engine = key_count + {2'b00, lane0_valid};
@@ -41,26 +45,47 @@ module cls_key_deal (
   always @(posedge core_clk)
     key_lane <= lane1_select;
 
-  // Lane 0 broadcast
-  cls_clock_gate u_gate_lane0 (
+  // Lane broadcast
+  // Each half of the engine row gets its own copy of the key registers, with
+  // its own clock gates, so that no register drives the whole row.
+  cls_clock_gate u_gate_lane0_west (
     .clk        (core_clk),
     .enable     (lane0_valid),
     .test_enable(scan_en),
-    .gated_clk  (lane0_clk)
+    .gated_clk  (lane0_west_clk)
   );
 
-  always @(posedge lane0_clk)
-    key_lane0 <= lane0_data;
-
-  // Lane 1 broadcast
-  cls_clock_gate u_gate_lane1 (
+  cls_clock_gate u_gate_lane1_west (
     .clk        (core_clk),
     .enable     (lane1_valid),
     .test_enable(scan_en),
-    .gated_clk  (lane1_clk)
+    .gated_clk  (lane1_west_clk)
   );
 
-  always @(posedge lane1_clk)
-    key_lane1 <= lane1_data;
+  cls_clock_gate u_gate_lane0_east (
+    .clk        (core_clk),
+    .enable     (lane0_valid),
+    .test_enable(scan_en),
+    .gated_clk  (lane0_east_clk)
+  );
+
+  cls_clock_gate u_gate_lane1_east (
+    .clk        (core_clk),
+    .enable     (lane1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (lane1_east_clk)
+  );
+
+  always @(posedge lane0_west_clk)
+    key_lane0_west <= lane0_data;
+
+  always @(posedge lane1_west_clk)
+    key_lane1_west <= lane1_data;
+
+  always @(posedge lane0_east_clk)
+    key_lane0_east <= lane0_data;
+
+  always @(posedge lane1_east_clk)
+    key_lane1_east <= lane1_data;
 
 endmodule

@@ -38,8 +38,10 @@ module cls_top (
   wire [127:0] lane0_data;
   wire         lane1_valid;
   wire [127:0] lane1_data;
-  wire [127:0] key_lane0;
-  wire [127:0] key_lane1;
+  wire [127:0] key_lane0_west;
+  wire [127:0] key_lane1_west;
+  wire [127:0] key_lane0_east;
+  wire [127:0] key_lane1_east;
   wire [7:0]   key_take;
   wire [7:0]   key_lane;
 
@@ -111,17 +113,19 @@ module cls_top (
   );
 
   cls_key_deal u_key_deal (
-    .core_clk   (core_clk),
-    .rst_n      (top_rst_n),
-    .scan_en    (scan_en),
-    .lane0_valid(lane0_valid),
-    .lane0_data (lane0_data),
-    .lane1_valid(lane1_valid),
-    .lane1_data (lane1_data),
-    .key_lane0  (key_lane0),
-    .key_lane1  (key_lane1),
-    .key_take   (key_take),
-    .key_lane   (key_lane)
+    .core_clk      (core_clk),
+    .rst_n         (top_rst_n),
+    .scan_en       (scan_en),
+    .lane0_valid   (lane0_valid),
+    .lane0_data    (lane0_data),
+    .lane1_valid   (lane1_valid),
+    .lane1_data    (lane1_data),
+    .key_lane0_west(key_lane0_west),
+    .key_lane1_west(key_lane1_west),
+    .key_lane0_east(key_lane0_east),
+    .key_lane1_east(key_lane1_east),
+    .key_take      (key_take),
+    .key_lane      (key_lane)
   );
 
   //----------------------------------------------------------------------------
@@ -133,8 +137,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:0]),
     .scan_out    (scan_out[3:0]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_west),
+    .key_lane1   (key_lane1_west),
     .key_take    (key_take[0]),
     .key_lane    (key_lane[0]),
     .result_valid(result_valid[0]),
@@ -158,8 +162,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
     .scan_out    (scan_out[7:4]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_west),
+    .key_lane1   (key_lane1_west),
     .key_take    (key_take[1]),
     .key_lane    (key_lane[1]),
     .result_valid(result_valid[1]),
@@ -183,8 +187,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
     .scan_out    (scan_out[11:8]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_west),
+    .key_lane1   (key_lane1_west),
     .key_take    (key_take[2]),
     .key_lane    (key_lane[2]),
     .result_valid(result_valid[2]),
@@ -208,8 +212,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
     .scan_out    (scan_out[15:12]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_west),
+    .key_lane1   (key_lane1_west),
     .key_take    (key_take[3]),
     .key_lane    (key_lane[3]),
     .result_valid(result_valid[3]),
@@ -233,8 +237,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[19:16]),
     .scan_out    (scan_out[19:16]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_east),
+    .key_lane1   (key_lane1_east),
     .key_take    (key_take[4]),
     .key_lane    (key_lane[4]),
     .result_valid(result_valid[4]),
@@ -258,8 +262,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:20]),
     .scan_out    (scan_out[23:20]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_east),
+    .key_lane1   (key_lane1_east),
     .key_take    (key_take[5]),
     .key_lane    (key_lane[5]),
     .result_valid(result_valid[5]),
@@ -283,8 +287,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[27:24]),
     .scan_out    (scan_out[27:24]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_east),
+    .key_lane1   (key_lane1_east),
     .key_take    (key_take[6]),
     .key_lane    (key_lane[6]),
     .result_valid(result_valid[6]),
@@ -308,8 +312,8 @@ module cls_top (
     .scan_en     (scan_en),
     .scan_in     (scan_in[31:28]),
     .scan_out    (scan_out[31:28]),
-    .key_lane0   (key_lane0),
-    .key_lane1   (key_lane1),
+    .key_lane0   (key_lane0_east),
+    .key_lane1   (key_lane1_east),
     .key_take    (key_take[7]),
     .key_lane    (key_lane[7]),
     .result_valid(result_valid[7]),

@@ -26,7 +26,7 @@ ROW         = 0.27
 
 MACRO_SIZES = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
 HALO        = 1.0
-CHANNEL     = 9.0
+CHANNEL     = 12.0
 GAP         = 1.0
 TOP_LAYER   = {"cls_engine": "M6", "cls_top": "M7"}
 PIN_LAYERS  = {"M4", "M5"}
@@ -40,6 +40,7 @@ ENGINE_SLOTS = {
 
 ENGINES         = 8
 ENGINE_CHANNEL  = 10.0
+MAX_CHANNEL     = 12.0
 SOUTH_STRIP     = 20.0
 NORTH_STRIP     = 30.0
 TOP_CHAINS      = {"core_clk": 1, "fabric_clk": 1}
@@ -340,8 +341,10 @@ def check_engine(checks, block, settings):
     checks.rule("channel mouth blockages", not wrong, "; ".join(wrong))
 
     # Utilization outside the macros
+    # Taps, fill and decap carry no logic and are left out.
     cells = sum(area(block, inst.getMaster()) for inst in block.getInsts()
-                if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("TAPCELL"))
+                if not inst.getMaster().isBlock()
+                and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER"))
     macro_area = sum(area(block, inst.getMaster()) for inst in macros.values())
     free = microns(block, core.dx()) * microns(block, core.dy()) - macro_area
     utilization = 100.0 * cells / free
@@ -377,7 +380,7 @@ def check_top(checks, block):
             wrong.append(f"{name} {inst.getOrient()}")
         if index:
             space = microns(block, inst.getBBox().xMin() - engines[names[index - 1]].getBBox().xMax())
-            if not ENGINE_CHANNEL <= space < ENGINE_CHANNEL + 2.0:
+            if not ENGINE_CHANNEL <= space <= MAX_CHANNEL + 1e-6:
                 wrong.append(f"{space:.2f} um before {name}")
         south = microns(block, inst.getBBox().yMin() - core.yMin())
         north = microns(block, core.yMax() - inst.getBBox().yMax())

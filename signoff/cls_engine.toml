@@ -27,6 +27,8 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [power]
 workload = "test=workload"
+from_ns  = "full_load_from_ns"
+to_ns    = "full_load_to_ns"
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -1,7 +1,7 @@
 #------------------------------------------------------------------------------
 # cls_top.toml  Sign-off configuration of the top level
 #------------------------------------------------------------------------------
-include = "signoff/cls_top.limits.toml"
+include = ["signoff/cls_top.limits.toml", "signoff/cls_top.bumps.toml"]
 design  = "designs/cls_top.json"
 patience = 4
 
@@ -70,6 +70,8 @@ output_ns = [0.0, 5.0]
 
 [power]
 workload = "test=workload"
+from_ns  = "full_load_from_ns"
+to_ns    = "full_load_to_ns"
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -21,6 +21,7 @@ module cls_tb;
   localparam real FABRIC_PHASE  = 0.37;
   localparam real WATCHDOG_NS   = 150000.0;
   localparam int  TRIE_DELAY    = 10;
+  localparam int  IDLE_CYCLES   = 5000;
 
   // register offsets
   localparam logic [15:0] ADDR_STATUS  = 16'h0000;
@@ -230,6 +231,12 @@ module cls_tb;
   logic         action_either;
   logic [127:0] action_candidate;
   logic [127:0] engine_action     [0:ENGINES-1];
+
+  // action table written by the bench
+  logic         action_model;
+  logic [127:0] model_word        [0:255];
+  logic         model_parity      [0:255];
+  logic [31:0]  model_default;
 
   // result scoreboard
   logic         monitor_enable;
@@ -800,6 +807,13 @@ module cls_tb;
       first  = with_action(result, engine_action[engine]);
       second = action_either ? with_action(result, action_candidate) : first;
     end
+    if (action_model && result[43]) begin
+      if (model_parity[result[42:35]] != ^model_word[result[42:35]])
+        first = {result[49:44], 1'b0, 10'd0, model_default, 1'b1};
+      else
+        first = with_action(result, model_word[result[42:35]]);
+      second = first;
+    end
   endtask
 
   task automatic push_expect(input int lane, input int line, input logic [49:0] first,
@@ -972,6 +986,9 @@ module cls_tb;
     int  position;
     real mpps;
 
+    // The FIGURE lines bound the window for full-load power, which leaves
+    // out the table load before the traffic.
+    $display("FIGURE full_load_from_ns %0.3f", $realtime);
     start_traffic(TRAFFIC_LINE, 200 * 21, -1);
     rewrites = 0;
     position = 0;
@@ -980,6 +997,7 @@ module cls_tb;
       position = (position + 1) % base_count;
       rewrites++;
     end
+    $display("FIGURE full_load_to_ns %0.3f", $realtime);
     drain();
 
     mpps = burst_keys * 1000.0 / (burst_cycles * core_period_ns);
@@ -1516,6 +1534,26 @@ module cls_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // idle
+  //----------------------------------------------------------------------------
+  // Clocks run with both resets released and the tables left unloaded. The
+  // FIGURE lines bound the window for idle power, which starts once the
+  // core-reset hold has run out and holds no key and no bus transfer.
+  task automatic test_idle;
+    logic [31:0] status;
+
+    repeat (2 * LATENCY) @(negedge core_clk);
+    $display("FIGURE idle_from_ns %0.3f", $realtime);
+    repeat (IDLE_CYCLES) @(negedge core_clk);
+    $display("FIGURE idle_to_ns %0.3f", $realtime);
+
+    if (keys_accepted != 0)
+      fail($sformatf("%0d keys accepted in the idle run", keys_accepted));
+    read_status(status);
+    check_status(status, 5'b00111, 5'b00000, "after the idle window");
+  endtask
+
+  //----------------------------------------------------------------------------
   // parity
   //----------------------------------------------------------------------------
   task automatic test_parity;
@@ -1741,17 +1779,7 @@ module cls_tb;
   // dense
   //----------------------------------------------------------------------------
   task automatic test_dense;
-    logic [127:0] word;
-
-    // remaining action words
-    // Words that no key hits are written with random contents and good parity
-    // after the rule set, so that a write which disturbs the stored parity bit
-    // of another word shows in the keys that hit it.
-    for (int i = 0; i < 256; i++)
-      if (word_position[TABLE_ACTION][i] < 0) begin
-        word = {$urandom(), $urandom(), $urandom(), $urandom()};
-        run_command({make_command(OP_TABLE_WRITE, 0, ^word, TABLE_ACTION, i), word});
-      end
+    logic [159:0] entry;
 
     // line rate, then full rate
     start_traffic(TRAFFIC_LINE, -1, key_count);
@@ -1783,6 +1811,36 @@ module cls_tb;
     wait_traffic();
     drain();
     check_patch_readback();
+
+    // every action word in every engine
+    read_patch("dense_action");
+    if (dealt_since_reset % ENGINES != 0)
+      fail($sformatf("%0d keys since the core reset before the dense_action keys, not a multiple of %0d",
+                     dealt_since_reset, ENGINES));
+    apply_patch();
+    start_traffic(TRAFFIC_LINE, -1, key_count);
+    wait_traffic();
+    drain();
+
+    // action writes replayed backwards, inverted
+    // Inverting all 128 bits keeps the parity of the data, so every key now
+    // meets a parity error, and a parity flop that did not take its own
+    // word's new bit shows as a key without one.
+    for (int n = patch_count - 1; n >= 0; n--) begin
+      entry = patch_commands[n];
+      if (entry[159:158] != OP_TABLE_WRITE || entry[147:144] != TABLE_ACTION)
+        continue;
+      entry[148]   = ~entry[148];
+      entry[127:0] = ~entry[127:0];
+      run_command(entry);
+      model_word[entry[135:128]]   = entry[127:0];
+      model_parity[entry[135:128]] = entry[148];
+    end
+    model_default = base_commands[register_position[REG_DEFAULT]][31:0];
+    action_model  = 1'b1;
+    start_traffic(TRAFFIC_LINE, -1, key_count);
+    wait_traffic();
+    drain();
   endtask
 
   //----------------------------------------------------------------------------
@@ -1987,6 +2045,8 @@ module cls_tb;
     action_index        = 8'h00;
     action_either       = 1'b0;
     action_candidate    = 128'h0;
+    action_model        = 1'b0;
+    model_default       = 32'h0;
     monitor_enable      = 1'b0;
     results_checked     = 0;
     latency_max         = 0;
@@ -2064,7 +2124,7 @@ module cls_tb;
       case_name = "r8";
     else if (test_name == "dense")
       case_name = "dense";
-    else if (test_name == "parity" || test_name == "rewrite" || test_name == "ahb")
+    else if (test_name == "parity" || test_name == "rewrite" || test_name == "ahb" || test_name == "idle")
       case_name = "";
     else
       case_name = "small";
@@ -2097,6 +2157,8 @@ module cls_tb;
       test_dense();
     else if (test_name == "ahb")
       test_ahb();
+    else if (test_name == "idle")
+      test_idle();
     else
       fail($sformatf("unknown test %s", test_name));
 

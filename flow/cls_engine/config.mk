@@ -41,17 +41,18 @@ export ABC_AREA               = 0
 #-------------------------------------------------------------------------------
 # Floorplan
 #-------------------------------------------------------------------------------
-# Two facing pairs of 16.72 um macros with 9 um channels and a 1 um gap give
-# 85.88 um, rounded up to 1591 sites of 0.054 um. Three tiers of 84 um macros
-# are stacked between four register bands. The height for 52% standard-cell
-# utilization outside the macros is
-#   (cell area / 0.52 + macro area) / width = (3259 / 0.52 + 14747) / 85.914
-#   = 244.6 um
-# with the scan netlist's cell area at the floorplan (the floorplan log prints
-# it) and 10 x 16.72 x 84 + 16.72 x 42 um2 of macros. That is less than the
-# tiers and four bands of 4.32 um need, 269.28 um, so the macro stack sets the
-# height, rounded up to 998 rows, and the utilization is 39%.
-export ENGINE_WIDTH    = 85.914
+# Two facing pairs of 16.72 um macros with 12 um channels and a 1 um gap give
+# 91.88 um, rounded up to 1702 sites of 0.054 um. With 9 um channels (85.91 um)
+# the placed cells filled 63% of the free area and global routing kept 18,000
+# tracks of overflow beside the flop tables (run R10). Three tiers of 84 um
+# macros are stacked between four register bands, which need 269.28 um, more
+# than the height for 52% standard-cell utilization outside the macros
+#   (cell area / 0.52 + macro area) / width = (3259 / 0.52 + 14747) / 91.908
+#   = 228.7 um
+# with the scan netlist's cell area at the floorplan and 10 x 16.72 x 84 +
+# 16.72 x 42 um2 of macros. The macro stack sets the height, rounded up to 998
+# rows.
+export ENGINE_WIDTH    = 91.908
 export ENGINE_HEIGHT   = 269.46
 
 # The die adds four rows above and below the core, so that the outer rails keep
@@ -86,6 +87,32 @@ export SCAN_CHAINS         = core_clk scan_in[0] scan_out[0] \
                              core_clk scan_in[1] scan_out[1] \
                              core_clk scan_in[2] scan_out[2] \
                              core_clk scan_in[3] scan_out[3]
+
+#-------------------------------------------------------------------------------
+# Clocking
+#-------------------------------------------------------------------------------
+# The SRAM clock pins join the register tree after it is built, and the port
+# budgets are read again against it before the one timing repair of the stage.
+export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
+export CLS_SDC                = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is 4 to 6 ps worse in flat timing than in the engine alone.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+#-------------------------------------------------------------------------------
+# Routing
+#-------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER      = M2
+export PRE_GLOBAL_ROUTE_TCL   = $(CLS_SCRIPTS)/route_layers.tcl
+
+#-------------------------------------------------------------------------------
+# Finishing
+#-------------------------------------------------------------------------------
+# The fakeram macros have no layout of their own.
+export GDS_ALLOW_EMPTY        = fakeram.*
 
 #-------------------------------------------------------------------------------
 # Views

@@ -83,3 +83,27 @@ export SCAN_BAND           = 10.8
 # pass through the engines' own ports.
 export SCAN_CHAINS         = core_clk   scan_in[32] scan_out[32] \
                              fabric_clk scan_in[33] scan_out[33]
+
+#-------------------------------------------------------------------------------
+# Clocking
+#-------------------------------------------------------------------------------
+# The tree builder balances the engines' clock pins by the insertion delay of
+# their timing views. The port budgets are read again against the built tree
+# before the one timing repair of the stage.
+export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
+export CLS_SDC                = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+#-------------------------------------------------------------------------------
+# Routing
+#-------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER      = M2
+
+#-------------------------------------------------------------------------------
+# Finishing
+#-------------------------------------------------------------------------------
+export ADDITIONAL_GDS         = $(ENGINE_VIEW)/6_final.gds
+export PRE_FINAL_REPORT_TCL   = $(CLS_SCRIPTS)/final_layers.tcl

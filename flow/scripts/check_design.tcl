@@ -36,6 +36,12 @@ foreach line [split $messages "\n"] {
 # clock gate whose SE is held, so the gated registers are unclocked there and
 # only the names of the shift constraints are checked.
 if {$mode ne "shift"} {
+  # The flow SDC leaves scan_en without an input delay on purpose. It gets one
+  # here so that every other input is still held to the rule.
+  if {$mode eq "flow"} {
+    set_input_delay -clock core_clk 0 [get_ports scan_en]
+  }
+
   utl::teeStringBegin
   check_setup -no_input_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set messages [string trim [utl::teeStringEnd]]

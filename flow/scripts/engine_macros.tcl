@@ -30,7 +30,7 @@ set slots {
 }
 set slot_of [dict create]
 foreach {wrapper tier column} $slots { dict set slot_of $wrapper [list $tier $column] }
-set channel 9.0
+set channel 12.0
 set gap     1.0
 set halo    $::env(MACRO_HALO)
 set mouth   4.32

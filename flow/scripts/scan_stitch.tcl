@@ -1,5 +1,5 @@
 #-------------------------------------------------------------------------------
-# scan_stitch.tcl  Scan chains by clock domain and location
+# scan_stitch.tcl  Scan chains by clock domain, branch and location
 #-------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -82,10 +82,8 @@ proc scan_connect_output {block name net} {
 #-------------------------------------------------------------------------------
 # Chains
 #-------------------------------------------------------------------------------
-# Each clock's scan flops are cut into one vertical strip per chain, ordered by
-# the x of the chains' scan_in pins. A chain runs down the west half of its
-# strip and back up the east half, snaking across bands of SCAN_BAND um, so
-# that it starts and ends at the north edge where the scan pins are.
+# Each clock's scan flops are ordered by clock branch and location and cut
+# into chains of equal length, taken by the scan_in pins from west to east.
 set chains [dict create]
 foreach {clock scan_in scan_out} $::env(SCAN_CHAINS) {
   dict lappend chains $clock [list $scan_in $scan_out]
@@ -100,6 +98,12 @@ dict for {clock ports} $chains {
   }
   if {![llength $flops]} { utl::error FLW 924 "No scan flops on $clock" }
 
+  # Chains hold no lockup latches, so every flop on them must share one edge.
+  set falling [lsearch -all -glob [lmap inst $flops { [$inst getMaster] getName }] SDFL*]
+  if {[llength $falling]} {
+    utl::error FLW 925 "[llength $falling] falling-edge scan flops on $clock would need lockup latches"
+  }
+
   # Chains west to east by their scan_in pins
   set keyed {}
   foreach pair $ports {
@@ -108,22 +112,46 @@ dict for {clock ports} $chains {
   }
   set ports [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
 
-  # Strips of equal flop count
-  set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_center $inst] 0] $inst }]]
+  # Clock branches
+  # A chain passes from one clock branch to the next only once, because the
+  # tree balances gated branches coarsely and every scan path between two of
+  # them needs hold buffers. Branches follow a snake of wide bands over the
+  # die by their centroids, and the flops of a branch a snake of their own.
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set wide [expr {4 * $band}]
+  set keyed {}
+  dict for {name members} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [scan_center $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set row [expr {([$die yMax] - $y) / $wide}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $members]
+  }
+  set order {}
+  set from_top 1
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[scan_snake [lindex $item 2] $band $from_top [$die yMax] [$die yMin]]
+    set from_top [expr {!$from_top}]
+  }
+  puts "Scan flops on $clock: [llength $order] in [dict size $branches] clock branches"
+
+  # Chains of equal flop count along that order
   set count [llength $ports]
-  set total [llength $by_x]
+  set total [llength $order]
+  set whole $order
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last  [expr {($chain + 1) * $total / $count - 1}]
-    set strip [lmap item [lrange $by_x $first $last] { lindex $item 1 }]
-    set middle [lindex [lindex $by_x [expr {($first + $last) / 2}]] 0]
-    set west {}
-    set east {}
-    foreach inst $strip {
-      if {[lindex [scan_center $inst] 0] <= $middle} { lappend west $inst } else { lappend east $inst }
-    }
-    set order [concat [scan_snake $west $band 1 [$die yMax] [$die yMin]] \
-                      [scan_snake $east $band 0 [$die yMax] [$die yMin]]]
+    set order [lrange $whole $first $last]
 
     lassign [lindex $ports $chain] scan_in scan_out
     set previous [scan_port_net $block $scan_in]

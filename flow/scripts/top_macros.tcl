@@ -35,7 +35,7 @@ if {[lsort -integer [dict keys $engines]] ne {0 1 2 3 4 5 6 7}} {
 set width [expr {double([[[dict get $engines 0] getMaster] getWidth]) / $dbu}]
 set step  [expr {ceil(($width + $::env(TOP_CHANNEL)) / $pitch_x) * $pitch_x}]
 set west  [expr {ceil(($core_x + $::env(TOP_SIDE)) / $pitch_x) * $pitch_x}]
-set south [expr {ceil(($core_y + $::env(TOP_SOUTH)) / $pitch_y) * $pitch_y}]
+set south [expr {round(($core_y + $::env(TOP_SOUTH)) / $pitch_y) * $pitch_y}]
 set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
 
 foreach index [lsort -integer [dict keys $engines]] {

@@ -7,9 +7,9 @@ SIGNOFF ?= signoff
 JOBS    ?= 6
 export TMPDIR := /tmp
 
-# CI builds the top's synthesis on the placed engine's views.
+# CI builds the top's synthesis on the views of the engine's floorplan.
 ifneq ($(filter test early-top,$(MAKECMDGOALS)),)
-ENGINE_VIEW_SOURCE ?= 3_place
+ENGINE_VIEW_SOURCE ?= 2_floorplan
 endif
 
 include flow/flow.mk

@@ -671,6 +671,12 @@ global placement. Clock gates take ``scan_en`` as their test enable. The 34
 chains are formed by clock domain: four ``core_clk`` chains in every engine,
 and one ``core_clk`` chain and one ``fabric_clk`` chain in the top. Their
 numbering at the ports is given in the Interface Specification, section 8.
+Within a domain the flops are ordered by clock branch (the net at their clock
+pin before the tree is built) and then by location, and the order is cut into
+chains of equal length. A chain therefore passes from one gated branch to the
+next only once, because every scan path between two branches needs hold
+buffers for the skew between them (run R11). The chains hold no lockup
+latches, and every flop on them samples on the rising edge.
 
 9.3 Clock tree
 --------------
@@ -679,8 +685,11 @@ numbering at the ports is given in the Interface Specification, section 8.
 feeds the clock pin of every engine and the register groups of the top. The
 top's tree is balanced against the clock-port latency of the engine that its
 timing views give. Inside the engine, the SRAM clock pins are on the register
-tree, and each clock gate is placed with its registers. ``fabric_clk`` feeds
-only the fabric domain in the north strip.
+tree, and each clock gate is placed with its registers. The tree builder
+would put the SRAMs on a tree of their own, so their clock pins are taken off
+the clock net before the tree is built and joined afterwards to the nearest
+leaf net of the ungated tree, ahead of every clock gate. ``fabric_clk`` feeds only the fabric domain
+in the north strip.
 
 10 Budgets and Derivations
 ==========================

@@ -101,10 +101,12 @@ ENGINE_CHECK_FILES = $(ENGINE_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
                      $(CLS_ROOT)/scripts/check_floorplan.py \
                      $(CLS_ROOT)/constraints/cls_engine.func.sdc \
                      $(CLS_ROOT)/constraints/cls_engine.shift.sdc
-# The top is built on the finished engine's views. The placed engine's views
-# serve the top's synthesis in CI.
+# The top is built on the finished engine's views. In CI the views of the
+# engine's floorplan, whose Liberty has every port and arc but whose LEF has no
+# pin shapes, serve the top's synthesis beside the engine's placement.
 ENGINE_VIEW_SOURCE ?= 6_final
-ENGINE_VIEW_STAGE   = $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),place,final)
+ENGINE_VIEW_STAGE   = $(or $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),floorplan), \
+                           $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),place),final)
 
 ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl

@@ -108,6 +108,12 @@ export SETUP_SLACK_MARGIN     = 5
 export MIN_ROUTING_LAYER      = M2
 export PRE_GLOBAL_ROUTE_TCL   = $(CLS_SCRIPTS)/route_layers.tcl
 
+# The clock nets of the flop tables take detours on global routing, and the
+# hold misses that they leave on setup-critical select paths can't be repaired
+# with buffers. Repair after global routing is left out, so that the layout
+# is finished and its misses are judged on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 #-------------------------------------------------------------------------------
 # Finishing
 #-------------------------------------------------------------------------------

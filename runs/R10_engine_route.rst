@@ -6,7 +6,8 @@
 R10 Engine global route with 9 um channels
 ==========================================
 
-The engine was taken from synthesis through the clock tree on 8 threads, with
+The engine was taken from synthesis through the clock tree on 8 threads, on
+the uncommitted flow changes that commit 526e1f5 later carried, with
 the flow SDC that leaves ``scan_en`` untimed, the SRAM clock pins joined to
 the register tree after it was built, and one timing repair after the tree
 against the port budgets of the built tree.

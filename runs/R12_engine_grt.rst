@@ -37,6 +37,12 @@ protocol-table word register to that select register read:
 
 The branch behind the label clock gate runs through three delay buffers that
 the tree builder put ahead of the gate, and its far leaf cluster is wide
-enough for a 118 ps slew. The run was stopped. The tree is now built with
-sink clusters of at most 16 sinks and 25 um and with equal depth below the
-clock gates (``-balance_levels``), at both levels.
+enough for a 118 ps slew. On the global routes of the congested flop tables
+the skew grew further. The run was stopped.
+
+A tree built with sink clusters of at most 16 sinks and 25 um and with
+``-balance_levels`` came out identical, to the picosecond, so those settings
+were dropped again. The engine now goes through global routing without the
+incremental repair, so that the layout is finished and the hold misses are
+judged on extracted parasitics at sign-off. A fix of the flop-table clock
+branches is open.

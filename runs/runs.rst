@@ -9,9 +9,9 @@ Runs
 Each run that decided something is listed in the following table, with a
 record of its own. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and 25 ps of setup uncertainty. The SRAMs have a typical view only, so
-every slack that crosses an SRAM is an estimate. Hold is at the fast corner
-before any hold repair. Overflow and DRC counts come with routing, which no
-run has reached yet.
+every slack that crosses an SRAM is an estimate. Hold is at the fast corner,
+before any hold repair for the placed runs and after the repair of the stage
+for the later ones. Overflow is that of the last global-routing round.
 
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 Run    Commit       Level     Stage reached        WNS (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Cell area
@@ -25,10 +25,18 @@ R06    69eabc2      top       RTL mutants          --        --          --     
 R07    ff60475      top       RTL mutants          --        --          --          --        --     --
 R08    4375144      engine    detailed placement   -11.8     -22.5       -14.3       --        --     3,385 um2
 R09    4375144      top       detailed placement   -373.6    -159,892.6  2.7         --        --     1,211 um2
+R10    92aed31+     engine    global route         -27.7     --          10.0        18,812    --     --
+R11    526e1f5      engine    clock tree           5.2       --          10.0        --        --     3,962 um2
+R12    526e1f5      engine    global route         -32.9     -48.9       -177.7      0         --     4,192 um2
+R13    526e1f5      top       clock tree           -318.7    -13,224.9   -49.6       --        --     2,172 um2
+R14    526e1f5      engine    detailed route       -169.0    -8,887.7    --          0         --     4,192 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
-and -37.2 ps of WNS. The top's cell area excludes the eight engines.
+and -37.2 ps of WNS. The top's cell area excludes the eight engines. R10 ran
+on the uncommitted flow changes of commit 526e1f5 with 9 um channels, and its
+slack is that after the tree. The cell areas of R11 to R13 are the design
+area less the macros.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -39,3 +47,8 @@ and -37.2 ps of WNS. The top's cell area excludes the eight engines.
 * R07_top_mutants.rst: third mutant draw, all caught, in the CI run on a fresh clone.
 * R08_engine_place.rst: misc select in two steps, engine placed in the CI run.
 * R09_top_place.rst: top placed again; the scan_en tree of the flow SDC dominates.
+* R10_engine_route.rst: global routing with 9 um channels stopped on overflow.
+* R11_engine_cts.rst: clock tree with 12 um channels, scan chains by clock branch.
+* R12_engine_grt.rst: global routing converged, hold repair stopped on clock skew.
+* R13_top_cts.rst: top through the clock tree, stopped at pin access.
+* R14_engine_route.rst: engine routed without the repair after global routing.

@@ -17,9 +17,12 @@ north-east slot.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed at the slow corner. Clock trees, routing, GDS and the whole sign-off
-run come next. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The engine has been taken through its clock
+tree and global routing, and its first detailed routing was under way when
+this state was recorded (runs R10 to R12). The top has been placed and has a
+clock tree, but its global routing stops on pin access at an engine pin (run
+R13). No level has a GDS or a whole `signoff` run yet. Every open item stands
+in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -29,20 +32,26 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475 |
-| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07, commit ff60475 |
-| Core clock | 800 ps at SS, 0.63 V, 100 C | engine placed WNS -11.8 ps (global placement -37.2 ps) | R08, commit 4375144 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | top placed WNS -373.6 ps on the flow SDC's scan-enable tree (not timed at sign-off); functional worst and boundary -27.1 ps (key highway to u_engine7) | R09, commit 4375144 |
-| Engine cells | 20,000 estimated | 17,864 synthesized, 18,967 placed (address label width 6) | R08, commit 4375144 |
-| Top cells | 12,000 estimated | 4,867 synthesized, 7,699 placed | R05, commit 645ba94 |
-| Engine utilization | 52% outside macros at RTL freeze | 40.8% at placement | R08, commit 4375144 |
-| SLVT share | at most 32% of cells | 0.0% at placement | R08, commit 4375144 |
+| Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
+| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +5.2 ps setup after the clock tree; -32.9 ps setup and -177.7 ps hold on global-route parasitics, from clock skew in the flop tables | R11, R12, R14, commit 526e1f5 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -157.1 ps on a scan input that sign-off doesn't time; functional worst -35.5 ps (engine cfg_rdata to the table sequencer); the key highway is off the list | R13, commit 526e1f5 |
+| Engine cells | 20,000 estimated | 17,864 synthesized, 19,288 placed | R08, R11 |
+| Top cells | 12,000 estimated | 4,867 synthesized, 8,041 placed | R05, R13 |
+| Engine utilization | 52% outside macros at RTL freeze | 34.0% at placement with 12 um channels (40.8% with 9 um) | R11, R08 |
+| SLVT share | at most 32% of cells | engine 0.8% after the clock tree (`scripts/cell_share.py`) | R11 |
+| Gated flops | at least 90% | engine 99.3% (5,154 of 5,189) after the clock tree (`scripts/cell_share.py`) | R11 |
 | Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
-| Engine channels | at most 12 um between engines | 10 um between engines, 9 um between facing SRAMs | floorplan scripts |
-| Mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30) and 100% (20 of 20) | R07, commit ff60475 |
+| Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit 526e1f5; engine draw of the bench of that commit |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% before the dense action case | CI run of commit 526e1f5; engine run of its parent |
 
-Idle power, the share of gated flops, IR drop, skew and insertion delay are
-measured from the routed design and are not reported yet.
+Idle power, IR drop, skew and insertion delay are measured from the routed
+design by `make own-checks` and `signoff` and are not reported yet. The
+engine's outline is set by its three SRAM tiers: 52% outside the macros would
+need a height of about 229 um at the placed cell area, less than the 269.28
+um that the tiers and register bands take. The outlines are therefore not
+frozen yet, and neither is the RTL.
 
 ## Tools
 

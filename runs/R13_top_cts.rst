@@ -45,11 +45,16 @@ Global routing then stopped before routing, in pin access:
 
    [ERROR DRT-0073] No access point for u_engine0/cfg_word[1] (cls_engine).
 
-The pin is an M5 rectangle of 0.024 x 0.084 um on the engine's north edge, on
-an M5 track of the top, with no top shape within 1 um but an M7 strap. A
-probe with an abstract of the engine that keeps its real obstructions in
-place of the whole-area blockage crashed while the design was read
-(``odb::dbTechVia::getTopLayer``). The cause is open, as are the top's clock
-trunk (the plan's own trunk in the north strip, balanced to the engines'
-latency, instead of the stock macro tree) and the scan-input budget of the
-flow SDC.
+The pin is an M5 rectangle of 0.024 x 0.084 um on the engine's north edge,
+on an M5 track of the top, with no top shape within 1 um but an M7 strap. The
+engine's abstract shows the cause. The engine's M5 straps are extended to the
+die edge, where they end in 0.12 x 0.024 um supply rectangles, and the pin
+placer put signal pins beside them: 23 of the 406 M5 signal pins lie within
+0.024 um of one, and ``cfg_word[1]`` (16.608 to 16.632 um) touches the VDD
+rectangle at 16.632 to 16.752 um. A probe with an abstract that keeps the
+engine's real obstructions crashed while the design was read
+(``odb::dbTechVia::getTopLayer``). The engine's M5 straps must stop short of
+the die edge, or the pin placer keep off their tracks, and the engine must
+be built again from its floorplan. The top's clock trunk (the plan's own
+trunk in the north strip, balanced to the engines' latency, instead of the
+stock macro tree) and the scan-input budget of the flow SDC are open too.

@@ -98,6 +98,11 @@ export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_SDC                = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The tree builder took the clock gates for macros and padded some of them
+# with delay chains for the latency of their branches, which left a flop-table
+# select branch 110 ps behind the words that feed it (run R12).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
 # Hold is 4 to 6 ps worse in flat timing than in the engine alone.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5
@@ -107,12 +112,6 @@ export SETUP_SLACK_MARGIN     = 5
 #-------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = M2
 export PRE_GLOBAL_ROUTE_TCL   = $(CLS_SCRIPTS)/route_layers.tcl
-
-# The clock nets of the flop tables take detours on global routing, and the
-# hold misses that they leave on setup-critical select paths can't be repaired
-# with buffers. Repair after global routing is left out, so that the layout
-# is finished and its misses are judged on extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 #-------------------------------------------------------------------------------
 # Finishing

@@ -4,7 +4,8 @@
 
 # Register tree leaves
 # Leaves are the nets reached from a root through tree buffers alone that drive
-# a clock gate or a register, so a gated branch never clocks an SRAM.
+# a register, so that a gated branch never clocks an SRAM, and neither does a
+# delay chain that the tree builder put ahead of a clock gate.
 proc register_leaves {root} {
   set leaves {}
   set pending [list $root]
@@ -18,7 +19,7 @@ proc register_leaves {root} {
       if {[string match BUFx* [$master getName]]} {
         set output [[$load getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-      } else {
+      } elseif {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
         incr sinks
       }
     }

@@ -13,30 +13,31 @@ every slack that crosses an SRAM is an estimate. Hold is at the fast corner,
 before any hold repair for the placed runs and after the repair of the stage
 for the later ones. Overflow is that of the last global-routing round.
 
-=====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
-Run    Commit       Level     Stage reached        WNS (ps)  TNS (ps)    Hold (ps)   Overflow  DRC    Cell area
-=====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
-R01    92cfc44      engine    detailed placement   6.2       0.0         -16.1       --        --     3,398 um2
-R02    7fee703      engine    detailed placement   -2.2      -2.6        -13.0       --        --     3,386 um2
-R03    dde448b      top       RTL bench            --        --          --          --        --     --
-R04    dde448b      top       RTL mutants          --        --          --          --        --     --
-R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5         --        --     1,217 um2
-R06    69eabc2      top       RTL mutants          --        --          --          --        --     --
-R07    ff60475      top       RTL mutants          --        --          --          --        --     --
-R08    4375144      engine    detailed placement   -11.8     -22.5       -14.3       --        --     3,385 um2
-R09    4375144      top       detailed placement   -373.6    -159,892.6  2.7         --        --     1,211 um2
-R10    92aed31+     engine    global route         -27.7     --          10.0        18,812    --     --
-R11    526e1f5      engine    clock tree           5.2       --          10.0        --        --     3,962 um2
-R12    526e1f5      engine    global route         -32.9     -48.9       -177.7      0         --     4,192 um2
-R13    526e1f5      top       clock tree           -318.7    -13,224.9   -49.6       --        --     2,172 um2
-R14    526e1f5      engine    detailed route       -169.0    -8,887.7    --          0         --     4,192 um2
-=====  ===========  ========  ===================  ========  ==========  ==========  ========  =====  ===========
+=====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
+Run    Commit       Level     Stage reached        WNS (ps)  TNS (ps)    Hold (ps)   Overflow  DRC      Cell area
+=====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
+R01    92cfc44      engine    detailed placement   6.2       0.0         -16.1       --        --       3,398 um2
+R02    7fee703      engine    detailed placement   -2.2      -2.6        -13.0       --        --       3,386 um2
+R03    dde448b      top       RTL bench            --        --          --          --        --       --
+R04    dde448b      top       RTL mutants          --        --          --          --        --       --
+R05    645ba94      top       detailed placement   -33.4     -6,836.4    1.5         --        --       1,217 um2
+R06    69eabc2      top       RTL mutants          --        --          --          --        --       --
+R07    ff60475      top       RTL mutants          --        --          --          --        --       --
+R08    4375144      engine    detailed placement   -11.8     -22.5       -14.3       --        --       3,385 um2
+R09    4375144      top       detailed placement   -373.6    -159,892.6  2.7         --        --       1,211 um2
+R10    92aed31+     engine    global route         -27.7     --          10.0        18,812    --       --
+R11    526e1f5      engine    clock tree           5.2       --          10.0        --        --       3,962 um2
+R12    526e1f5      engine    global route         -32.9     -48.9       -177.7      0         --       4,192 um2
+R13    526e1f5      top       clock tree           -318.7    -13,224.9   -49.6       --        --       2,172 um2
+R14    e8661e3      engine    detailed route       -169.0    -8,887.7    --          0         23,218   4,192 um2
+=====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
 and -37.2 ps of WNS. The top's cell area excludes the eight engines. R10 ran
 on the uncommitted flow changes of commit 526e1f5 with 9 um channels, and its
-slack is that after the tree. The cell areas of R11 to R13 are the design
-area less the macros.
+slack is that after the tree. The cell areas of R11 to R14 are the design
+area less the macros. The DRC count of R14 is the router's, after its first
+round. R14's slack is on global-route parasitics before any repair.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.

@@ -18,11 +18,13 @@ north-east slot.
 ## Status
 
 The design is not signed off. The engine has been taken through its clock
-tree and global routing, and its first detailed routing was under way when
-this state was recorded (runs R10 to R12). The top has been placed and has a
-clock tree, but its global routing stops on pin access at an engine pin (run
-R13). No level has a GDS or a whole `signoff` run yet. Every open item stands
-in `signoff/pending` with its figure.
+tree and global routing, and its first detailed routing was stopped in its
+second round with 18,419 router violations (runs R10 to R14). The top has been
+placed and has a clock tree, but its global routing stops on pin access at an
+engine pin whose neighbour is the end of an engine supply strap (run R13).
+The flow has been changed for each cause that these runs showed, and no level
+has a GDS or a whole `signoff` run yet. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets
 
@@ -34,7 +36,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +5.2 ps setup after the clock tree; -32.9 ps setup and -177.7 ps hold on global-route parasitics, from clock skew in the flop tables | R11, R12, R14, commit 526e1f5 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +5.2 ps setup after the clock tree; -32.9 ps setup and -177.7 ps hold on global-route parasitics, from clock skew in the flop tables; -169.0 ps without the repair after global routing | R11, R12 (commit 526e1f5), R14 (commit e8661e3) |
 | Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -157.1 ps on a scan input that sign-off doesn't time; functional worst -35.5 ps (engine cfg_rdata to the table sequencer); the key highway is off the list | R13, commit 526e1f5 |
 | Engine cells | 20,000 estimated | 17,864 synthesized, 19,288 placed | R08, R11 |
 | Top cells | 12,000 estimated | 4,867 synthesized, 8,041 placed | R05, R13 |

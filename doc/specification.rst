@@ -617,9 +617,12 @@ each channel, to keep the entrances free for the staged buses and the loop
 logic.
 
 The power grid uses the M1 and M2 rails of the standard-cell rows, M5 straps
-over the whole engine and M6 straps. The macros block only M1 to M4, and their
-M4 supply rails are joined from M5. The supply pins of the engine are on M6.
-Engine signals route on M1 to M6.
+over the whole core and M6 straps. The macros block only M1 to M4, and their
+M4 supply rails are joined from M5. The supply pins of the engine are on M6,
+whose straps reach the die edge. The M5 straps end at the core, 1.08 um inside
+the north and south die edges, because at the edge they ended in supply shapes
+beside the M5 signal pins and left some of those pins without access from the
+top (run R13). Engine signals route on M1 to M6.
 
 8 Top Floorplan
 ===============
@@ -688,7 +691,9 @@ timing views give. Inside the engine, the SRAM clock pins are on the register
 tree, and each clock gate is placed with its registers. The tree builder
 would put the SRAMs on a tree of their own, so their clock pins are taken off
 the clock net before the tree is built and joined afterwards to the nearest
-leaf net of the ungated tree, ahead of every clock gate. ``fabric_clk`` feeds only the fabric domain
+leaf net of the ungated tree that clocks registers. The clock gates get no
+delay padding for the latency of their branches, which had left a flop-table
+select branch 110 ps behind the table words that feed it (run R12). ``fabric_clk`` feeds only the fabric domain
 in the north strip.
 
 10 Budgets and Derivations

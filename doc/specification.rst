@@ -691,9 +691,7 @@ timing views give. Inside the engine, the SRAM clock pins are on the register
 tree, and each clock gate is placed with its registers. The tree builder
 would put the SRAMs on a tree of their own, so their clock pins are taken off
 the clock net before the tree is built and joined afterwards to the nearest
-leaf net of the ungated tree that clocks registers. The clock gates get no
-delay padding for the latency of their branches, which had left a flop-table
-select branch 110 ps behind the table words that feed it (run R12). ``fabric_clk`` feeds only the fabric domain
+leaf net of the ungated tree that clocks registers. ``fabric_clk`` feeds only the fabric domain
 in the north strip.
 
 10 Budgets and Derivations

@@ -98,11 +98,6 @@ export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_SDC                = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# The tree builder took the clock gates for macros and padded some of them
-# with delay chains for the latency of their branches, which left a flop-table
-# select branch 110 ps behind the words that feed it (run R12).
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
-
 # Hold is 4 to 6 ps worse in flat timing than in the engine alone.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 5

@@ -30,6 +30,7 @@ R11    526e1f5      engine    clock tree           5.2       --          10.0   
 R12    526e1f5      engine    global route         -32.9     -48.9       -177.7      0         --       4,192 um2
 R13    526e1f5      top       clock tree           -318.7    -13,224.9   -49.6       --        --       2,172 um2
 R14    e8661e3      engine    detailed route       -169.0    -8,887.7    --          0         23,218   4,192 um2
+R15    4de0fe0      engine    clock tree           5.4       --          -57.7       --        --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -53,3 +54,4 @@ round. R14's slack is on global-route parasitics before any repair.
 * R12_engine_grt.rst: global routing converged, hold repair stopped on clock skew.
 * R13_top_cts.rst: top through the clock tree, stopped at pin access.
 * R14_engine_route.rst: engine routed without the repair after global routing.
+* R15_engine_cts.rst: M5 straps at the core; clock gates without padding made hold worse.

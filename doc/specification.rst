@@ -621,8 +621,8 @@ over the whole core and M6 straps. The macros block only M1 to M4, and their
 M4 supply rails are joined from M5. The supply pins of the engine are on M6,
 whose straps reach the die edge. The M5 straps end at the core, 1.08 um inside
 the north and south die edges, because at the edge they ended in supply shapes
-beside the M5 signal pins and left some of those pins without access from the
-top (run R13). Engine signals route on M1 to M6.
+that touched or stood within one spacing of 23 of the M5 signal pins (run
+R13). Engine signals route on M1 to M6.
 
 8 Top Floorplan
 ===============

@@ -111,7 +111,7 @@ ENGINE_VIEW_STAGE   = $(or $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),floo
 ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
-ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key
+ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py
 
 $(eval $(call stage_key,cls_engine,synth,$(ENGINE_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
 $(eval $(call stage_key,cls_engine,floorplan,$(ENGINE_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
@@ -153,12 +153,14 @@ $(ENGINE_BUILD)/final.done: $(ENGINE_BUILD)/final.key $(ENGINE_BUILD)/route.done
 	@touch $@
 
 # Each corner's view is written in a session of its own. With several corners
-# loaded, the fast view gets the slow clock-to-output.
+# loaded, the fast view gets the slow clock-to-output. The LEF's blockage is
+# then notched over the edge pins.
 $(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).done
 	@$(call timed,cls_engine,views,\
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow) do-generate_abstract && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast) do-generate_abstract && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typ) do-generate_abstract)
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typ) do-generate_abstract \
+	  $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),,&& $(FLOW_PYTHON) $(SCRIPTS)/engine_abstract.py $(ENGINE_RESULT)/cls_engine.lef))
 	@touch $@
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views engine

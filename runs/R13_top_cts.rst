@@ -47,14 +47,25 @@ Global routing then stopped before routing, in pin access:
 
 The pin is an M5 rectangle of 0.024 x 0.084 um on the engine's north edge,
 on an M5 track of the top, with no top shape within 1 um but an M7 strap. The
-engine's abstract shows the cause. The engine's M5 straps are extended to the
-die edge, where they end in 0.12 x 0.024 um supply rectangles, and the pin
-placer put signal pins beside them: 23 of the 406 M5 signal pins lie within
-0.024 um of one, and ``cfg_word[1]`` (16.608 to 16.632 um) touches the VDD
-rectangle at 16.632 to 16.752 um. A probe with an abstract that keeps the
-engine's real obstructions crashed while the design was read
-(``odb::dbTechVia::getTopLayer``). The engine's M5 straps must stop short of
-the die edge, or the pin placer keep off their tracks, and the engine must
-be built again from its floorplan. The top's clock trunk (the plan's own
-trunk in the north strip, balanced to the engines' latency, instead of the
-stock macro tree) and the scan-input budget of the flow SDC are open too.
+engine's M5 straps were extended to the die edge, where they ended in 0.12 x
+0.024 um supply rectangles, and 23 of the 406 M5 signal pins lay within 0.024
+um of one (``cfg_word[1]`` touched the VDD rectangle at 16.632 um). The
+straps now end at the core. Probes then placed the top's IO pins on its
+floorplan and ran pin access alone:
+
+.. code-block:: text
+
+   engine of R15 (M5 straps at the core)         No access point for u_engine0/cfg_word[1]
+   M5 blockage notched over each edge pin         No access point for u_engine0/cfg_word[1]
+   M5 and M6 blockages 0.3 um short of the edges  no engine pin reported
+   M1 to M6 blockages 0.3 um short of the edges   no engine pin reported
+
+(The only other message, for a full adder of the top, comes from the
+unlegalized cells of that step.) The abstract's blockage over the whole
+engine, pins included, is the cause. ``flow/scripts/engine_abstract.py`` now
+ends the M5 and M6 blockages 0.3 um short of the north and south edges of the
+engine's views. Whether the engine's own M5 and M6 wires in those strips meet
+the top's wires is for the top's DRC to show. The top's clock trunk (the
+plan's own trunk in the north strip, balanced to the engines' latency,
+instead of the stock macro tree) and the scan-input budget of the flow SDC
+are open.

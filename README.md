@@ -20,8 +20,9 @@ north-east slot.
 The design is not signed off. The engine has been taken through its clock
 tree and global routing, and its first detailed routing was stopped in its
 second round with 18,419 router violations (runs R10 to R14). The top has been
-placed and has a clock tree, but its global routing stops on pin access at an
-engine pin whose neighbour is the end of an engine supply strap (run R13).
+placed and has a clock tree, but its global routing stopped on pin access at
+the engine's edge pins, which the engine's abstract covered with its blockage
+(run R13).
 The flow has been changed for each cause that these runs showed, and no level
 has a GDS or a whole `signoff` run yet. Every open item stands in
 `signoff/pending` with its figure.

@@ -106,7 +106,8 @@ ENGINE_CHECK_FILES = $(ENGINE_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
 # pin shapes, serve the top's synthesis beside the engine's placement.
 ENGINE_VIEW_SOURCE ?= 6_final
 ENGINE_VIEW_STAGE   = $(or $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),floorplan), \
-                           $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),place),final)
+                           $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),place), \
+                           $(if $(filter 4_cts,$(ENGINE_VIEW_SOURCE)),cts),final)
 
 ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl

@@ -91,8 +91,11 @@ export SCAN_CHAINS         = core_clk scan_in[0] scan_out[0] \
 #-------------------------------------------------------------------------------
 # Clocking
 #-------------------------------------------------------------------------------
-# The SRAM clock pins join the register tree after it is built, and the port
-# budgets are read again against it before the one timing repair of the stage.
+# The macros' clock pins (SRAMs, engines) get a trunk of their own, and the
+# earlier of the macros' registers and the flops is delayed at the clock port
+# until their mean arrivals meet (cts_prepare.tcl, cts_finish.tcl). The port
+# budgets are read again against the built tree before the one timing repair
+# of the stage.
 export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_SDC                = $(SDC_FILE)

@@ -87,9 +87,11 @@ export SCAN_CHAINS         = core_clk   scan_in[32] scan_out[32] \
 #-------------------------------------------------------------------------------
 # Clocking
 #-------------------------------------------------------------------------------
-# The tree builder balances the engines' clock pins by the insertion delay of
-# their timing views. The port budgets are read again against the built tree
-# before the one timing repair of the stage.
+# The macros' clock pins (SRAMs, engines) get a trunk of their own, and the
+# earlier of the macros' registers and the flops is delayed at the clock port
+# until their mean arrivals meet (cts_prepare.tcl, cts_finish.tcl). The port
+# budgets are read again against the built tree before the one timing repair
+# of the stage.
 export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_SDC                = $(SDC_FILE)

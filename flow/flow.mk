@@ -188,7 +188,8 @@ TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
                   $(CLS_ROOT)/scripts/check_floorplan.py \
                   $(CLS_ROOT)/constraints/cls_top.func.sdc \
                   $(CLS_ROOT)/constraints/cls_top.shift.sdc
-TOP_CTS_FILES   = $(TOP_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
+TOP_CTS_FILES   = $(TOP_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl \
+                  $(SCRIPTS)/top_clock_prepare.tcl $(SCRIPTS)/top_clock_balance.tcl
 TOP_ROUTE_FILES = $(TOP_BUILD)/cts.key
 TOP_FINAL_FILES = $(TOP_BUILD)/route.key $(SCRIPTS)/final_layers.tcl
 

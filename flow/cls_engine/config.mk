@@ -91,11 +91,10 @@ export SCAN_CHAINS         = core_clk scan_in[0] scan_out[0] \
 #-------------------------------------------------------------------------------
 # Clocking
 #-------------------------------------------------------------------------------
-# The macros' clock pins (SRAMs, engines) get a trunk of their own, and the
-# earlier of the macros' registers and the flops is delayed at the clock port
-# until their mean arrivals meet (cts_prepare.tcl, cts_finish.tcl). The port
-# budgets are read again against the built tree before the one timing repair
-# of the stage.
+# Each SRAM's clock pin hangs on a buffer of its own from the nearest ungated
+# net of the register tree once it is built (cts_prepare.tcl, cts_finish.tcl).
+# The port budgets are read again against the built tree before the one timing
+# repair of the stage.
 export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_SDC                = $(SDC_FILE)

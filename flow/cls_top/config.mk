@@ -87,13 +87,14 @@ export SCAN_CHAINS         = core_clk   scan_in[32] scan_out[32] \
 #-------------------------------------------------------------------------------
 # Clocking
 #-------------------------------------------------------------------------------
-# The macros' clock pins (SRAMs, engines) get a trunk of their own, and the
-# earlier of the macros' registers and the flops is delayed at the clock port
-# until their mean arrivals meet (cts_prepare.tcl, cts_finish.tcl). The port
-# budgets are read again against the built tree before the one timing repair
-# of the stage.
-export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
+# The engines' clock pins get a trunk of their own once the flops' tree is
+# built, and the flops' tree is delayed at the clock port until their mean
+# arrival meets that of the engines' registers (top_clock_prepare.tcl,
+# top_clock_balance.tcl). The port budgets are read again against the built
+# tree before the one timing repair of the stage.
+export PRE_CTS_TCL            = $(CLS_SCRIPTS)/top_clock_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
+export CLS_CLOCK_BALANCE_TCL  = $(CLS_SCRIPTS)/top_clock_balance.tcl
 export CLS_SDC                = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10

@@ -1,5 +1,5 @@
 #-------------------------------------------------------------------------------
-# cts_finish.tcl  SRAM taps, engine balance, port budgets and repair
+# cts_finish.tcl  SRAM taps, clock balance, port budgets and repair
 #-------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -79,128 +79,10 @@ if {[llength $::sram_clock_pins]} {
 }
 
 #-------------------------------------------------------------------------------
-# Engine balance
+# Level's own clock balance
 #-------------------------------------------------------------------------------
-# The engines' trunk (cts_prepare.tcl) is checked against the top's flops by
-# the mean late arrival at the slow corner, with the engines' registers behind
-# their clock pins by their view's latency.
-if {[llength $::macro_clock_pins]} {
-  set port_net [$block findNet $::macro_clock_net]
-
-  # late_arrival(pin): the latest rising arrival of the clock at a pin, slow corner
-  proc late_arrival {pin} {
-    sta::redirect_string_begin
-    report_arrival -scene slow $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-      utl::error FLW 942 "No core_clk arrival at [get_full_name $pin]: $text"
-    }
-    return $late
-  }
-
-  proc mean_late_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
-    return [expr {$sum / [llength $pins]}]
-  }
-
-  # The flops of the clock, without macros and clock gates
-  set register_pins {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match fakeram* $ref] || [string match ICG* $ref] || $ref eq "cls_engine"} continue
-    lappend register_pins $pin
-  }
-
-  # A hardened block's registers lie behind its clock pin by the middle of the
-  # rising clock-tree paths of its slow view. An SRAM's clock pin is its register.
-  proc macro_latency {master} {
-    foreach file $::env(SLOW_LIB_FILES) {
-      if {[file tail $file] ne "${master}_slow.lib"} continue
-      set stream [open $file]
-      set text [read $stream]
-      close $stream
-      foreach type {min max} {
-        if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-                $text -> latency($type)]} {
-          utl::error FLW 944 "No ${type}_clock_tree_path in $file"
-        }
-      }
-      return [expr {($latency(min) + $latency(max)) / 2.0}]
-    }
-    return 0.0
-  }
-
-  set macro_pins {}
-  set macro_latencies {}
-  foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name master
-    lappend macro_pins [get_pins $inst_name/$pin_name]
-    lappend macro_latencies [macro_latency $master]
-  }
-  set macro_latency 0.0
-  foreach latency $macro_latencies { set macro_latency [expr {$macro_latency + $latency / [llength $macro_latencies]}] }
-
-  proc balance_gap {} {
-    upvar macro_pins macro_pins register_pins register_pins macro_latency macro_latency
-    return [expr {[mean_late_arrival $macro_pins] + $macro_latency - [mean_late_arrival $register_pins]}]
-  }
-
-  # Where the macros' registers are still later than the flops, the trunk moves
-  # to the clock port ahead of any delay that the tree builder put before it.
-  # The earlier side then hangs from its net through a chain of buffers, one
-  # added at a time until the two mean arrivals are within half a stage.
-  set root [$block findInst clk_macro_root]
-  set gap  [balance_gap]
-  puts [format "Clock balance: macro registers %.1f ps after the flops (%d macros, view latency %.1f ps, %d flops)" \
-          $gap [llength $macro_pins] $macro_latency [llength $register_pins]]
-  if {$gap > 0 && [[$root findITerm A] getNet] ne $port_net} {
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $port_net
-    estimate_parasitics -placement
-    set gap [balance_gap]
-    puts [format "Clock balance: trunk moved to the clock port, macro registers %.1f ps after the flops" $gap]
-  }
-  if {$gap < 0} {
-    set side        macro
-    set chain_loads [get_pins clk_macro_root/A]
-    set location    [lrange [[$root findITerm A] getAvgXY] 1 2]
-    set location    [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-  } else {
-    set side        register
-    set chain_loads {}
-    foreach term [$port_net getITerms] {
-      if {[$term isInputSignal] && [[$term getInst] getName] ne "clk_macro_root"} {
-        lappend chain_loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-      }
-    }
-    set location $::trunk_location
-  }
-  set sign  [expr {$gap < 0 ? -1 : 1}]
-  set stage 0
-  set step  10.0
-  while {$sign * $gap > $step / 2.0} {
-    if {$stage == 60} { utl::error FLW 946 "Clock balance still $gap ps off after 60 delay buffers" }
-    incr stage
-    set name clk_${side}_delay_$stage
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $chain_loads -location $location \
-      -buffer_name $name -net_name ${name}_net
-    # The inserted buffer now drives the chain's loads, whatever its name.
-    set driver [get_pins -of_objects [get_nets -of_objects [lindex $chain_loads 0]] -filter "direction==output"]
-    set buffer [get_cells -of_objects $driver]
-    if {[get_property $buffer ref_name] ne "BUFx2_ASAP7_75t_L"} {
-      utl::error FLW 947 "Delay stage $stage: [get_full_name $driver] drives the chain, not a new buffer"
-    }
-    set chain_loads [get_pins [get_full_name $buffer]/A]
-    estimate_parasitics -placement
-    set previous $gap
-    set gap [balance_gap]
-    set step [expr {abs($gap - $previous)}]
-    if {$step <= 0.0} { utl::error FLW 945 "Delay stage $stage moved the balance by $step ps" }
-  }
-  puts [format "Clock balance: %d delay buffers ahead of the %s side, macro registers %.1f ps after the flops" \
-          $stage $side $gap]
-  detailed_placement
+if {[info exists ::env(CLS_CLOCK_BALANCE_TCL)]} {
+  source $::env(CLS_CLOCK_BALANCE_TCL)
 }
 orfs_write_db $::env(RESULTS_DIR)/4_1_balanced.odb
 

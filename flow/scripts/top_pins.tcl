@@ -3,7 +3,8 @@
 #-------------------------------------------------------------------------------
 
 # Keys enter at the west edge and results leave at the east edge. The AHB-Lite
-# slave, clocks, resets and scan use the north edge.
+# slave, clocks, resets and scan use the north edge, the core clock at the
+# middle of the engine row, where the engines' clock trunk starts.
 set block [ord::get_db_block]
 set west  {}
 set east  {}
@@ -15,6 +16,8 @@ foreach bterm [$block getBTerms] {
     lappend west $name
   } elseif {[string match result* $name]} {
     lappend east $name
+  } elseif {$name eq "core_clk"} {
+    continue
   } else {
     lappend north $name
   }
@@ -24,3 +27,8 @@ puts "Top pins: [llength $west] west, [llength $east] east, [llength $north] nor
 set_io_pin_constraint -pin_names $west  -region left:*
 set_io_pin_constraint -pin_names $east  -region right:*
 set_io_pin_constraint -pin_names $north -region top:*
+
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set_io_pin_constraint -pin_names core_clk -region top:[expr {$middle - 4}]-[expr {$middle + 4}]

@@ -1,0 +1,170 @@
+#-------------------------------------------------------------------------------
+# top_clock_balance.tcl  Engine trunk and the flops' delay at the clock port
+#-------------------------------------------------------------------------------
+# Sourced by cts_finish.tcl once the tree of the top's flops is built and the
+# SDC is read, before timing repair. The engines' clock pins, which
+# top_clock_prepare.tcl took off the clock net, get a trunk of their own, and
+# the earlier side is delayed at the port until the mean late arrival of the
+# engines' registers (their clock pins plus the middle of their view's
+# clock-tree latency) meets that of the top's flops at the slow corner.
+
+set block [ord::get_db_block]
+
+# Engine trunk
+# An H-tree of buffers in the north strip, above the engines' clock pins, from
+# a root at the middle of the row next to the clock port (top_pins.tcl). A
+# single net with repeaters along it clocked the engines from 54 to 621 ps. The
+# tree's long branches get repeaters as the tree builder's own do, and the
+# same geometry in every branch gives each the same delay.
+set dbu      [$block getDbUnitsPerMicron]
+set port_net [$block findNet $::macro_clock_net]
+set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::trunk_index  0
+
+set sinks {}
+set strip_y 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set term [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [lrange [$term getAvgXY] 1 2] x y
+  lappend sinks [list $x $y $term]
+  set strip_y [expr {max($strip_y, $y + 3 * $dbu)}]
+}
+set ::trunk_y $strip_y
+set sinks [lsort -integer -index 0 $sinks]
+
+# trunk_node(sinks): a buffer midway between the two halves' nodes; its input
+proc trunk_node {sinks} {
+  if {[llength $sinks] == 1} { return [lindex $sinks 0] }
+  set half  [expr {[llength $sinks] / 2}]
+  set west  [trunk_node [lrange $sinks 0 [expr {$half - 1}]]]
+  set east  [trunk_node [lrange $sinks $half end]]
+  set x     [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+  set block [ord::get_db_block]
+  set name  [expr {[llength $sinks] == [llength $::macro_clock_pins] ? "clk_macro_root" : "clk_trunk_[incr ::trunk_index]"}]
+  set inst  [odb::dbInst_create $block $::trunk_master $name]
+  $inst setLocation $x $::trunk_y
+  $inst setPlacementStatus PLACED
+  set net   [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  [lindex $west 2] connect $net
+  [lindex $east 2] connect $net
+  return [list $x $::trunk_y [$inst findITerm A]]
+}
+set root [trunk_node $sinks]
+[lindex $root 2] connect $port_net
+set ::trunk_location [list [ord::dbu_to_microns [lindex $root 0]] [ord::dbu_to_microns $::trunk_y]]
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# late_arrival(pin): the latest rising arrival of the clock at a pin, slow corner
+proc late_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    utl::error FLW 942 "No core_clk arrival at [get_full_name $pin]: $text"
+  }
+  return $late
+}
+
+proc mean_late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The flops of the clock, without macros and clock gates
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $ref] || [string match ICG* $ref] || $ref eq "cls_engine"} continue
+  lappend register_pins $pin
+}
+
+# A hardened block's registers lie behind its clock pin by the middle of the
+# rising clock-tree paths of its slow view. An SRAM's clock pin is its register.
+proc macro_latency {master} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[file tail $file] ne "${master}_slow.lib"} continue
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    foreach type {min max} {
+      if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
+              $text -> latency($type)]} {
+        utl::error FLW 944 "No ${type}_clock_tree_path in $file"
+      }
+    }
+    return [expr {($latency(min) + $latency(max)) / 2.0}]
+  }
+  return 0.0
+}
+
+set macro_pins {}
+set macro_latencies {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name master
+  lappend macro_pins [get_pins $inst_name/$pin_name]
+  lappend macro_latencies [macro_latency $master]
+}
+set macro_latency 0.0
+foreach latency $macro_latencies { set macro_latency [expr {$macro_latency + $latency / [llength $macro_latencies]}] }
+
+proc balance_gap {} {
+  upvar macro_pins macro_pins register_pins register_pins macro_latency macro_latency
+  return [expr {[mean_late_arrival $macro_pins] + $macro_latency - [mean_late_arrival $register_pins]}]
+}
+
+# The earlier side hangs from its net through a chain of buffers, one added
+# at a time until the two mean arrivals are within half a stage.
+set root [$block findInst clk_macro_root]
+set gap  [balance_gap]
+puts [format "Clock balance: engine registers %.1f ps after the flops (%d engines, view latency %.1f ps, %d flops)" \
+        $gap [llength $macro_pins] $macro_latency [llength $register_pins]]
+if {$gap < 0} {
+  set side        macro
+  set chain_loads [get_pins clk_macro_root/A]
+  set location    [lrange [[$root findITerm A] getAvgXY] 1 2]
+  set location    [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+} else {
+  set side        register
+  set chain_loads {}
+  foreach term [$port_net getITerms] {
+    if {[$term isInputSignal] && [[$term getInst] getName] ne "clk_macro_root"} {
+      lappend chain_loads [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+  }
+  set location $::trunk_location
+}
+set sign  [expr {$gap < 0 ? -1 : 1}]
+set stage 0
+set step  20.0
+while {$sign * $gap > $step / 2.0} {
+  if {$stage == 60} { utl::error FLW 946 "Clock balance still $gap ps off after 60 delay buffers" }
+  incr stage
+  set name clk_${side}_delay_$stage
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $chain_loads -location $location \
+    -buffer_name $name -net_name ${name}_net
+  # The inserted buffer now drives the chain's loads, whatever its name.
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $chain_loads 0]] -filter "direction==output"]
+  set buffer [get_cells -of_objects $driver]
+  if {[get_property $buffer ref_name] ne "BUFx4f_ASAP7_75t_L"} {
+    utl::error FLW 947 "Delay stage $stage: [get_full_name $driver] drives the chain, not a new buffer"
+  }
+  set chain_loads [get_pins [get_full_name $buffer]/A]
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [balance_gap]
+  set step [expr {abs($gap - $previous)}]
+  if {$step <= 0.0} { utl::error FLW 945 "Delay stage $stage moved the balance by $step ps" }
+}
+puts [format "Clock balance: %d delay buffers ahead of the %s side, engine registers %.1f ps after the flops" \
+        $stage $side $gap]
+foreach pin $macro_pins {
+  puts [format "Clock balance: %s at %.1f ps" [get_full_name $pin] [late_arrival $pin]]
+}
+detailed_placement

@@ -190,7 +190,7 @@ TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
                   $(CLS_ROOT)/constraints/cls_top.shift.sdc
 TOP_CTS_FILES   = $(TOP_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl \
                   $(SCRIPTS)/top_clock_prepare.tcl $(SCRIPTS)/top_clock_balance.tcl
-TOP_ROUTE_FILES = $(TOP_BUILD)/cts.key
+TOP_ROUTE_FILES = $(TOP_BUILD)/cts.key $(SCRIPTS)/top_route.tcl
 TOP_FINAL_FILES = $(TOP_BUILD)/route.key $(SCRIPTS)/final_layers.tcl
 
 $(eval $(call stage_key,cls_top,synth,$(TOP_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))

@@ -31,6 +31,8 @@ R12    526e1f5      engine    global route         -32.9     -48.9       -177.7 
 R13    526e1f5      top       clock tree           -318.7    -13,224.9   -49.6       --        --       2,172 um2
 R14    e8661e3      engine    detailed route       -169.0    -8,887.7    --          0         23,218   4,192 um2
 R15    4de0fe0      engine    clock tree           5.4       --          -57.7       --        --       --
+R16    e7d7942      engine    detailed route       -5.3      -5.3        met         0         3,241    4,072 um2
+R17    72a2a0c+     top       detailed route       -460.1    -97,951.9   -124.1      0         --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -38,7 +40,11 @@ and -37.2 ps of WNS. The top's cell area excludes the eight engines. R10 ran
 on the uncommitted flow changes of commit 526e1f5 with 9 um channels, and its
 slack is that after the tree. The cell areas of R11 to R14 are the design
 area less the macros. The DRC count of R14 is the router's, after its first
-round. R14's slack is on global-route parasitics before any repair.
+round. R14's slack is on global-route parasitics before any repair. R16's and R17's
+slack is on global-route parasitics after the repair of that step; R16's DRC
+count is the router's at 70% of its fourth round, when the record was
+written. R17 ran on commit 72a2a0c with the repair settings of
+``flow/scripts/top_route.tcl`` and on the engine's clock-tree views.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -55,3 +61,5 @@ round. R14's slack is on global-route parasitics before any repair.
 * R13_top_cts.rst: top through the clock tree, stopped at pin access.
 * R14_engine_route.rst: engine routed without the repair after global routing.
 * R15_engine_cts.rst: M5 straps at the core; clock gates without padding made hold worse.
+* R16_engine_route.rst: SRAM clock taps from the nearest ungated tree net; detailed routing slow.
+* R17_top_route.rst: engines on an H-tree trunk; the top's wire-bound tree and key gate enable.

@@ -17,15 +17,15 @@ north-east slot.
 
 ## Status
 
-The design is not signed off. The engine has been taken through its clock
-tree and global routing, and its first detailed routing was stopped in its
-second round with 18,419 router violations (runs R10 to R14). The top has been
-placed and has a clock tree, but its global routing stopped on pin access at
-the engine's edge pins, which the engine's abstract covered with its blockage
-(run R13).
-The flow has been changed for each cause that these runs showed, and no level
-has a GDS or a whole `signoff` run yet. Every open item stands in
-`signoff/pending` with its figure.
+The design is not signed off, and neither level has a GDS or a whole
+`signoff` run yet. The engine's clock tree now clocks each SRAM through a
+buffer of its own from the nearest ungated net of the register tree, and its
+global routing converged with setup at -5.3 ps and hold met (run R16); its
+detailed routing takes about 50 minutes a round and had not finished. The top
+was placed and routed globally on the engine's clock-tree views, with the
+engines on an H-tree trunk of their own (run R17); its clock tree is
+wire-bound and misses setup at the key input's clock gates and hold at the
+engine outputs. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -37,11 +37,11 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +5.2 ps setup after the clock tree; -32.9 ps setup and -177.7 ps hold on global-route parasitics, from clock skew in the flop tables; -169.0 ps without the repair after global routing | R11, R12 (commit 526e1f5), R14 (commit e8661e3) |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -157.1 ps on a scan input that sign-off doesn't time; functional worst -35.5 ps (engine cfg_rdata to the table sequencer); the key highway is off the list | R13, commit 526e1f5 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +6.9 ps setup and +10.0 ps hold after the clock tree; -5.3 ps setup and hold met on global-route parasitics, after repair | R16, commit e7d7942 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -33.8 ps (table sequencer read path); on global-route parasitics -460.1 ps setup at the key input's clock gate and -124.1 ps hold from the engines' outputs, on the engine's clock-tree views | R17, commit 72a2a0c |
 | Engine cells | 20,000 estimated | 17,864 synthesized, 19,288 placed | R08, R11 |
-| Top cells | 12,000 estimated | 4,867 synthesized, 8,041 placed | R05, R13 |
-| Engine utilization | 52% outside macros at RTL freeze | 34.0% at placement with 12 um channels (40.8% with 9 um) | R11, R08 |
+| Top cells | 12,000 estimated | 4,867 synthesized, 7,999 placed | R05, R17 |
+| Engine utilization | 52% outside macros at RTL freeze | 33.8% at placement with 12 um channels (40.8% with 9 um) | R16, R08 |
 | SLVT share | at most 32% of cells | engine 0.8% after the clock tree (`scripts/cell_share.py`) | R11 |
 | Gated flops | at least 90% | engine 99.3% (5,154 of 5,189) after the clock tree (`scripts/cell_share.py`) | R11 |
 | Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
@@ -54,7 +54,9 @@ design by `make own-checks` and `signoff` and are not reported yet. The
 engine's outline is set by its three SRAM tiers: 52% outside the macros would
 need a height of about 229 um at the placed cell area, less than the 269.28
 um that the tiers and register bands take. The outlines are therefore not
-frozen yet, and neither is the RTL.
+frozen yet, and neither is the RTL: the key input's clock gates take their
+enable straight from the key valid ports, which the top's timing does not
+allow (run R17).
 
 ## Tools
 

@@ -77,3 +77,22 @@ M6 (22 to 33% used): global routing still had overflow after 30 extra rounds
 and a second series was started with the non-default rule of a flop-table
 clock net dropped (GRT-0273). The copy was stopped, and the adjustment of 0.15
 on every layer stays.
+
+The first route was then stopped, since its rounds would not end within the
+session. A third copy was placed again with a placement density of 0.50
+(0.60 in the committed flow) and one site of padding on each side of every
+cell at detailed placement, so that the flop tables would spread (trial
+settings on the command line, not committed):
+
+.. code-block:: text
+
+   3_5_place_dp  slow setup WNS -77.5 ps  TNS -1069.8 ps  fast hold WNS -16.7 ps
+   3_5_place_dp  19411 cells  3423 um2  SLVT 0.0% of cells
+   after the tree: worst slack max -19.28, worst slack min 10.01, 1121 hold buffers
+   global routing: still in its extra rounds (18 of 30) where the committed
+   placement had converged after 8
+
+Spreading cost 38 ps of setup at placement and made global routing harder,
+not easier: the crowding is in the channels between the SRAM tiers, which a
+lower density fills further. A next run should route the engine's detailed
+rounds on all cores, with nothing else running.

@@ -91,3 +91,24 @@ straight from the key valid ports (``rtl/cls_key_input.v``), so the port's
 380 ps budget and the gate's early clock leave the enable less than a period:
 -93.4 ps after the tree, -460.1 ps here. Detailed routing was in its first
 round when this record was written.
+
+On a copy of R17's placement, the tree was built again twice with the flops'
+tree buffered at least every 60 um (``CTS_BUF_DISTANCE``, a trial setting
+that is not committed), first with the delay chain at the port and then beside
+the flops' tree root (commit 08359ff):
+
+.. code-block:: text
+
+   chain at the port:        engine registers 17.9 ps after the flops, 1 stage, -51.0 ps after it
+                             worst slack max -105.60     worst slack min 10.01
+   chain beside the root:    engine registers 17.9 ps after the flops, 1 stage, -6.6 ps after it
+                             worst slack max -103.69     worst slack min 10.00
+
+Neither was routed.
+
+The top's first detailed-routing round, on 6 threads beside the engine's,
+took 38 min 48 s and left 5,571 violations, more than its 7.7% track use
+suggests: 1,128 end-of-line keep-outs and 565 shorts on M2, 675 rechecks on
+M2, and 211 shorts on M6. Where they lie (engine edges, supply straps or the
+north and south strips) was not examined; the session ended in the second
+round.

@@ -25,7 +25,7 @@ detailed routing takes about 50 minutes a round and had not finished. The top
 was placed and routed globally on the engine's clock-tree views, with the
 engines on an H-tree trunk of their own (run R17); its clock tree is
 wire-bound and misses setup at the key input's clock gates and hold at the
-engine outputs. Every open item stands in `signoff/pending` with its figure.
+engine outputs, and its first detailed-routing round left 5,571 violations. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 

@@ -96,3 +96,9 @@ Spreading cost 38 ps of setup at placement and made global routing harder,
 not easier: the crowding is in the channels between the SRAM tiers, which a
 lower density fills further. A next run should route the engine's detailed
 rounds on all cores, with nothing else running.
+
+``runs/cls_engine_cts.png`` is the engine after its clock tree, drawn by
+``scripts/layout_picture.py`` from a DEF written from ``4_cts.odb``: the three
+SRAM tiers, the cells in the 12 um channels between facing SRAMs, and the flop
+tables in the north-east slot. Where the router's violations lie was not
+examined.

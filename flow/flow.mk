@@ -181,7 +181,7 @@ TOP_SYNTH_FILES = $(TOP_RTL) $(CLS_ROOT)/constraints/cls_top.flow.sdc $(SCRIPTS)
                   $(ENGINE_BUILD)/views.key
 TOP_PLAN_FILES  = $(TOP_BUILD)/synth.key $(SCRIPTS)/top_macros.tcl \
                   $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/scan_replace.tcl
-TOP_PLACE_FILES = $(TOP_BUILD)/floorplan.key $(SCRIPTS)/top_pins.tcl \
+TOP_PLACE_FILES = $(TOP_BUILD)/floorplan.key $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_key_place.tcl \
                   $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl \
                   $(SCRIPTS)/report_place.tcl
 TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \

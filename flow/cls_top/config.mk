@@ -72,7 +72,8 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 #-------------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL  = $(CLS_SCRIPTS)/top_pins.tcl
-export PRE_GLOBAL_PLACE_TCL  = $(CLS_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(CLS_SCRIPTS)/top_key_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLS_SCRIPTS)/top_key_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CLS_SCRIPTS)/supply_connect.tcl
 
 export PLACE_DENSITY       = 0.60
@@ -92,6 +93,18 @@ export SCAN_CHAINS         = core_clk   scan_in[32] scan_out[32] \
 # arrival meets that of the engines' registers (top_clock_prepare.tcl,
 # top_clock_balance.tcl). The port budgets are read again against the built
 # tree before the one timing repair of the stage.
+#
+# The tree builder takes the 40 clock gates for macros and the 78 ungated
+# registers for a tree of their own. Without a buffer distance it left wires
+# of about 300 um unbuffered: at global routing one such wire (63.5 fF) took
+# 224 ps at the slow corner, and the tree's balance padded every other branch
+# with delay buffers up to a mean register clock of 913 ps (R17). With a
+# buffer every 60 um, the gates were still clustered in fours across up to
+# 547 um, and the registers' tree hung on a wire of 70.9 fF that took 337 ps
+# at global routing (R18). The gates are now clustered within 60 um.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -distance_between_buffers 60 \
+                                -macro_clustering_size 4 -macro_clustering_max_diameter 60
 export PRE_CTS_TCL            = $(CLS_SCRIPTS)/top_clock_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_CLOCK_BALANCE_TCL  = $(CLS_SCRIPTS)/top_clock_balance.tcl

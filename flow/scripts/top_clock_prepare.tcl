@@ -30,3 +30,50 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Engine clock pins taken off the clock net: [llength $::macro_clock_pins]"
+
+# North and south roots
+# The top routes on M1 to M7 and crosses the engine row on M7 only, which runs
+# north to south. The tree builder spread one H-tree over all the flops, the
+# north strip's and the south strip's, with branch points in the middle of the
+# engine row; its branches from one channel to the next then went round the
+# engines through a strip, up to 400 um of wire behind one buffer (341 ps at
+# the slow corner on global-route parasitics), and the flops' latency reached
+# 1,474 ps (R18). The flops and gates on the clock net are therefore split at
+# the middle of the row between two roots, one in each strip, so that each
+# tree stays within its strip and the channels that it reaches.
+proc top_clock_split {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set net    [$block findNet $::macro_clock_net]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set groups [dict create north {} south {}]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [lrange [$term getAvgXY] 1 2] x y
+    dict lappend groups [expr {$y > $middle ? "north" : "south"}] [list $term $x]
+  }
+  foreach side {north south} {
+    set members [dict get $groups $side]
+    if {![llength $members]} { utl::error FLW 948 "No clock sinks in the $side half" }
+    set sum 0
+    foreach member $members { incr sum [lindex $member 1] }
+    set x [expr {$sum / [llength $members]}]
+    set y [expr {$side eq "north" ? [$core yMax] - int(15 * $dbu) : [$core yMin] + int(10 * $dbu)}]
+    set inst [odb::dbInst_create $block $master clk_${side}_root]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clk_${side}_net]
+    $leaf setSigType CLOCK
+    [$inst findITerm Y] connect $leaf
+    [$inst findITerm A] connect $net
+    foreach member $members {
+      set term [lindex $member 0]
+      $term disconnect
+      $term connect $leaf
+    }
+    puts [format "Clock split: %d sinks on the %s root at %.1f um" [llength $members] $side [expr {$x / double($dbu)}]]
+  }
+}
+top_clock_split

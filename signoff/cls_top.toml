@@ -79,7 +79,21 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched into chains after global placement"
 
+# Crossings between fabric_clk and core_clk (Specification, section 6.3)
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb_slave.request"]
-reason = "command request, a fabric register held until the acknowledge returns"
+from   = ["u_ahb_slave.command_request", "u_table_sequencer.ack",
+          "u_table_sequencer.core_idle", "u_table_sequencer.core_reset_level"]
+reason = "command request (a fabric register held until the acknowledge returns), acknowledge and the core-idle and core-reset levels, each one register into a two-stage cls_sync of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.command_engine", "u_ahb_slave.command_table", "u_ahb_slave.command_parity",
+          "u_ahb_slave.command_op", "u_ahb_slave.command_index", "u_ahb_slave.wdata*"]
+reason = "COMMAND and WDATA are held while the request is high (a write to them while busy gets ERROR), and the sequencer samples them only in the state that follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_table_sequencer.g_read_word[*].data", "u_table_sequencer.read_parity",
+          "u_table_sequencer.read_parity_error"]
+reason = "the core loads its read-data registers before it raises the acknowledge and holds them until the synchronized request falls; the fabric samples them only while the synchronized acknowledge is high"

@@ -16,13 +16,13 @@ foreach bterm [$block getBTerms] {
     lappend west $name
   } elseif {[string match result* $name]} {
     lappend east $name
-  } elseif {$name eq "core_clk" || $name eq "scan_out\[32\]"} {
+  } elseif {$name in {core_clk scan_in[32] scan_out[32]}} {
     continue
   } else {
     lappend north $name
   }
 }
-puts "Top pins: [llength $west] west, [llength $east] east, [expr {[llength $north] + 2}] north"
+puts "Top pins: [llength $west] west, [llength $east] east, [expr {[llength $north] + 3}] north"
 
 set_io_pin_constraint -pin_names $west  -region left:*
 set_io_pin_constraint -pin_names $east  -region right:*
@@ -33,9 +33,11 @@ set die    [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set_io_pin_constraint -pin_names core_clk -region top:[expr {$middle - 4}]-[expr {$middle + 4}]
 
-# The top's core chain runs in a snake of bands from the north edge and ends
-# in the south-west corner, at the key input registers (top_key_place.tcl).
-# Its output is timed against the result budget in the functional mode, so it
-# leaves at the west end of the north edge: from the middle of that edge the
-# path missed by 196 ps at placement (R18).
-set_io_pin_constraint -pin_names {scan_out[32]} -region top:[expr {[$die xMin] / double($dbu)}]-[expr {[$die xMin] / double($dbu) + 20}]
+# The top's core chain runs in a snake of bands from the west end of the north
+# edge and ends in the south-west corner, at the key input registers
+# (top_key_place.tcl). The functional mode times its input against the key
+# budget and its output against the result budget, so both pins stand at the
+# west end of the north edge: from the middle of that edge the output missed
+# by 196 ps at placement (R18), and from its east end the input by 215.3 ps at
+# sign-off (R19).
+set_io_pin_constraint -pin_names {scan_in[32] scan_out[32]} -region top:[expr {[$die xMin] / double($dbu)}]-[expr {[$die xMin] / double($dbu) + 20}]

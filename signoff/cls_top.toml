@@ -79,6 +79,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are stitched into chains after global placement"
 
+# AHB-Lite transfer type: the slave takes NONSEQ and SEQ alike and reads only
+# htrans[1], which tells a transfer from IDLE and BUSY.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ transfers alike, so htrans[0] is not read"
+
 # Crossings between fabric_clk and core_clk (Specification, section 6.3)
 [[crossing]]
 scheme = "synchroniser"

@@ -45,12 +45,14 @@ set_input_delay  {*}$core -min 0   [get_ports core_rst_n]
 
 # Scan
 # The engine chains and the top's own core chain (bits 31 to 0 and 32) have
-# the result budget at their outputs. Their inputs have the whole period here:
-# a chain ordered by clock branch starts up to about 500 um from its pin, and
-# only the shift mode, at 10 ns, times these paths at sign-off (R13).
+# the key budget at their inputs and the result budget at their outputs, as in
+# the functional mode, which times the scan inputs at the flops' scan pins
+# (-215.3 ps at sign-off from scan_in[32] with the whole period here, R19).
+# The top's core chain starts and ends at the west end of the north edge,
+# beside its pins (top_pins.tcl).
 set scan_in_core  [delete_from_list [get_ports {scan_in[*]}]  [get_ports {scan_in[33]}]]
 set scan_out_core [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[33]}]]
-set_input_delay  {*}$core -max 0   $scan_in_core
+set_input_delay  {*}$core -max 380 $scan_in_core
 set_input_delay  {*}$core -min 0   $scan_in_core
 set_output_delay {*}$core -max 340 $scan_out_core
 set_output_delay {*}$core -min 0   $scan_out_core

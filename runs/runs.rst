@@ -33,6 +33,9 @@ R14    e8661e3      engine    detailed route       -169.0    -8,887.7    --     
 R15    4de0fe0      engine    clock tree           5.4       --          -57.7       --        --       --
 R16    e7d7942      engine    detailed route       -5.3      -5.3        met         0         3,241    4,072 um2
 R17    72a2a0c+     top       detailed route       -460.1    -97,951.9   -124.1      0         --       --
+R18    cfb2311+     top       global route         -317.6    --          -192.9      0         --       --
+R19    ba6513e      top       global route         -112.0    -5,302.0    10.0        0         --       --
+R20    e7d7942      engine    detailed route       --        --          --          --        91       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -45,6 +48,10 @@ slack is on global-route parasitics after the repair of that step; R16's DRC
 count is the router's at 70% of its fourth round, when the record was
 written. R17 ran on commit 72a2a0c with the repair settings of
 ``flow/scripts/top_route.tcl`` and on the engine's clock-tree views.
+R18 and R19 ran on the engine's clock-tree views too; R18 with a buffer
+distance of 60 um in the tree as an uncommitted setting, and its slack is
+that after the repair at global routing. R20's DRC count is the router's
+after its ninth round, when the record was written.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -63,3 +70,6 @@ written. R17 ran on commit 72a2a0c with the repair settings of
 * R15_engine_cts.rst: M5 straps at the core; clock gates without padding made hold worse.
 * R16_engine_route.rst: SRAM clock taps from the nearest ungated tree net; detailed routing slow.
 * R17_top_route.rst: engines on an H-tree trunk; the top's wire-bound tree and key gate enable.
+* R18_top_clock.rst: one key gate per group; the top's tree crossing the engine row at mid-row.
+* R19_top_route.rst: key input at the west edge and north and south clock roots.
+* R20_engine_route.rst: engine routed in detail from R16's global route; the flop tables' corner.

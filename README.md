@@ -17,15 +17,25 @@ north-east slot.
 
 ## Status
 
-The design is not signed off, and neither level has a GDS or a whole
-`signoff` run yet. The engine's clock tree now clocks each SRAM through a
-buffer of its own from the nearest ungated net of the register tree, and its
-global routing converged with setup at -5.3 ps and hold met (run R16); its
-detailed routing takes about 50 minutes a round and had not finished. The top
-was placed and routed globally on the engine's clock-tree views, with the
-engines on an H-tree trunk of their own (run R17); its clock tree is
-wire-bound and misses setup at the key input's clock gates and hold at the
-engine outputs, and its first detailed-routing round left 5,571 violations. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off, and neither level has a GDS yet. The top of
+run R19 was built on the engine's clock-tree views, routed with no router
+violations and finished, and had its first whole `signoff` run; its GDS,
+which holds the engine's, and with it DRC, LVS, power and IR drop wait for
+the engine. That run's failures are listed in `signoff/pending`: setup at
+the slow corner from the core chain's input, which now stands beside the
+chain's start, hold at the fast corner into the engines, slew, and skew at
+the port registers. The top's clock tree is split between a root in each
+strip, so that no branch crosses the engine row (R18, R19). The engine's
+detailed routing (run R20, from R16's global route) came down to 54
+violations in ten rounds and about four hours and was stopped; its last
+violations all lie in the corner of the flop tables, where the cells cover
+64.5% of the area. RTL freeze is not declared.
+
+<img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R19: eight engines in a row between the north and south strips">
+
+The picture shows the finished top of run R19 (the flow's final image,
+scaled): the eight engines in one row with their M7 straps, the north and
+south strips, and the key input in the south-west corner.
 
 ## Targets
 
@@ -38,9 +48,9 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
 | Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +6.9 ps setup and +10.0 ps hold after the clock tree; -5.3 ps setup and hold met on global-route parasitics, after repair | R16, commit e7d7942 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -33.8 ps (table sequencer read path); on global-route parasitics -460.1 ps setup at the key input's clock gate and -124.1 ps hold from the engines' outputs, on the engine's clock-tree views | R17, commit 72a2a0c |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -66.5 ps; +1.7 ps setup and +10.0 ps hold after the tree; on global-route parasitics -112.0 ps setup (core reset's third stage to the key valid registers) and hold met, on the engine's clock-tree views | R19, commit ba6513e |
 | Engine cells | 20,000 estimated | 17,864 synthesized, 19,288 placed | R08, R11 |
-| Top cells | 12,000 estimated | 4,867 synthesized, 7,999 placed | R05, R17 |
+| Top cells | 12,000 estimated | 4,867 synthesized, 8,524 placed | R05, R19 |
 | Engine utilization | 52% outside macros at RTL freeze | 33.8% at placement with 12 um channels (40.8% with 9 um) | R16, R08 |
 | SLVT share | at most 32% of cells | engine 0.8% after the clock tree (`scripts/cell_share.py`) | R11 |
 | Gated flops | at least 90% | engine 99.3% (5,154 of 5,189) after the clock tree (`scripts/cell_share.py`) | R11 |

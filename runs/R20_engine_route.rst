@@ -28,10 +28,13 @@ each round (``DRT-0199``) and its elapsed time:
    10          14       18.2
    11           7       12.3
    12           7        6.3
+   13           0       about 25
 
-Rounds 0 to 2 repeated R16's counts exactly. The router was in its
-fourteenth round, on its stubborn tiles, with 7 violations left, when it was
-stopped at landing, after 5 hours 20 minutes; it wrote no database. From round 5 on, the router
+Rounds 0 to 2 repeated R16's counts exactly. The fourteenth round, on the
+router's stubborn tiles, ended with no violation and no antenna violation
+(``DRT-0198 Complete detail routing``, ``ANT-0002 Found 0 net violations``);
+the stage took 20,453 s on 12 threads. The finishing step was started just
+before landing; this record was written before it ended. From round 5 on, the router
 used about one core: in the report written after round 5
 (``5_route_drc.rpt-5``) every one of the 266 violations lies within
 x = 70 to 92 um, y = 160 to 192 um, 173 of them below x = 80 um. There the

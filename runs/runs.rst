@@ -35,7 +35,7 @@ R16    e7d7942      engine    detailed route       -5.3      -5.3        met    
 R17    72a2a0c+     top       detailed route       -460.1    -97,951.9   -124.1      0         --       --
 R18    cfb2311+     top       global route         -317.6    --          -192.9      0         --       --
 R19    ba6513e      top       global route         -112.0    -5,302.0    10.0        0         --       --
-R20    e7d7942      engine    detailed route       --        --          --          --        7        --
+R20    e7d7942      engine    detailed route       --        --          --          --        0        --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -51,7 +51,7 @@ written. R17 ran on commit 72a2a0c with the repair settings of
 R18 and R19 ran on the engine's clock-tree views too; R18 with a buffer
 distance of 60 um in the tree as an uncommitted setting, and its slack is
 that after the repair at global routing. R20's DRC count is the router's
-after its thirteenth round; it was stopped in its fourteenth.
+at the end of its fourteenth round.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.

@@ -33,8 +33,17 @@ each round (``DRT-0199``) and its elapsed time:
 Rounds 0 to 2 repeated R16's counts exactly. The fourteenth round, on the
 router's stubborn tiles, ended with no violation and no antenna violation
 (``DRT-0198 Complete detail routing``, ``ANT-0002 Found 0 net violations``);
-the stage took 20,453 s on 12 threads. The finishing step was started just
-before landing; this record was written before it ended. From round 5 on, the router
+the stage took 20,453 s on 12 threads.
+
+R16's global route was made from the clock-tree database of ``cts_finish.tcl``
+before its top-only part moved into ``top_clock_balance.tcl`` (commit
+72a2a0c). The tree built again with the committed script gave the same
+figures (+6.85 ps setup, +10.00 ps hold, 1,359 hold buffers), but the route
+stage's key had not been renewed with it, so the finishing step that was
+started after the router rebuilt the global route and was stopped within
+seconds, before it wrote a database. The route stage's done marker was then
+set by hand for this routed database, so that the engine's finishing starts
+from it. Finishing, GDS and views were not run in this session. From round 5 on, the router
 used about one core: in the report written after round 5
 (``5_route_drc.rpt-5``) every one of the 266 violations lies within
 x = 70 to 92 um, y = 160 to 192 um, 173 of them below x = 80 um. There the

@@ -29,8 +29,8 @@ strip, so that no branch crosses the engine row (R18, R19). The engine's
 detailed routing (run R20, from R16's global route) ended with no violation
 after fourteen rounds and 5.7 hours on 12 threads; its last few hundred
 violations all lay in the corner of the flop tables, where the cells cover
-64.5% of the area, and cost most of that time. Its finishing and GDS were
-started at landing. RTL freeze is not declared.
+64.5% of the area, and cost most of that time. Its finishing and GDS have
+not been run. RTL freeze is not declared.
 
 <img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R19: eight engines in a row between the north and south strips">
 

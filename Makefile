@@ -58,11 +58,11 @@ reset-check:
 
 scan-engine:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_engine \
-	  --engine $(ENGINE_RESULT)/6_final.v $(ENGINE_RESULT)/scan_chains.txt
+	  --engine $(ENGINE_ECO)/6_final.v $(ENGINE_RESULT)/scan_chains.txt
 
 scan-top:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_top \
-	  --engine $(ENGINE_RESULT)/6_final.v $(ENGINE_RESULT)/scan_chains.txt \
+	  --engine $(ENGINE_ECO)/6_final.v $(ENGINE_RESULT)/scan_chains.txt \
 	  --top $(TOP_RESULT)/6_final.v $(TOP_RESULT)/scan_chains.txt
 
 #------------------------------------------------------------------------------
@@ -74,12 +74,12 @@ scan-top:
 
 floorplan-final:
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(ENGINE_RESULT)/6_final.odb --config flow/cls_engine/config.mk --level cls_engine
+	  --odb $(ENGINE_ECO)/6_final.odb --config flow/cls_engine/config.mk --level cls_engine
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  --odb $(TOP_RESULT)/6_final.odb --config flow/cls_top/config.mk --level cls_top
 
 cell-share:
-	scripts/cell_share.py --engine $(ENGINE_RESULT)/6_final.odb --top $(TOP_RESULT)/6_final.odb
+	scripts/cell_share.py --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_RESULT)/6_final.odb
 
 idle-power:
 	mkdir -p build/idle
@@ -106,7 +106,7 @@ own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-pow
 # target fails when any of them failed.
 .PHONY: signoff signoff-engine signoff-top
 
-signoff-engine: engine-place engine-final
+signoff-engine: engine-place engine-eco
 	$(SIGNOFF) run signoff/cls_engine.toml -j $(JOBS)
 
 # The top's supply feed points at its bump sites are generated from its final

@@ -11,6 +11,7 @@ FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ENGINE_BUILD  = $(CLS_BUILD)/cls_engine
 TOP_BUILD     = $(CLS_BUILD)/cls_top
 ENGINE_RESULT = $(ENGINE_BUILD)/results/asap7/cls_engine/base
+ENGINE_ECO    = $(ENGINE_BUILD)/results/asap7/cls_engine/eco
 TOP_RESULT    = $(TOP_BUILD)/results/asap7/cls_top/base
 
 # design_files(level): the RTL files of a level's design description
@@ -107,11 +108,13 @@ ENGINE_CHECK_FILES = $(ENGINE_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
 ENGINE_VIEW_SOURCE ?= 6_final
 ENGINE_VIEW_STAGE   = $(or $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),floorplan), \
                            $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),place), \
-                           $(if $(filter 4_cts,$(ENGINE_VIEW_SOURCE)),cts),final)
+                           $(if $(filter 4_cts,$(ENGINE_VIEW_SOURCE)),cts),eco)
+ENGINE_VIEW_VARIANT = $(if $(filter eco,$(ENGINE_VIEW_STAGE)),eco,base)
 
 ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
+ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl
 ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py
 
 $(eval $(call stage_key,cls_engine,synth,$(ENGINE_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
@@ -121,6 +124,7 @@ $(eval $(call stage_key,cls_engine,check,$(ENGINE_CHECK_FILES),Floorplan Placeme
 $(eval $(call stage_key,cls_engine,cts,$(ENGINE_CTS_FILES),Clocking,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,route,$(ENGINE_ROUTE_FILES),Routing,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,final,$(ENGINE_FINAL_FILES),Finishing,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,eco,$(ENGINE_ECO_FILES),Finishing,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),Views,slow fast typ $(ENGINE_VIEW_SOURCE)))
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/synth.key
@@ -153,24 +157,39 @@ $(ENGINE_BUILD)/final.done: $(ENGINE_BUILD)/final.key $(ENGINE_BUILD)/route.done
 	@$(call timed,cls_engine,final,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-finish do-gds)
 	@touch $@
 
-# Each corner's view is written in a session of its own. With several corners
-# loaded, the fast view gets the slow clock-to-output. The LEF's blockage is
-# then notched over the edge pins.
-$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).done
-	@$(call timed,cls_engine,views,\
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=slow) do-generate_abstract && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=fast) do-generate_abstract && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=typ) do-generate_abstract \
-	  $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),,&& $(FLOW_PYTHON) $(SCRIPTS)/engine_abstract.py $(ENGINE_RESULT)/cls_engine.lef))
+# The closure ECO repairs the routed engine in a flow variant of its own, which
+# is then finished as the base flow is.
+$(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/final.done
+	@$(call timed,cls_engine,eco,\
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/engine_eco.tcl \
+	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(ENGINE_RESULT)) run && \
+	  cp $(ENGINE_RESULT)/6_final.sdc $(ENGINE_ECO)/6_final.sdc && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
 	@touch $@
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-views engine
+# Each corner's view is written in a session of its own. With several corners
+# loaded, the fast view gets the slow clock-to-output. The LEF's blockage is
+# then notched over the edge pins. Views of the finished engine come from the
+# ECO's variant and are copied, with its GDS, beside the early views, which
+# the top reads.
+ENGINE_VIEW_DIR = $(ENGINE_BUILD)/results/asap7/cls_engine/$(ENGINE_VIEW_VARIANT)
+$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).done
+	@$(call timed,cls_engine,views,\
+	  $(foreach corner,slow fast typ,$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=$(ENGINE_VIEW_VARIANT) \
+	    ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=$(corner)) do-generate_abstract &&) \
+	  $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),true,$(FLOW_PYTHON) $(SCRIPTS)/engine_abstract.py $(ENGINE_VIEW_DIR)/cls_engine.lef) \
+	  $(if $(filter eco,$(ENGINE_VIEW_VARIANT)),&& cp $(addprefix $(ENGINE_ECO)/,cls_engine.lef cls_engine_slow.lib \
+	    cls_engine_fast.lib cls_engine_typ.lib) $(ENGINE_RESULT)/ && cp $(ENGINE_ECO)/6_final.gds $(ENGINE_RESULT)/cls_engine.gds))
+	@touch $@
+
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-eco engine-views engine
 engine-synth:     $(ENGINE_BUILD)/synth.done
 engine-floorplan: $(ENGINE_BUILD)/floorplan.done
 engine-place:     $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/check.done
 engine-cts:       $(ENGINE_BUILD)/cts.done
 engine-route:     $(ENGINE_BUILD)/route.done
 engine-final:     $(ENGINE_BUILD)/final.done
+engine-eco:       $(ENGINE_BUILD)/eco.done
 engine-views:     $(ENGINE_BUILD)/views.done
 engine:           engine-place engine-views
 
@@ -239,3 +258,24 @@ top-cts:       $(TOP_BUILD)/cts.done
 top-route:     $(TOP_BUILD)/route.done
 top-final:     $(TOP_BUILD)/final.done
 top:           top-place top-final
+
+#-------------------------------------------------------------------------------
+# Hand-off views
+#-------------------------------------------------------------------------------
+# The top's timing views are written one corner a session, as the engine's.
+HANDOFF = $(CLS_BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/final.done $(ENGINE_BUILD)/eco.done
+	@mkdir -p $(HANDOFF)
+	@$(foreach corner,slow fast,$(call orfs,cls_top,$(DONT_USE_FLOW),ABSTRACT_SOURCE=6_final CORNERS=$(corner)) \
+	  do-generate_abstract &&) true
+	cp $(TOP_RESULT)/6_final.gds $(HANDOFF)/cls_top.gds
+	cp $(TOP_RESULT)/cls_top.lef $(HANDOFF)/cls_top.lef
+	cp $(TOP_RESULT)/cls_top_slow.lib $(HANDOFF)/cls_top_slow.lib
+	cp $(TOP_RESULT)/cls_top_fast.lib $(HANDOFF)/cls_top_fast.lib
+	cp $(TOP_RESULT)/6_final.v $(HANDOFF)/cls_top.v
+	cp $(TOP_RESULT)/6_final.spef $(HANDOFF)/cls_top.spef
+	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/cls_engine.v
+	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/cls_engine.spef
+	cp $(CLS_ROOT)/constraints/cls_top.func.sdc $(CLS_ROOT)/constraints/cls_top.shift.sdc $(HANDOFF)/

@@ -6,8 +6,8 @@ design  = "designs/cls_engine.json"
 
 [files]
 synth = "build/cls_engine/results/asap7/cls_engine/base/1_synth.v"
-odb   = "build/cls_engine/results/asap7/cls_engine/base/6_final.odb"
-gds   = "build/cls_engine/results/asap7/cls_engine/base/6_final.gds"
+odb   = "build/cls_engine/results/asap7/cls_engine/eco/6_final.odb"
+gds   = "build/cls_engine/results/asap7/cls_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"

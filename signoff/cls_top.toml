@@ -29,7 +29,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "cls_engine"
 lef  = "build/cls_engine/results/asap7/cls_engine/base/cls_engine.lef"
-gds  = "build/cls_engine/results/asap7/cls_engine/base/6_final.gds"
+gds  = "build/cls_engine/results/asap7/cls_engine/base/cls_engine.gds"
 lib  = { slow = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_slow.lib", typical = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_typ.lib", fast = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_fast.lib" }
 
 # Budgets of the ports that the specification leaves to the design: the

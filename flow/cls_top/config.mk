@@ -123,5 +123,5 @@ export PRE_GLOBAL_ROUTE_TCL   = $(CLS_SCRIPTS)/top_route.tcl
 #-------------------------------------------------------------------------------
 # Finishing
 #-------------------------------------------------------------------------------
-export ADDITIONAL_GDS         = $(ENGINE_VIEW)/6_final.gds
+export ADDITIONAL_GDS         = $(ENGINE_VIEW)/cls_engine.gds
 export PRE_FINAL_REPORT_TCL   = $(CLS_SCRIPTS)/final_layers.tcl

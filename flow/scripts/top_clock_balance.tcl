@@ -173,3 +173,10 @@ foreach pin $macro_pins {
   puts [format "Clock balance: %s at %.1f ps" [get_full_name $pin] [late_arrival $pin]]
 }
 detailed_placement
+
+# Repair settings
+# The repair that follows swapped pins on a gate behind a half adder, whose
+# output net is kept from the resizer, and stopped with ODB-0372. Pin swaps
+# and gate cloning are left out of it, as at global routing (top_route.tcl).
+set ::env(SKIP_PIN_SWAP)     1
+set ::env(SKIP_GATE_CLONING) 1

@@ -36,6 +36,9 @@ R17    72a2a0c+     top       detailed route       -460.1    -97,951.9   -124.1 
 R18    cfb2311+     top       global route         -317.6    --          -192.9      0         --       --
 R19    ba6513e      top       global route         -112.0    -5,302.0    10.0        0         --       --
 R20    e7d7942      engine    detailed route       --        --          --          --        0        --
+R21    e7d7942      engine    sign-off             -59.3     -2,219.0    -3.8        --        pass     3,949 um2
+R22    0f57f7c+     top       global route         -101.0    -1,794.3    4.5         0         --       --
+R23    ceb2522      engine    sign-off (ECO)       -33.5     -659.9      3.0         --        pass     3,949 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -51,7 +54,10 @@ written. R17 ran on commit 72a2a0c with the repair settings of
 R18 and R19 ran on the engine's clock-tree views too; R18 with a buffer
 distance of 60 um in the tree as an uncommitted setting, and its slack is
 that after the repair at global routing. R20's DRC count is the router's
-at the end of its fourteenth round.
+at the end of its fourteenth round. R21's and R23's figures are those of
+``signoff`` (slack at SS and FF with its own extraction; DRC is its check).
+R22 ran on the finished engine's views before its ECO, with the tree's repair
+settings of commit ceb2522.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -73,3 +79,6 @@ at the end of its fourteenth round.
 * R18_top_clock.rst: one key gate per group; the top's tree crossing the engine row at mid-row.
 * R19_top_route.rst: key input at the west edge and north and south clock roots.
 * R20_engine_route.rst: engine routed in detail from R16's global route; the flop tables' corner.
+* R21_engine_signoff.rst: engine finished with its GDS and views; first whole sign-off.
+* R22_top_route.rst: top on the finished engine's views; core reset copy for the key input.
+* R23_engine_eco.rst: threshold-voltage ECO on the routed engine; a buffering ECO did not route in time.

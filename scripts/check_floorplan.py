@@ -191,9 +191,8 @@ def trace(start_net, port_names):
     return found
 
 
-def check_scan(checks, block, results, settings):
+def check_scan(checks, block, netlist, settings):
     modules = settings.get("SCAN_EXCLUDE_MODULES", "").split()
-    netlist = os.path.join(results, "1_2_yosys.v")
     if not os.path.exists(netlist):
         checks.cannot("scan flops", f"{netlist} not found")
         return
@@ -421,6 +420,7 @@ def main():
     parser.add_argument("--odb", default=os.path.join(os.environ.get("RESULTS_DIR", ""), "3_place.odb"))
     parser.add_argument("--config", default=os.environ.get("CHECK_CONFIG"))
     parser.add_argument("--level", default=os.environ.get("DESIGN_NAME"))
+    parser.add_argument("--synth", help="synthesis netlist; default 1_2_yosys.v beside the database")
     options = parser.parse_args()
     checks = Checks()
     if options.level not in TOP_LAYER:
@@ -439,7 +439,8 @@ def main():
         else:
             check_top(checks, block)
         check_layers(checks, block, settings, options.level)
-        check_scan(checks, block, os.path.dirname(os.path.abspath(options.odb)), settings)
+        netlist = options.synth or os.path.join(os.path.dirname(os.path.abspath(options.odb)), "1_2_yosys.v")
+        check_scan(checks, block, netlist, settings)
     if checks.broken:
         print(f"check_floorplan: {checks.broken} rules could not be judged")
         sys.exit(2)

@@ -54,6 +54,42 @@ behind their hold buffers (-54.5 ps). Hold is met with 4.5 ps to spare.
 Detailed routing and finishing
 ------------------------------
 
+Detailed routing ran on 8 threads in 5,738 s, beside the engine's ECO trials:
+
 .. code-block:: text
 
-   violations after each round: 6,424  1,156
+   violations after each round: 6,424  1,156  1,063  31  3  3  0
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 553673 um.   Total number of vias = 146074.
+   [INFO ANT-0002] Found 0 net violations.
+   finish report_worst_slack   worst slack max -89.06   tns max -6742.55
+
+The finishing report ran with the engine's views after its ECO (R23), and
+the GDS holds the engine's GDS after the ECO. The picture
+``runs/cls_top_route.png`` is the flow's final image of this run, scaled to
+800 pixels.
+
+Sign-off
+--------
+
+``make bumps`` gave the same 119 bump sites as R19. ``signoff run
+signoff/cls_top.toml -j 8 --record`` then ran on this top with the engine of
+R23:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.089057 ns (at least 0), u_engine0/result_valid to u_gather_west.u_gate_lane0.u_icg/ENA; 201 of 6309 endpoints miss
+   fail hold/func/FF: -0.046575 ns (at least 0), scan_in[10] to u_engine2/scan_in[2]; 251 of 6163 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.08388 ns (at most 0.04), u_result_output.result1_valid$_SDFF_PN0_/CLK at 0.7157, mean 0.6318
+   fail slew/func/TT: 162.85 ps (at most 60), u_key_deal.key_take[4]$_SDFF_PN0_/CLK; 30 of 1875 pins over
+   fail slew/func/SS: 133 pins over; worst place9638/Y 0.5074 ns (at most 0.32)
+   fail drop/VDD: 6.0101 % (at most 2), 42.1 mV at place9575 (338.796, 24.57)
+   fail drop/VSS: 14.468 % (at most 2), 101 mV at place10139 (463.59, 24.84)
+
+LVS, equivalence, crossings, routing, the grid, power, the bench, gate-level
+simulation, coverage and mutants passed. The hold misses run from the scan
+inputs straight into the engines' scan_in pins, whose fast views ask 186.5 ps
+of hold; the top's hold repair saw the views from before the engine's ECO.
+The IR drop lies in the south strip and its cause is not found yet. R19 gave
+-215.3 ps of setup, -23.5 ps of hold, 129.9 ps of port skew and 267.3 ps of
+clock slew on the engine's clock-tree views.

@@ -7,9 +7,9 @@ Own checks seen failing
 =======================
 
 Each of the project's own checks was run once on a broken copy of its input,
-outside the repository, and failed as follows. None of them has run on a
-final layout yet, because no level has one. The figures that they gave on the
-placed databases are development figures and are not quoted elsewhere.
+outside the repository, and failed as follows. The figures that they gave on the placed databases are
+development figures and are not quoted elsewhere. Their results on the final
+layouts follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +60,32 @@ and show only that the script fails. Against the whole workload run the idle
 engine drew 28.5% of the average power, against the traffic window alone
 6.7%, which is why the sign-off power window now covers the traffic only
 (``full_load_from_ns`` to ``full_load_to_ns``).
+
+On the final layouts
+====================
+
+The checks ran on the engine of R23 and the top of R22, whose sign-off runs
+gave the parasitics that flat timing reads. The results are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-engine``
+     - pass: 4 chains, 1,499 shift cycles, 0 errors
+   * - ``make scan-top``
+     - pass: 34 chains through the top and the eight engines, 1,782 shift cycles
+   * - ``make floorplan-final``
+     - pass on both levels; the engine's utilization outside the macros is 39.4%
+   * - ``make cell-share``
+     - pass: SLVT 1.6% of the engine's cells, 10.8% of the top's, 2.2% of the
+       design's 190,232; gated flops 99.3%, 94.8% and 99.1%
+   * - ``make flat-timing``
+     - fail: setup -133.6 ps at SS, hold -38.5 ps at SS and -44.9 ps at FF at
+       the key deal's registers into ``u_engine3``'s key registers
+   * - ``scripts/clock_skew.py``
+     - fail: the engines' boundary registers are clocked 53.6 to 94.0 ps after
+       the top's at SS on average, and 31.6 to 62.6 ps at FF
+

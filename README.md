@@ -9,34 +9,30 @@ round-robin to eight copies of the hardened engine `cls_engine` (eleven SRAMs
 each, 88 in all), gathers their results and holds an AHB-Lite slave through
 which software writes and reads back the tables.
 
-<img src="runs/cls_engine_place.png" width="120" alt="Placed cls_engine: three tiers of facing SRAM pairs">
+<img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R22: eight engines in a row between the north and south strips">
 
-The picture shows the placed engine of run R02: three tiers of facing SRAM
-pairs with the trie loops in their channels, and the flop tables in the empty
-north-east slot.
+The picture shows the finished top of run R22 (the flow's final image,
+scaled): the eight engines in one row with their M7 straps, the north strip
+with the AHB-Lite slave, table sequencer and result gather, and the south
+strip with the key deal and, at its west end, the key input.
 
 ## Status
 
-The design is not signed off, and neither level has a GDS yet. The top of
-run R19 was built on the engine's clock-tree views, routed with no router
-violations and finished, and had its first whole `signoff` run; its GDS,
-which holds the engine's, and with it DRC, LVS, power and IR drop wait for
-the engine. That run's failures are listed in `signoff/pending`: setup at
-the slow corner from the core chain's input, which now stands beside the
-chain's start, hold at the fast corner into the engines, slew, and skew at
-the port registers. The top's clock tree is split between a root in each
-strip, so that no branch crosses the engine row (R18, R19). The engine's
-detailed routing (run R20, from R16's global route) ended with no violation
-after fourteen rounds and 5.7 hours on 12 threads; its last few hundred
-violations all lay in the corner of the flop tables, where the cells cover
-64.5% of the area, and cost most of that time. Its finishing and GDS have
-not been run. RTL freeze is not declared.
-
-<img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R19: eight engines in a row between the north and south strips">
-
-The picture shows the finished top of run R19 (the flow's final image,
-scaled): the eight engines in one row with their M7 straps, the north and
-south strips, and the key input in the south-west corner.
+The design is not signed off. Both levels now reach GDS. The engine was
+routed with no router violation (R20), finished, and taken through a
+threshold-voltage ECO on its routed database (`make engine-eco`, R23). Its
+whole `signoff` run passes 24 checks, DRC, LVS, IR drop and equivalence among
+them, and fails three, all listed in `signoff/pending`: setup at the slow
+corner (-33.5 ps from the `key_lane` input, whose one buffer drives 129
+loads), slew at the loads of that net and one other, and the clocks check
+(skew at the port registers and the slew of nine clock leaf nets). These need
+buffering, and a buffering ECO could not be routed in the time an ECO has:
+the engine's one crowded corner, at the south end of the flop tables, costs
+the detailed router most of its time (R20, R23). The top of R22 was built on
+the finished engine's views before that ECO, with a copy of the core reset's
+third stage beside the key input, and routed with no router violation; its
+worst path at global routing runs from the key valid inputs to the key deal.
+RTL freeze is not declared.
 
 ## Targets
 
@@ -48,26 +44,27 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | +6.9 ps setup and +10.0 ps hold after the clock tree; -5.3 ps setup and hold met on global-route parasitics, after repair | R16, commit e7d7942 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | placed -66.5 ps; +1.7 ps setup and +10.0 ps hold after the tree; on global-route parasitics -112.0 ps setup (core reset's third stage to the key valid registers) and hold met, on the engine's clock-tree views | R19, commit ba6513e |
-| Engine cells | 20,000 estimated | 17,864 synthesized, 19,288 placed | R08, R11 |
-| Top cells | 12,000 estimated | 4,867 synthesized, 8,524 placed | R05, R19 |
-| Engine utilization | 52% outside macros at RTL freeze | 33.8% at placement with 12 um channels (40.8% with 9 um) | R16, R08 |
-| SLVT share | at most 32% of cells | engine 0.8% after the clock tree (`scripts/cell_share.py`) | R11 |
-| Gated flops | at least 90% | engine 99.3% (5,154 of 5,189) after the clock tree (`scripts/cell_share.py`) | R11 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -33.5 ps at SS from the `key_lane` input (48 endpoints), hold met (+3.0 ps) | R23, commit ceb2522 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -89.1 ps at SS (engine result valid to the gather's clock gate), hold -46.6 ps at FF (scan inputs into the engines); flat timing -133.6 ps setup and -44.9 ps hold | R22 with the engine of R23 |
+| Engine cells | 20,000 estimated | 17,862 synthesized, 22,293 finished | R21, R23 |
+| Top cells | 12,000 estimated | 8,386 placed, 11,888 finished (190,232 with the engines) | R22 |
+| Engine utilization | 52% outside macros at RTL freeze | 39.4% finished, 33.8% at placement with 12 um channels | R23, R16 |
+| SLVT share | at most 32% of cells | engine 1.6%, top 10.8%, design 2.2% (`make cell-share`) | R23, R22 |
+| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R22 |
+| Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 83.9 ps at SS | R23, R22 |
+| Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 162.9 ps (30 pins) | R23, R22 |
+| Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 6.0% on VDD and 14.5% on VSS in the south strip | R23, R22 |
+| Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 53.6 to 94.0 ps after the top's at SS (`scripts/clock_skew.py`) | R22 with R23 |
 | Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit 526e1f5; engine draw of the bench of that commit |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% before the dense action case | CI run of commit 526e1f5; engine run of its parent |
 
-Idle power, IR drop, skew and insertion delay are measured from the routed
-design by `make own-checks` and `signoff` and are not reported yet. The
+Idle power is measured by `make idle-power` from `signoff`'s power runs. The
 engine's outline is set by its three SRAM tiers: 52% outside the macros would
 need a height of about 229 um at the placed cell area, less than the 269.28
 um that the tiers and register bands take. The outlines are therefore not
-frozen yet, and neither is the RTL: the key input's clock gates take their
-enable straight from the key valid ports, which the top's timing does not
-allow (run R17).
+frozen yet, and neither is the RTL.
 
 ## Tools
 
@@ -87,6 +84,7 @@ checks that they are installed.
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
+| `make handoff` | The hand-off views of doc/integration.rst (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |
 | `make bumps` | Regenerates the top's supply feed points (`signoff/cls_top.bumps.toml`) from its final database |
 

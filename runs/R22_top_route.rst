@@ -93,3 +93,8 @@ of hold; the top's hold repair saw the views from before the engine's ECO.
 The IR drop lies in the south strip and its cause is not found yet. R19 gave
 -215.3 ps of setup, -23.5 ps of hold, 129.9 ps of port skew and 267.3 ps of
 clock slew on the engine's clock-tree views.
+
+The hand-off views of this top were written by ``make handoff`` with the
+finished stages of both levels named up to date (``-o``), since the engine's
+ECO changed the views that the top's stage keys hold. The own checks on these
+layouts are listed in ``runs/own_checks.rst``.

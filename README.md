@@ -30,9 +30,13 @@ buffering, and a buffering ECO could not be routed in the time an ECO has:
 the engine's one crowded corner, at the south end of the flop tables, costs
 the detailed router most of its time (R20, R23). The top of R22 was built on
 the finished engine's views before that ECO, with a copy of the core reset's
-third stage beside the key input, and routed with no router violation; its
-worst path at global routing runs from the key valid inputs to the key deal.
-RTL freeze is not declared.
+third stage beside the key input, and routed with no router violation. Its
+GDS holds the engine's after the ECO. Its whole `signoff` run passes LVS,
+equivalence, crossings, routing, the grid, power, the bench and mutants, and
+fails setup (-89.1 ps, engine result valid to the gather's clock gate), hold
+(-46.6 ps, scan inputs into the engines' scan pins), slew, the clocks check
+and IR drop (14.5% on VSS in the south strip). Flat timing across both levels
+and the boundary skew check fail too. RTL freeze is not declared.
 
 ## Targets
 

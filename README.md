@@ -35,7 +35,7 @@ GDS holds the engine's after the ECO. Its whole `signoff` run passes LVS,
 equivalence, crossings, routing, the grid, power, the bench and mutants, and
 fails setup (-89.1 ps, engine result valid to the gather's clock gate), hold
 (-46.6 ps, scan inputs into the engines' scan pins), slew, the clocks check
-and IR drop (14.5% on VSS in the south strip). Flat timing across both levels
+and IR drop (14.5% on VSS at worst, 5.5% in the median). Flat timing across both levels
 and the boundary skew check fail too. RTL freeze is not declared.
 
 ## Targets
@@ -57,7 +57,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R22 |
 | Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 83.9 ps at SS | R23, R22 |
 | Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 162.9 ps (30 pins) | R23, R22 |
-| Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 6.0% on VDD and 14.5% on VSS in the south strip | R23, R22 |
+| Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 6.0% on VDD and 14.5% on VSS at worst (2.1% and 5.5% in the median) | R23, R22 |
 | Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 53.6 to 94.0 ps after the top's at SS (`scripts/clock_skew.py`) | R22 with R23 |
 | Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |

@@ -86,10 +86,14 @@ R23:
    fail drop/VDD: 6.0101 % (at most 2), 42.1 mV at place9575 (338.796, 24.57)
    fail drop/VSS: 14.468 % (at most 2), 101 mV at place10139 (463.59, 24.84)
 
-LVS, equivalence, crossings, routing, the grid, power, the bench, gate-level
-simulation, coverage and mutants passed. The hold misses run from the scan
-inputs straight into the engines' scan_in pins, whose fast views ask 186.5 ps
-of hold; the top's hold repair saw the views from before the engine's ECO.
+The run took 5,150 s, most of it in DRC. DRC (on 585 of the die's 2,924
+windows, as the command draws them), LVS, equivalence, crossings, routing,
+the grid, power, the bench, gate-level simulation, coverage and mutants
+passed. Levels failed because the engine's own run fails. The hold misses run from the scan
+inputs straight into the engines' scan_in pins, whose fast views ask 181.8 to
+195.7 ps of hold, the same before and after the engine's ECO; the flow found
+hold met at global routing, so its two-corner session and sign-off's
+one-corner sessions disagree on these paths.
 The IR drop lies in the south strip and its cause is not found yet. R19 gave
 -215.3 ps of setup, -23.5 ps of hold, 129.9 ps of port skew and 267.3 ps of
 clock slew on the engine's clock-tree views.

@@ -88,4 +88,7 @@ following table.
    * - ``scripts/clock_skew.py``
      - fail: the engines' boundary registers are clocked 53.6 to 94.0 ps after
        the top's at SS on average, and 31.6 to 62.6 ps at FF
+   * - ``make idle-power``
+     - fail: idle standard-cell power 37.7% of full load in the engine, 13.4%
+       in the top and 29.4% in the design (at most 15%)
 

@@ -31,12 +31,15 @@ the engine's one crowded corner, at the south end of the flop tables, costs
 the detailed router most of its time (R20, R23). The top of R22 was built on
 the finished engine's views before that ECO, with a copy of the core reset's
 third stage beside the key input, and routed with no router violation. Its
-GDS holds the engine's after the ECO. Its whole `signoff` run passes LVS,
-equivalence, crossings, routing, the grid, power, the bench and mutants, and
-fails setup (-89.1 ps, engine result valid to the gather's clock gate), hold
-(-46.6 ps, scan inputs into the engines' scan pins), slew, the clocks check
-and IR drop (14.5% on VSS at worst, 5.5% in the median). Flat timing across both levels
-and the boundary skew check fail too. RTL freeze is not declared.
+GDS holds the engine's after the ECO. Its whole `signoff` run passes DRC (on
+the 585 of 2,924 windows that the command draws), LVS, equivalence,
+crossings, routing, the grid, power, the bench and mutants. It fails setup
+(-89.1 ps, engine result valid to the gather's clock gate), hold (-46.6 ps,
+scan inputs into the engines' scan pins), slew, the clocks check, IR drop
+(14.5% on VSS at worst, 5.5% in the median) and levels, which reads the
+engine's verdict. Flat timing across both levels, the boundary skew check
+and the engine's idle power (37.7% of full load) fail too. RTL freeze is not
+declared.
 
 ## Targets
 
@@ -58,14 +61,14 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 83.9 ps at SS | R23, R22 |
 | Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 162.9 ps (30 pins) | R23, R22 |
 | Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 6.0% on VDD and 14.5% on VSS at worst (2.1% and 5.5% in the median) | R23, R22 |
+| Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.4%, design 29.4% (`make idle-power`) | R23, R22 |
 | Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 53.6 to 94.0 ps after the top's at SS (`scripts/clock_skew.py`) | R22 with R23 |
 | Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit 526e1f5; engine draw of the bench of that commit |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% before the dense action case | CI run of commit 526e1f5; engine run of its parent |
 
-Idle power is measured by `make idle-power` from `signoff`'s power runs. The
-engine's outline is set by its three SRAM tiers: 52% outside the macros would
+The outline is set by its three SRAM tiers: 52% outside the macros would
 need a height of about 229 um at the placed cell area, less than the 269.28
 um that the tiers and register bands take. The outlines are therefore not
 frozen yet, and neither is the RTL.

@@ -115,7 +115,8 @@ ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRI
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
 ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl
-ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py
+ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py \
+                     $(SCRIPTS)/engine_clock.tcl
 
 $(eval $(call stage_key,cls_engine,synth,$(ENGINE_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
 $(eval $(call stage_key,cls_engine,floorplan,$(ENGINE_PLAN_FILES),Floorplan,$(DONT_USE_FLOW)))
@@ -170,16 +171,18 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/final.done
 # Each corner's view is written in a session of its own. With several corners
 # loaded, the fast view gets the slow clock-to-output. The LEF's blockage is
 # then notched over the edge pins. Views of the finished engine come from the
-# ECO's variant and are copied, with its GDS, beside the early views, which
-# the top reads.
+# ECO's variant and are copied, with its GDS and the clock latency of its port
+# registers, beside the early views, which the top reads.
 ENGINE_VIEW_DIR = $(ENGINE_BUILD)/results/asap7/cls_engine/$(ENGINE_VIEW_VARIANT)
 $(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).done
 	@$(call timed,cls_engine,views,\
 	  $(foreach corner,slow fast typ,$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=$(ENGINE_VIEW_VARIANT) \
 	    ABSTRACT_SOURCE=$(ENGINE_VIEW_SOURCE) CORNERS=$(corner)) do-generate_abstract &&) \
 	  $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),true,$(FLOW_PYTHON) $(SCRIPTS)/engine_abstract.py $(ENGINE_VIEW_DIR)/cls_engine.lef) \
-	  $(if $(filter eco,$(ENGINE_VIEW_VARIANT)),&& cp $(addprefix $(ENGINE_ECO)/,cls_engine.lef cls_engine_slow.lib \
-	    cls_engine_fast.lib cls_engine_typ.lib) $(ENGINE_RESULT)/ && cp $(ENGINE_ECO)/6_final.gds $(ENGINE_RESULT)/cls_engine.gds))
+	  $(if $(filter eco,$(ENGINE_VIEW_VARIANT)),&& $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco CORNERS=slow \
+	    RUN_SCRIPT=$(SCRIPTS)/engine_clock.tcl RUN_LOG_NAME_STEM=engine_clock) run \
+	    && cp $(addprefix $(ENGINE_ECO)/,cls_engine.lef cls_engine_slow.lib cls_engine_fast.lib cls_engine_typ.lib \
+	    cls_engine_clock.txt) $(ENGINE_RESULT)/ && cp $(ENGINE_ECO)/6_final.gds $(ENGINE_RESULT)/cls_engine.gds))
 	@touch $@
 
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-eco engine-views engine

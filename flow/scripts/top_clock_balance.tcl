@@ -3,10 +3,11 @@
 #-------------------------------------------------------------------------------
 # Sourced by cts_finish.tcl once the tree of the top's flops is built and the
 # SDC is read, before timing repair. The engines' clock pins, which
-# top_clock_prepare.tcl took off the clock net, get a trunk of their own, and
-# the earlier side is delayed at the port until the mean late arrival of the
-# engines' registers (their clock pins plus the middle of their view's
-# clock-tree latency) meets that of the top's flops at the slow corner.
+# top_clock_prepare.tcl took off the clock net, get a trunk of their own, each
+# engine is trimmed to the latest, and the earlier side is then delayed at the
+# port until the mean late arrival of the engines' port registers (their clock
+# pins plus the latency measured on the finished engine) meets that of the
+# top's boundary registers at the slow corner.
 
 set block [ord::get_db_block]
 
@@ -77,29 +78,77 @@ proc mean_late_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# The flops of the clock, without macros and clock gates
-set register_pins {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set ref [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match fakeram* $ref] || [string match ICG* $ref] || $ref eq "cls_engine"} continue
-  lappend register_pins $pin
+# Boundary registers
+# The top's registers that reach an engine pin in one path, through every pin
+# but the clock, the scan pins and the scan enable. The balance holds their
+# mean against that of the engines' port registers, which face them, and not
+# against all the flops: in R22 the engines' port registers were clocked 54 to
+# 94 ps after the top's, with the mean of all flops balanced.
+proc boundary_walk {net direction} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {$direction eq "back"} {
+      set terms [list [$net getFirstOutput]]
+    } else {
+      set terms {}
+      foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend terms $term } }
+    }
+    foreach term $terms {
+      if {$term eq "NULL"} continue
+      set inst   [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend found [get_pins [$inst getName]/CLK]
+      } elseif {![regexp {^(ICG|cls_engine|fakeram)} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+          if {($direction eq "back" && [$other isInputSignal]) || ($direction eq "forward" && [$other isOutputSignal])} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
 }
 
-# A hardened block's registers lie behind its clock pin by the middle of the
-# rising clock-tree paths of its slow view. An SRAM's clock pin is its register.
+set boundary {}
+foreach entry $::macro_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    if {[$term getNet] eq "NULL" || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    if {$name in {core_clk scan_en} || [string match scan_* $name]} continue
+    foreach pin [boundary_walk [$term getNet] [expr {[$term isInputSignal] ? "back" : "forward"}]] {
+      dict set boundary [get_full_name $pin] $pin
+    }
+  }
+}
+set register_pins [dict values $boundary]
+if {![llength $register_pins]} { utl::error FLW 953 "No register of the top faces an engine pin" }
+
+# Engine port registers
+# The views stage measures their mean late arrival behind the clock port on the
+# finished engine at the slow corner (engine_clock.tcl). An SRAM's clock pin
+# is its register.
 proc macro_latency {master} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[file tail $file] ne "${master}_slow.lib"} continue
-    set stream [open $file]
+    set path [file join [file dirname $file] ${master}_clock.txt]
+    if {![file readable $path]} { utl::error FLW 944 "No port register latency of $master: $path is missing" }
+    set stream [open $path]
     set text [read $stream]
     close $stream
-    foreach type {min max} {
-      if {![regexp "timing_type : ${type}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-              $text -> latency($type)]} {
-        utl::error FLW 944 "No ${type}_clock_tree_path in $file"
-      }
+    if {![regexp {port_register_latency_slow ([-0-9.]+)} $text -> latency]} {
+      utl::error FLW 949 "No port_register_latency_slow in $path"
     }
-    return [expr {($latency(min) + $latency(max)) / 2.0}]
+    return $latency
   }
   return 0.0
 }
@@ -119,13 +168,53 @@ proc balance_gap {} {
   return [expr {[mean_late_arrival $macro_pins] + $macro_latency - [mean_late_arrival $register_pins]}]
 }
 
+# Engine trim
+# The trunk's branches differ after repair (engines 0 to 3 at 371 ps and 4 to
+# 7 at 347 ps in R22), so each earlier engine gets delay buffers at its clock
+# pin until it is within half a stage of the latest.
+set latest 0.0
+foreach pin $macro_pins { set latest [expr {max($latest, [late_arrival $pin])}] }
+foreach pin $macro_pins {
+  set name  [get_full_name $pin]
+  set term  [$block findITerm $name]
+  lassign [lrange [$term getAvgXY] 1 2] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2 * $dbu}]]]
+  set loads $pin
+  set stage 0
+  set step  20.0
+  set early [expr {$latest - [late_arrival $pin]}]
+  while {$early > $step / 2.0} {
+    if {$stage == 20} { utl::error FLW 954 "$name still $early ps early after 20 trim buffers" }
+    incr stage
+    set inst [lindex [split [get_full_name $pin] /] 0]
+    set buffer ${inst}_clock_trim_$stage
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    set loads [get_pins $buffer/A]
+    estimate_parasitics -placement
+    set previous $early
+    set early [expr {$latest - [late_arrival $pin]}]
+    set step  [expr {$previous - $early}]
+    if {$step <= 0.0} { utl::error FLW 955 "Trim stage $stage at $name moved it by $step ps" }
+  }
+  puts [format "Clock trim: %s with %d buffers, %.1f ps before the latest engine" $name $stage $early]
+}
+
+# Aim
+# The routed tree of the top's flops ran 69 ps faster than its estimate here
+# (R22: boundary registers at 743 ps on placement parasitics at this step and
+# 672 ps on the final extraction, after the later repairs moved its upper
+# buffers to SLVT), while the engines' trunk kept its estimate (369 and
+# 371 ps). The engines are aimed that much early.
+set aim -69.0
+
 # The earlier side hangs from its net through a chain of buffers, one added
-# at a time until the two mean arrivals are within half a stage.
+# at a time until the two mean arrivals are within half a stage of the aim.
 set root [$block findInst clk_macro_root]
 set gap  [balance_gap]
-puts [format "Clock balance: engine registers %.1f ps after the flops (%d engines, view latency %.1f ps, %d flops)" \
+puts [format "Clock balance: engine port registers %.1f ps after the top's boundary registers (%d engines, port register latency %.1f ps, %d registers)" \
         $gap [llength $macro_pins] $macro_latency [llength $register_pins]]
-if {$gap < 0} {
+if {$gap < $aim} {
   set side        macro
   set chain_loads [get_pins clk_macro_root/A]
   set location    [lrange [[$root findITerm A] getAvgXY] 1 2]
@@ -145,6 +234,7 @@ if {$gap < 0} {
     }
   }
 }
+set gap [expr {$gap - $aim}]
 set sign  [expr {$gap < 0 ? -1 : 1}]
 set stage 0
 set step  20.0
@@ -163,12 +253,12 @@ while {$sign * $gap > $step / 2.0} {
   set chain_loads [get_pins [get_full_name $buffer]/A]
   estimate_parasitics -placement
   set previous $gap
-  set gap [balance_gap]
+  set gap [expr {[balance_gap] - $aim}]
   set step [expr {abs($gap - $previous)}]
   if {$step <= 0.0} { utl::error FLW 945 "Delay stage $stage moved the balance by $step ps" }
 }
-puts [format "Clock balance: %d delay buffers ahead of the %s side, engine registers %.1f ps after the flops" \
-        $stage $side $gap]
+puts [format "Clock balance: %d delay buffers ahead of the %s side, engine port registers %.1f ps after the top's, aimed at %.1f" \
+        $stage $side [expr {$gap + $aim}] $aim]
 foreach pin $macro_pins {
   puts [format "Clock balance: %s at %.1f ps" [get_full_name $pin] [late_arrival $pin]]
 }

@@ -38,8 +38,8 @@ crossings, routing, the grid, power, the bench and mutants. It fails setup
 scan inputs into the engines' scan pins), slew, the clocks check, IR drop
 (14.5% on VSS at worst, 5.5% in the median) and levels, which reads the
 engine's verdict. Flat timing across both levels, the boundary skew check
-and the engine's idle power (37.7% of full load) fail too. RTL freeze is not
-declared.
+and the engine's idle power (37.7% of full load) fail too. The RTL is frozen
+(see RTL freeze).
 
 ## Targets
 
@@ -55,7 +55,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -89.1 ps at SS (engine result valid to the gather's clock gate), hold -46.6 ps at FF (scan inputs into the engines); flat timing -133.6 ps setup and -44.9 ps hold | R22 with the engine of R23 |
 | Engine cells | 20,000 estimated | 17,862 synthesized, 22,293 finished | R21, R23 |
 | Top cells | 12,000 estimated | 8,386 placed, 11,888 finished (190,232 with the engines) | R22 |
-| Engine utilization | 52% outside macros at RTL freeze | 39.4% finished, 33.8% at placement with 12 um channels | R23, R16 |
+| Engine utilization | 52% outside macros at RTL freeze | 39.4% finished (3,949 um2 of cells), 33.8% at placement with 12 um channels; 52% does not fit the SRAM stack (see RTL freeze) | R23, R16 |
 | SLVT share | at most 32% of cells | engine 1.6%, top 10.8%, design 2.2% (`make cell-share`) | R23, R22 |
 | Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R22 |
 | Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 83.9 ps at SS | R23, R22 |
@@ -63,15 +63,38 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 6.0% on VDD and 14.5% on VSS at worst (2.1% and 5.5% in the median) | R23, R22 |
 | Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.4%, design 29.4% (`make idle-power`) | R23, R22 |
 | Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 53.6 to 94.0 ps after the top's at SS (`scripts/clock_skew.py`) | R22 with R23 |
-| Action output path reserve | 100 ps of setup slack at placement | -2.7 ps | R08, commit 4375144 |
+| Action output path reserve | 100 ps of setup slack at placement | -2.7 ps at placement; +5.2 ps at SS on the finished engine | R08, commit 4375144; R23 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit 526e1f5; engine draw of the bench of that commit |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% before the dense action case | CI run of commit 526e1f5; engine run of its parent |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit ccb9c0b; engine `signoff` of R23 |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | CI run of commit ccb9c0b; engine `signoff` of R23 |
 
-The outline is set by its three SRAM tiers: 52% outside the macros would
-need a height of about 229 um at the placed cell area, less than the 269.28
-um that the tiers and register bands take. The outlines are therefore not
-frozen yet, and neither is the RTL.
+## RTL freeze
+
+The RTL is frozen at commit cfb2311. The sign-off runs of both levels (R21 to
+R23 for the engine, R22 for the top) call for no further RTL change: their
+misses lie in buffering, the clock trees and the power grid, and are listed
+in `signoff/pending`. The action output path keeps +5.2 ps at the slow corner
+(R23) where the plan keeps 100 ps, which stays open. From here on an RTL
+change needs a reason from a report, a review or a failing test.
+
+The outlines at freeze are those that the engine's SRAM stack sets. The
+following table gives them with the outline that 52% utilization outside the
+macros would give at the finished engine's cell area of 3,949 um2 (R23).
+
+| Outline | Width (um) | Height (um) | Die area (um2) | Run |
+|---|---|---|---|---|
+| Engine die, at freeze | 91.908 | 271.62 | 24,964 | R23 |
+| Engine die at 52%, at the stack's width | 91.908 | 245.24 | 22,540 | from R23 |
+| Engine die at 52%, at the stack's height | 82.91 | 271.62 | 22,520 | from R23 |
+| Top die, at freeze | 850.924 | 333.780 | 284,021 | R22 |
+| Top die on the engine at 52%, at the stack's width | 850.924 | 307.40 | 261,574 | from R23 |
+
+52% would need 22,342 um2 of engine core for 14,747 um2 of SRAMs and the
+cells. At the stack's width that is 243.08 um of core, less than the 269.28 um
+that the three 84 um tiers and their four register bands take. At the stack's
+height it is 82.91 um, which leaves 7.5 um channels beside the SRAMs' pin
+edges, where 9 um channels already kept 18,000 tracks of overflow at global
+routing (R10). The engine therefore stays at 39.4% (engine_utilization).
 
 ## Tools
 

@@ -50,3 +50,22 @@ foreach index [lsort -integer [dict keys $engines]] {
 set top [expr {double([[[dict get $engines 0] getBBox] yMax]) / $dbu}]
 puts [format "South strip %.2f um, north strip %.2f um, engine channels %.3f um" \
   [expr {$south - $core_y}] [expr {double([$core yMax]) / $dbu - $top}] [expr {$step - $width}]]
+
+#-------------------------------------------------------------------------------
+# Edge strips
+#-------------------------------------------------------------------------------
+# The engine's abstract leaves M5 and M6 open in a 0.3 um strip along its
+# north and south edges, so that the router reaches the pins
+# (engine_abstract.py). The engine's own wires in that strip are not in the
+# abstract, and top wires run along the strip on M6 shorted engine pins in R24
+# (4.3 um at u_engine3's north edge, 101 um at the south edges of u_engine6
+# and u_engine7). M6 is closed over the strips again. Pin access on R24's
+# global route found an access point for every engine pin with it, on M5
+# from outside the engine.
+set strip [expr {round(0.3 * $dbu)}]
+set m6    [[ord::get_db_tech] findLayer M6]
+foreach index [lsort -integer [dict keys $engines]] {
+  set box [[dict get $engines $index] getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip}]
+  odb::dbObstruction_create $block $m6 [$box xMin] [expr {[$box yMax] - $strip}] [$box xMax] [$box yMax]
+}

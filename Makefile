@@ -107,7 +107,7 @@ own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-pow
 .PHONY: signoff signoff-engine signoff-top
 
 signoff-engine: engine-place engine-eco
-	$(SIGNOFF) run signoff/cls_engine.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/cls_engine.toml -j $(JOBS) --record
 
 # The top's supply feed points at its bump sites are generated from its final
 # database and committed, and must match the database that is signed off.
@@ -120,7 +120,7 @@ bumps-check: top-final
 	diff build/cls_top.bumps.toml signoff/cls_top.bumps.toml
 
 signoff-top: top-place top-final bumps-check
-	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record
 
 signoff: engine-place engine-views top-place top-final
 	@status=0; \

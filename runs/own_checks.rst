@@ -64,9 +64,9 @@ engine drew 28.5% of the average power, against the traffic window alone
 On the final layouts
 ====================
 
-The checks ran on the engine of R23 and the top of R22, whose sign-off runs
+The checks ran on the engine of R23 and the top of R24, whose sign-off runs
 gave the parasitics that flat timing reads. The results are listed in the
-following table.
+following table. The figures of R22 are in its record.
 
 .. list-table::
    :header-rows: 1
@@ -74,21 +74,24 @@ following table.
    * - Check
      - Result
    * - ``make scan-engine``
-     - pass: 4 chains, 1,499 shift cycles, 0 errors
+     - pass: 4 chains, 1,499 shift cycles, 0 errors (R23)
    * - ``make scan-top``
-     - pass: 34 chains through the top and the eight engines, 1,782 shift cycles
+     - pass: 34 chains through the top and the eight engines, 1,782 shift
+       cycles, 0 errors, in 29 minutes; a first run beside the top's sign-off
+       and the engine's routing stopped at the simulator's limit of 1,800 s
    * - ``make floorplan-final``
      - pass on both levels; the engine's utilization outside the macros is 39.4%
    * - ``make cell-share``
-     - pass: SLVT 1.6% of the engine's cells, 10.8% of the top's, 2.2% of the
-       design's 190,232; gated flops 99.3%, 94.8% and 99.1%
+     - pass: SLVT 1.6% of the engine's cells, 5.9% of the top's, 1.9% of the
+       design's 191,899; gated flops 99.3%, 94.8% and 99.1%
    * - ``make flat-timing``
-     - fail: setup -133.6 ps at SS, hold -38.5 ps at SS and -44.9 ps at FF at
-       the key deal's registers into ``u_engine3``'s key registers
+     - fail: setup -76.6 ps at SS (``u_engine7`` result valid to the east
+       gather's clock-gate enable), hold -1.4 ps at SS and -17.7 ps at FF from
+       the scan inputs into ``u_engine2``'s scan flops
    * - ``scripts/clock_skew.py``
-     - fail: the engines' boundary registers are clocked 53.6 to 94.0 ps after
-       the top's at SS on average, and 31.6 to 62.6 ps at FF
+     - fail: the engines' boundary registers are clocked 15.6 ps before to
+       2.8 ps after the top's at SS on average and 29.9 to 6.2 ps before them
+       at FF, but single pairs lie up to 104.4 ps apart
    * - ``make idle-power``
-     - fail: idle standard-cell power 37.7% of full load in the engine, 13.4%
-       in the top and 29.4% in the design (at most 15%)
-
+     - fail: idle standard-cell power 37.7% of full load in the engine (R23)
+       and 29.5% in the design; the top passes at 13.8% (R24)

@@ -39,6 +39,7 @@ R20    e7d7942      engine    detailed route       --        --          --     
 R21    e7d7942      engine    sign-off             -59.3     -2,219.0    -3.8        --        pass     3,949 um2
 R22    0f57f7c+     top       global route         -101.0    -1,794.3    4.5         0         --       --
 R23    ceb2522      engine    sign-off (ECO)       -33.5     -659.9      3.0         --        pass     3,949 um2
+R24    a156fd6      top       sign-off             -73.3     -904.2      -4.2        0         pass     --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -57,7 +58,8 @@ that after the repair at global routing. R20's DRC count is the router's
 at the end of its fourteenth round. R21's and R23's figures are those of
 ``signoff`` (slack at SS and FF with its own extraction; DRC is its check).
 R22 ran on the finished engine's views before its ECO, with the tree's repair
-settings of commit ceb2522.
+settings of commit ceb2522. R24's figures are those of ``signoff`` on the
+engine of R23, and its overflow that of its global route.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -82,3 +84,4 @@ settings of commit ceb2522.
 * R21_engine_signoff.rst: engine finished with its GDS and views; first whole sign-off.
 * R22_top_route.rst: top on the finished engine's views; core reset copy for the key input.
 * R23_engine_eco.rst: threshold-voltage ECO on the routed engine; a buffering ECO did not route in time.
+* R24_top_route.rst: top balanced against its boundary registers; LVS shorts along the engines' edge strips.

@@ -24,12 +24,12 @@ cls_top,core_area_um2,281401
 cls_top,die_area_um2,284021
 cls_top,excepted_endpoints,736
 cls_top,exceptions,12
-cls_top,hold_slack_ns,-0.046575
+cls_top,hold_slack_ns,-0.004188
 cls_top,latency_spread_cycles,0
 cls_top,max_delays_ns,0.8
 cls_top,period_ns,0.8
 cls_top,power_mw,585.001
-cls_top,setup_slack_ns,-0.089057
+cls_top,setup_slack_ns,-0.07334
 cls_top,synth_cells,5391
 cls_top,timed_endpoints,12957
-cls_top,wire_length_um,553674
+cls_top,wire_length_um,556807

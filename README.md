@@ -9,9 +9,9 @@ round-robin to eight copies of the hardened engine `cls_engine` (eleven SRAMs
 each, 88 in all), gathers their results and holds an AHB-Lite slave through
 which software writes and reads back the tables.
 
-<img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R22: eight engines in a row between the north and south strips">
+<img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R24: eight engines in a row between the north and south strips">
 
-The picture shows the finished top of run R22 (the flow's final image,
+The picture shows the finished top of run R24 (the flow's final image,
 scaled): the eight engines in one row with their M7 straps, the north strip
 with the AHB-Lite slave, table sequencer and result gather, and the south
 strip with the key deal and, at its west end, the key input.
@@ -28,17 +28,23 @@ loads), slew at the loads of that net and one other, and the clocks check
 (skew at the port registers and the slew of nine clock leaf nets). These need
 buffering, and a buffering ECO could not be routed in the time an ECO has:
 the engine's one crowded corner, at the south end of the flop tables, costs
-the detailed router most of its time (R20, R23). The top of R22 was built on
-the finished engine's views before that ECO, with a copy of the core reset's
-third stage beside the key input, and routed with no router violation. Its
-GDS holds the engine's after the ECO. Its whole `signoff` run passes DRC (on
-the 585 of 2,924 windows that the command draws), LVS, equivalence,
-crossings, routing, the grid, power, the bench and mutants. It fails setup
-(-89.1 ps, engine result valid to the gather's clock gate), hold (-46.6 ps,
-scan inputs into the engines' scan pins), slew, the clocks check, IR drop
-(14.5% on VSS at worst, 5.5% in the median) and levels, which reads the
-engine's verdict. Flat timing across both levels, the boundary skew check
-and the engine's idle power (37.7% of full load) fail too. The RTL is frozen
+the detailed router most of its time (R20, R23).
+
+The top of R24 was built by `make top-final` on the engine's views after
+that ECO, with its clock trunk balanced against the engines' port registers
+as measured on the finished engine, and routed with no router violation. Its
+whole `signoff` run passes 23 checks, DRC (on the 585 of 2,924 windows that
+the command draws), equivalence, crossings, routing, the grid, power, the
+bench and mutants among them. It fails setup (-73.3 ps, engine
+result valid to the east gather's clock gate), hold (-4.2 ps at FF, a key
+valid input), slew, the clocks check, IR drop (10.6% on VSS at worst),
+LVS (two shorts where top wires ran along the engines' edge strips, which
+the top's floorplan now closes on M6, not yet routed), and levels,
+which reads the engine's verdict. Flat timing across both levels (-76.6 ps
+setup, -17.7 ps hold at FF), the boundary skew check (the engines' port
+registers now within 16 ps of the top's boundary registers on average, but
+single pairs up to 104 ps apart) and the engine's idle power (37.7% of full
+load) fail too. The RTL is frozen
 (see RTL freeze).
 
 ## Targets
@@ -52,17 +58,17 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
 | Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -33.5 ps at SS from the `key_lane` input (48 endpoints), hold met (+3.0 ps) | R23, commit ceb2522 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -89.1 ps at SS (engine result valid to the gather's clock gate), hold -46.6 ps at FF (scan inputs into the engines); flat timing -133.6 ps setup and -44.9 ps hold | R22 with the engine of R23 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -73.3 ps at SS (engine result valid to the gather's clock gate, 68 endpoints), hold -4.2 ps at FF (3 endpoints); flat timing -76.6 ps setup and -17.7 ps hold | R24 with the engine of R23 |
 | Engine cells | 20,000 estimated | 17,862 synthesized, 22,293 finished | R21, R23 |
-| Top cells | 12,000 estimated | 8,386 placed, 11,888 finished (190,232 with the engines) | R22 |
+| Top cells | 12,000 estimated | 8,279 placed, 13,555 finished (191,899 with the engines) | R24 |
 | Engine utilization | 52% outside macros at RTL freeze | 39.4% finished (3,949 um2 of cells), 33.8% at placement with 12 um channels; 52% does not fit the SRAM stack (see RTL freeze) | R23, R16 |
-| SLVT share | at most 32% of cells | engine 1.6%, top 10.8%, design 2.2% (`make cell-share`) | R23, R22 |
-| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R22 |
-| Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 83.9 ps at SS | R23, R22 |
-| Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 162.9 ps (30 pins) | R23, R22 |
-| Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 6.0% on VDD and 14.5% on VSS at worst (2.1% and 5.5% in the median) | R23, R22 |
-| Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.4%, design 29.4% (`make idle-power`) | R23, R22 |
-| Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 53.6 to 94.0 ps after the top's at SS (`scripts/clock_skew.py`) | R22 with R23 |
+| SLVT share | at most 32% of cells | engine 1.6%, top 5.9%, design 1.9% (`make cell-share`) | R23, R24 |
+| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R24 |
+| Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 84.8 ps at SS | R23, R24 |
+| Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 195.7 ps (27 pins) | R23, R24 |
+| Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 5.7% on VDD and 10.6% on VSS at worst (2.1% and 5.4% in the median) | R23, R24 |
+| Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.8%, design 29.5% (`make idle-power`) | R23, R24 |
+| Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 15.6 ps before to 2.8 ps after the top's at SS on average, single pairs up to 104.4 ps apart (`scripts/clock_skew.py`) | R24 with R23 |
 | Action output path reserve | 100 ps of setup slack at placement | -2.7 ps at placement; +5.2 ps at SS on the finished engine | R08, commit 4375144; R23 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit ccb9c0b; engine `signoff` of R23 |

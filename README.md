@@ -77,7 +77,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 ## RTL freeze
 
 The RTL is frozen at commit cfb2311. The sign-off runs of both levels (R21 to
-R23 for the engine, R22 for the top) call for no further RTL change: their
+R23 for the engine, R22 and R24 for the top) call for no further RTL change: their
 misses lie in buffering, the clock trees and the power grid, and are listed
 in `signoff/pending`. The action output path keeps +5.2 ps at the slow corner
 (R23) where the plan keeps 100 ps, which stays open. From here on an RTL
@@ -92,7 +92,7 @@ macros would give at the finished engine's cell area of 3,949 um2 (R23).
 | Engine die, at freeze | 91.908 | 271.62 | 24,964 | R23 |
 | Engine die at 52%, at the stack's width | 91.908 | 245.24 | 22,540 | from R23 |
 | Engine die at 52%, at the stack's height | 82.91 | 271.62 | 22,520 | from R23 |
-| Top die, at freeze | 850.924 | 333.780 | 284,021 | R22 |
+| Top die, at freeze | 850.924 | 333.780 | 284,021 | R22, R24 |
 | Top die on the engine at 52%, at the stack's width | 850.924 | 307.40 | 261,574 | from R23 |
 
 52% would need 22,342 um2 of engine core for 14,747 um2 of SRAMs and the

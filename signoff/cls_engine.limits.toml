@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 52% of the core outside the macros at the finished
+# engine's cell area (3,949 um2), with 14,747 um2 of SRAMs and the die margins
+[[goal]]
+figure = "die_area_um2"
+max = 22540

@@ -61,3 +61,9 @@ max = 19
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: eight engines at their 52% outline in one row with
+# the top's strips and channels as frozen
+[[goal]]
+figure = "die_area_um2"
+max = 261600

@@ -25,6 +25,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The top's table sequencer always sends the load beats in word order, so
+# that the last one loads slice 3. This bench drives the engine alone with
+# the other orders that the Specification, section 4.4, allows.
+[[extra_bench]]
+top   = "cls_engine_tb"
+files = ["tb/cls_engine_tb.sv"]
+
 [power]
 workload = "test=workload"
 from_ns  = "full_load_from_ns"

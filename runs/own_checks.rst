@@ -53,6 +53,10 @@ layouts follow the table.
    * - ``scripts/check_floorplan.py``
      - placed engine with ``u_sa_hi.u_macro`` turned to R180
      - ``FAIL  macro orientation  u_sa_hi R180, not MY`` and ``check_floorplan: 3 rules failed``
+   * - ``tb/cls_engine_tb.sv``
+     - bench copy that forces the enable of ``u_command.u_tier2.slice[3].u_slice_gate`` high
+     - ``BENCH FAIL at 144.80 ns: table 4 index 17 word 3 after load order 3210: read b5b13871, written a1f057af``,
+       and likewise after orders 1302 and 3012, while order 0123 passes
 
 The idle-power figures above come from hand-made reports that carry the
 engine's placed activity, fed to OpenSTA without a clock tree or parasitics,

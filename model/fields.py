@@ -84,8 +84,17 @@ OP_REGISTER_WRITE = 2
 REG_CONTROL        = 0
 REG_DEFAULT_ACTION = 1
 
-CONTROL_MASK        = 0x777
+CONTROL_MASK        = 0x3777
 COMMAND_FIELDS_MASK = 0xC71F00FF
+
+# Parity policy, CONTROL[13:12] of the policy revision
+POLICY_OPEN  = 0
+POLICY_DENY  = 1
+POLICY_TRAP  = 2
+POLICY_SPARE = 3
+
+OPCODE_DENY  = 1
+OPCODE_TRAP  = 2
 
 
 def table_command(table, index, parity=0):
@@ -103,6 +112,18 @@ def control_value(split):
 
 def control_split(control):
     return control & 7, (control >> 4) & 7, (control >> 8) & 7
+
+
+def control_policy(control):
+    return (control >> 12) & 3
+
+
+def policy_action(action, policy):
+    # The spare code acts as deny, so that no code opens the filter by mistake.
+    if policy == POLICY_OPEN:
+        return action
+    opcode = OPCODE_TRAP if policy == POLICY_TRAP else OPCODE_DENY
+    return action & 0x3FFFFFFF | opcode << 30
 
 #------------------------------------------------------------------------------
 # Label spaces and limits

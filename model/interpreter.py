@@ -5,7 +5,7 @@
 from model.fields import (
     SA_HI, SA_LO, DA_HI, DA_LO, SP_TRIE, DP_TRIE, ADDR_PAIR, PORT_PAIR,
     FINAL0, ACTION, PROTOCOL, DSCP, FLAGS, PORT, MISC,
-    Result, pack_result, unpack_key, control_split, parity)
+    Result, pack_result, unpack_key, control_split, control_policy, policy_action, parity)
 
 
 class Walk:
@@ -84,7 +84,7 @@ def classify(image, key_value, trace=None):
         action      = (word >> (32 * (rule & 3))) & 0xFFFFFFFF
 
     if walk.error:
-        result = Result(key.tag, 0, 0, default_action, 1)
+        result = Result(key.tag, 0, 0, policy_action(default_action, control_policy(control)), 1)
     elif match:
         result = Result(key.tag, 1, rule, action, 0)
     else:

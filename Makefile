@@ -49,6 +49,51 @@ early-top: top-synth
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --early $(TOP_RESULT)/1_synth.v --out build/signoff/cls_top.early
 
 #------------------------------------------------------------------------------
+# Parity policy revision
+#------------------------------------------------------------------------------
+# The policy revision is a functional ECO on the routed base engine. Its RTL
+# and bench changes are kept as a patch and applied to a copy of rtl/ and tb/,
+# so that the base's own files build the base. eco-patch writes the patch back
+# from an edited copy.
+ECO_SRC   = build/eco/src
+ECO_PATCH = eco/policy.patch
+
+.PHONY: eco-src eco-patch policy-cases policy-cases-check function-engine-eco function-top-eco eco-gates
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	@patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH) || \
+	  { echo "eco-src: $(ECO_PATCH) does not apply cleanly to rtl/ and tb/ of this revision." >&2; \
+	    echo "eco-src: apply it by hand in $(ECO_SRC), mend the rejected hunks and run make eco-patch." >&2; exit 1; }
+
+eco-patch:
+	@test -d $(ECO_SRC)/rtl -a -d $(ECO_SRC)/tb || { echo "eco-patch: no edited copy in $(ECO_SRC)" >&2; exit 1; }
+	set -o pipefail; \
+	{ printf '%s\n' '#------------------------------------------------------------------------------' \
+	    '# policy.patch  Parity policy RTL and bench change (make eco-patch)' \
+	    '#------------------------------------------------------------------------------'; \
+	  for folder in rtl tb; do diff -rN -U2 $$folder $(ECO_SRC)/$$folder; test $$? -le 1 || exit 1; done \
+	    | sed -E -e '/^diff /d' -e 's|^--- ([^\t]*)\t.*|--- a/\1|' -e 's|^\+\+\+ $(ECO_SRC)/([^\t]*)\t.*|+++ b/\1|'; \
+	} > $(ECO_PATCH).new
+	mv $(ECO_PATCH).new $(ECO_PATCH)
+
+policy-cases:
+	$(PYTHON) model/make_policy_cases.py
+
+policy-cases-check:
+	rm -rf build/policy_cases
+	$(PYTHON) model/make_policy_cases.py --out build/policy_cases
+	diff -r build/policy_cases tests/policy
+
+function-engine-eco: eco-src
+	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_engine_eco.function
+
+function-top-eco: eco-src
+	$(SIGNOFF) run signoff/cls_top_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_top_eco.function
+
+#------------------------------------------------------------------------------
 # Reset and scan simulations
 #------------------------------------------------------------------------------
 .PHONY: reset-check scan-engine scan-top

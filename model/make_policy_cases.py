@@ -52,15 +52,20 @@ def kinds_met(small, corruptions, keys):
 
 
 def engine_keys(pool, met, clean, engine):
-    chosen = []
+    errors = []
     for kind in KINDS:
         alone = [key for key, kinds in zip(pool, met) if kinds == {kind}]
         require(len(alone) >= KIND_KEYS * ENGINES,
                 f"policy: only {len(alone)} keys meet the {kind} error alone")
-        chosen += alone[engine * KIND_KEYS:(engine + 1) * KIND_KEYS]
-    rest = KEYS_PER_ENGINE - len(chosen)
-    chosen += [clean[(engine * rest + i) % len(clean)] for i in range(rest)]
-    return chosen
+        errors += alone[engine * KIND_KEYS:(engine + 1) * KIND_KEYS]
+    rest   = KEYS_PER_ENGINE - len(errors)
+    others = [clean[(engine * rest + i) % len(clean)] for i in range(rest)]
+
+    # Keys with an error are spread over the case, a quarter of every eight
+    # lines, so that a policy change under traffic meets some of them.
+    spacing = KEYS_PER_ENGINE // len(errors)
+    return [errors.pop(0) if (i + engine) % spacing == 0 else others.pop(0)
+            for i in range(KEYS_PER_ENGINE)]
 
 
 def choose_keys(small, corruptions):
@@ -177,6 +182,8 @@ def write_readme(folder, cases):
         f"Both folders hold the same {ENGINES * KEYS_PER_ENGINE} keys. Key n is looked up by engine n mod 8",
         "when the count of keys since the core reset is a multiple of eight at its",
         f"first key, and each engine then meets each kind of error alone in {KIND_KEYS} keys.",
+        "The keys with an error are two of every eight lines, so that a policy",
+        "change under traffic meets some of them.",
         "",
     ]
     width = max(len(case.name) for case, _ in cases)

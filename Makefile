@@ -58,7 +58,7 @@ early-top: top-synth
 ECO_SRC   = build/eco/src
 ECO_PATCH = eco/policy.patch
 
-.PHONY: eco-src eco-patch policy-cases policy-cases-check function-engine-eco function-top-eco eco-gates
+.PHONY: eco-src eco-patch policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells
 
 eco-src:
 	rm -rf $(ECO_SRC)
@@ -87,8 +87,17 @@ policy-cases-check:
 	$(PYTHON) model/make_policy_cases.py --out build/policy_cases
 	diff -r build/policy_cases tests/policy
 
+# Cells of the change, from a synthesis of both engines to the flow's LVT cells
+eco-cells: eco-src
+	mkdir -p build/eco/cells
+	FLOW_HOME=$(FLOW_HOME) CELLS_RTL=rtl CELLS_JSON=build/eco/cells/base.json \
+	  yosys -q -l build/eco/cells/base.log -c eco/policy_cells.tcl
+	FLOW_HOME=$(FLOW_HOME) CELLS_RTL=$(ECO_SRC)/rtl CELLS_JSON=build/eco/cells/policy.json \
+	  yosys -q -l build/eco/cells/policy.log -c eco/policy_cells.tcl
+	$(PYTHON) eco/policy_cells.py build/eco/cells/base.json build/eco/cells/policy.json
+
 function-engine-eco: eco-src
-	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_engine_eco.function
+	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage,faults --out build/signoff/cls_engine_eco.function
 
 function-top-eco: eco-src
 	$(SIGNOFF) run signoff/cls_top_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_top_eco.function

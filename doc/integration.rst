@@ -20,9 +20,9 @@ Specification.
 
 The block is delivered in two revisions with the same ports, outline and pins.
 The base revision returns a miss for a key that meets a parity error (fail
-open). The later revision adds a parity policy field in CONTROL[13:12] that
-can make such keys return deny or trap instead. In the base revision that
-field is reserved and reads as 0.
+open). The policy revision adds a parity policy field in CONTROL[13:12] that
+can make such keys return deny or trap instead (Interface Specification,
+section 4.5). In the base revision that field is reserved and reads as 0.
 
 2 Clocks
 ========
@@ -114,7 +114,19 @@ A key sees either the old or the new word of each memory, but different words
 are not updated together. A rule set is therefore changed in an order that
 keeps every intermediate state valid, or with no keys in flight.
 
-4.3 Commands cut by a reset
+4.3 Parity policy
+-----------------
+
+In the policy revision software chooses the parity policy with CONTROL[13:12]:
+0 for fail-open, 1 for deny and 2 for trap. A CONTROL write replaces the
+split as well, so software writes the split of the loaded rule set with the
+policy. The policy may be changed under traffic. All results on the ports
+after STATUS shows ``busy`` = 0 for the write follow the new policy, and no
+result follows the old one after a result that followed the new one. The
+low 30 bits of DEFAULT_ACTION come with deny and trap too, and can carry a
+counter or a trap queue for the keys with an error.
+
+4.4 Commands cut by a reset
 ---------------------------
 
 When ``cut`` is 1 after a command, a core reset has met it. A cut write may

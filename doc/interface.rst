@@ -98,16 +98,19 @@ returned as stored.
 
 The outcome of a lookup is one of three cases.
 
-=====================  =====  ==========  =================  ================
-Case                   hit    rule        action             parity_error
-=====================  =====  ==========  =================  ================
-Match                  1      rule index  action table       0
-Miss                   0      0           DEFAULT_ACTION     0
-Parity error           0      0           DEFAULT_ACTION     1
-=====================  =====  ==========  =================  ================
+=====================  =====  ==========  ==================  ================
+Case                   hit    rule        action              parity_error
+=====================  =====  ==========  ==================  ================
+Match                  1      rule index  action table        0
+Miss                   0      0           DEFAULT_ACTION      0
+Parity error           0      0           DEFAULT_ACTION,     1
+                                          opcode by policy
+=====================  =====  ==========  ==================  ================
 
-A parity error takes precedence over a match or a miss. The policy is fail
-open: a key that meets an error returns the default action and the error bit.
+A parity error takes precedence over a match or a miss. In the base revision
+the policy is fail-open: a key that meets an error returns the default action
+and the error bit. The policy revision can instead set the opcode of that
+action to deny or trap, as the parity policy of CONTROL selects (section 4.5).
 
 2.3 Timing
 ----------
@@ -251,7 +254,8 @@ Number  Name                Bits      Function
 0       CONTROL             2:0       ``a``, width of the AP label in the final index
                             6:4       ``p``, width of the PP label in the final index
                             10:8      ``m``, width of the MI label in the final index
-                            13:12     Reserved for the parity policy, read as 0
+                            13:12     ``policy``, parity policy (section 4.5); reserved
+                                      and read as 0 in the base revision
 1       DEFAULT_ACTION      31:0      Action returned on a miss or a parity error
 ======  ==================  ========  =====================================================
 
@@ -261,7 +265,63 @@ section 3 is formed for any value.
 
 CONTROL and DEFAULT_ACTION are not reset. They are undefined after power-up,
 keep their values through a core reset, as the tables do, and must be written
-before the first key.
+before the first key. The policy field is part of CONTROL and is kept through
+a core reset with the rest of it.
+
+4.5 Parity policy
+-----------------
+
+The policy revision decodes CONTROL[13:12] as the parity policy, which decides
+the action of a key that meets a parity error. The codes are given in the
+following table.
+
+======  ============  ==============================================================
+Code    Policy        Action of a key with a parity error
+======  ============  ==============================================================
+0       fail-open     DEFAULT_ACTION as stored, as in the base revision
+1       deny          DEFAULT_ACTION with opcode 1 (deny)
+2       trap          DEFAULT_ACTION with opcode 2 (trap)
+3       deny          As code 1
+======  ============  ==============================================================
+
+The result fields of a key with a parity error, and the value that a read of
+CONTROL returns in bits 13:12, are given for each code in the following
+table.
+
+=====  ======  ===  ====  ==================  ===================  ============  ============
+Code   tag     hit  rule  action[31:30]       action[29:0]         parity_error  Read [13:12]
+=====  ======  ===  ====  ==================  ===================  ============  ============
+0      Key's   0    0     DEFAULT_ACTION      DEFAULT_ACTION       1             0
+                          [31:30]             [29:0]
+1      Key's   0    0     1                   DEFAULT_ACTION       1             1
+                                              [29:0]
+2      Key's   0    0     2                   DEFAULT_ACTION       1             2
+                                              [29:0]
+3      Key's   0    0     1                   DEFAULT_ACTION       1             3
+                                              [29:0]
+=====  ======  ===  ====  ==================  ===================  ============  ============
+
+A key without a parity error returns the same result under every code, a miss
+included. The low 30 bits of the action come from DEFAULT_ACTION under every
+code, so that DEFAULT_ACTION can carry a counter or a trap queue for the keys
+with an error.
+
+Code 3 acts as deny. A code that software did not mean to write must not
+leave the filter open, and deny is the closed outcome that needs no trap
+destination. The code reads back as written, like the other CONTROL fields,
+so that software can check a write by comparing the read-back with the value
+it wrote. Software should write 1 for deny.
+
+A CONTROL write replaces the whole register, so software writes the split in
+force together with the new policy. The write changes the policy in all eight
+engines on the same ``core_clk`` edge. A key in cycle *t* takes the policy in
+force in cycle *t* + 17, when its result leaves its engine, two cycles before
+the result is on the port, whatever the policy was when the key arrived. The
+results on both lanes therefore change from the old policy to the new one at
+a single point. Every result before it carries the old policy and every
+result after it the new one, and every result after STATUS shows ``busy`` = 0
+for the write carries the new one. The split is rewritten with the same
+values, so the lookups in flight are not disturbed.
 
 5 Tables
 ========
@@ -459,7 +519,8 @@ which it is 1 again as cycle *R*.
   first result of a key accepted after release.
 * A key in cycle *R* + 3 or later is accepted. Its result comes 19 cycles
   later.
-* The tables, CONTROL and DEFAULT_ACTION keep their contents.
+* The tables, CONTROL with its policy field and DEFAULT_ACTION keep their
+  contents.
 * STATUS shows ``busy`` = 1 and ``core_reset`` = 1 from a few fabric cycles
   after *A* until about 16 core cycles plus three fabric cycles after *R*.
 

@@ -106,10 +106,10 @@ the word. The flop tables carry no parity.
 
 A key that meets a parity error in any entry it reads returns a miss, the
 default action and the parity-error bit. This is the fail-open policy of the
-base revision. A later revision adds a 2-bit policy field in CONTROL[13:12],
-which makes such keys return deny or trap, with about 50 gates and 2 flops on
-the action output path (section 3.5). In the base revision the field is
-reserved and reads as 0.
+base revision. The policy revision adds a 2-bit policy field in CONTROL[13:12],
+which makes such keys return deny or trap instead (Interface Specification,
+section 4.5). Its logic lies after the result register, off the action output
+path (section 3.6). In the base revision the field is reserved and reads as 0.
 
 3 Pipeline
 ==========
@@ -210,9 +210,55 @@ final entry is registered at edge 15 for the result stage.
 Between edges 15 and 16 the action word passes the 4-to-1 slice select on
 rule[1:0], the parity tree over its 128 bits and the stored parity bit, and
 the default-action multiplexer into the result register. The stored parity bit
-is looked up from the registered rule index, off the path of the macro. This
-path must keep 100 ps of setup slack at placement for the parity policy of the
-later revision.
+is looked up from the registered rule index, off the path of the macro.
+
+The plan kept 100 ps of setup slack on this path at placement for the parity
+policy. The path had -2.7 ps at placement (run R08) and has +5.2 ps at the
+slow corner on the finished engine (R23), which leaves no room for policy
+logic in front of the result register. The policy revision therefore places
+that logic after the register (section 3.6).
+
+3.6 Parity policy stage
+-----------------------
+
+In the policy revision the parity policy acts between the result register of
+edge 16 and the engine's result port, in the north band beside the register.
+It needs nothing from the action output path, because the result register
+already holds all that the policy acts on. A result with a parity error has
+``hit`` = 0, ``rule`` = 0, the default action in its action field and
+``parity_error`` = 1. Its deny and trap forms differ from it only in the
+action opcode, result bits [32:31]. The stage therefore replaces these two
+bits with {~policy[0], policy[0]} when bit 0 is 1 and the policy is not 0,
+which gives trap (2) for code 2 and deny (1) for codes 1 and 3. Every other
+result bit goes from the register to the port as in the base.
+
+The policy is held in two flops, CONTROL[13:12] of the command unit, which
+are written with the rest of CONTROL and read back as written (section 4.4).
+The stage and the flops add 32 cells to each engine, 2 of them flops
+(section 10.10). The
+top changes nothing. The table sequencer passes bits [31:0] of a register
+write to the engines whole, and a register read returns the engine's 32 bits,
+so the policy field is written and read like the rest of CONTROL.
+
+``result_data`` bits 32 and 31 are then no longer driven straight from a
+register. They pass one stage of logic whose inputs are the result register
+and the policy flops, which change only on a register write. The stage and
+the wire to the pin share the engine's 400 ps of the result port's budget
+(section 10.6), which the base spends on the register's clock-to-output and
+the wire alone. The schedule of section 3.1 is unchanged.
+
+The stage reads the policy flops in the cycle in which a result stands in the
+result register. A register write loads CONTROL on the edge that raises
+``cfg_done``, and the sequencer starts a register write in all engines in
+the same cycle, so all eight engines change their policy on one edge. A
+result loaded into the result register on that edge or later leaves the
+engine with the new policy, and one loaded earlier with the old, although
+the keys of both were looked up under the old policy. The gather takes each
+result at the next edge (edge 17). The results of both lanes therefore change
+from the old policy to the new one at a single point, as the Interface
+Specification, section 4.5, states at the ports. The engine holds its last
+result between keys, and the held value on ``result_data`` changes with the
+policy. The gather masks it with ``result_valid``.
 
 4 Engine
 ========
@@ -221,8 +267,10 @@ later revision.
 ---------
 
 Every engine input and output is registered inside the engine and again in the
-top, which makes each boundary path one wire between two registers. The engine
-ports are listed in the following table.
+top, which makes each boundary path one wire between two registers. In the
+policy revision, ``result_data`` bits 32 and 31 pass the policy stage of
+section 3.6 after their register. The engine ports are listed in the following
+table.
 
 ================  =====  =====  =====  ==============================================
 Port              Dir    Width  Edge   Function
@@ -331,10 +379,10 @@ needs no arbitration. A port-pair write uses the low 64 bits of the write
 data, and the upper 64 bits of a port-pair read are 0.
 
 The engine holds two registers. CONTROL stores the widths ``a``, ``p`` and
-``m`` of the final index, and DEFAULT_ACTION stores the action of a miss. A
-register write takes bits [31:0] of the write data, and a register read
-returns the register in bits [31:0]. Both registers, and the later policy
-field, are not reset. They keep their values through a core reset like the
+``m`` of the final index, and in the policy revision the parity policy in bits
+13:12. DEFAULT_ACTION stores the action of a miss. A register write takes bits
+[31:0] of the write data, and a register read returns the register in bits
+[31:0]. Both registers, the policy field included, are not reset. They keep their values through a core reset like the
 tables and must be written after power-up, before the first key. A core reset
 that returned them to reset values while the tables were kept would make keys
 form a wrong index into intact final tables, whose entries have good parity.
@@ -783,7 +831,9 @@ Engine ports, inputs and outputs    800 ps     400 ps        25 ps         375 p
 AHB-Lite. The cycle at an engine boundary is split in two equal halves. The
 top keeps 400 ps for the clock-to-output of its register and the wire to the
 engine edge, and the engine keeps the other 400 ps from its edge to its
-register.
+register. For an engine output the engine keeps 400 ps from its register to
+its edge, which in the policy revision also holds the policy stage of
+``result_data`` bits 32 and 31 (section 3.6).
 
 10.7 Engine area and outline
 ----------------------------
@@ -838,3 +888,61 @@ at the bump sites to the engines' pins and the top's cells. An engine carries
 10 x 2.5 + 1.5 = 26.5 mW of SRAM besides its standard cells, so the top grid
 carries 8 x 26.5 = 212 mW of SRAM power alone, plus the standard-cell power of
 eight engines and of the top.
+
+10.10 Policy stage size
+-----------------------
+
+The parity policy of the policy revision was planned at about 50 gates and 2
+flops in each engine. A synthesis of the base engine and of the patched engine
+to the LVT cells of the flow, with the hierarchy kept (``make eco-cells``),
+gives the figures of the following table.
+
+======================================  ==========  ============  =====  =====
+Module                                  Base cells  Policy cells  Added  Flops
+======================================  ==========  ============  =====  =====
+``cls_engine``, policy stage            936         942           +6     0
+``cls_engine_command``, CONTROL[13:12]  814         840           +26    +2
+Whole engine                            18,768      18,800        +32    +2
+======================================  ==========  ============  =====  =====
+
+The other modules map to the same cells in both. The stage takes 6 cells. The
+command unit gains the two flops, the inverters at their QN outputs and 22
+more inverters, which ABC adds when it maps the read-back multiplexer of the
+registers anew. The read-back of the two bits costs no cell of its own, as two
+AO22 cells become AO222 cells. The change is thus 32 cells with its 2 flops,
+within the 50 gates planned. An ECO on the routed engine copies only the fan-in
+cones of the changed registers and ports, which are the stage, the two flops
+and the read-back of bits 13:12.
+
+11 Policy Revision
+==================
+
+The policy revision is built as a functional ECO on the finished engine of the
+base, the flow variant ``eco`` of run R23, and is finished as the flow variant
+``policy``. The base's RTL, bench and cases stay as they are and still build
+and test the base. The RTL and bench changes of the revision are one patch,
+``eco/policy.patch``, which ``make eco-src`` applies to a copy of ``rtl/`` and
+``tb/`` in ``build/eco/src``. The target fails, and names the patch, if any
+hunk does not apply without fuzz. The reference model holds the policy, and
+its cases for the revision lie apart from the base's (``tests/policy``).
+
+The top's RTL does not change, and its layout is the base's with the views of
+the policy engine. The items that the engine's ECO keeps are given in the
+following table, as the revision's sign-off configuration freezes them against
+the base's finished engine.
+
+=======================================  ==================================================
+Item                                     Kept
+=======================================  ==================================================
+Macros                                   Same cells in the same places
+Block pins, outline, ports               Same shapes, order and outline
+Clock tree                               Same cells, places and sinks, the two policy flops
+                                         added as sinks of the CONTROL register's gate
+M5, V5 and M6 (grid straps, block pins)  Same wires on every net, so the ECO routes below M5
+Standard cells                           At most 100 added and at most 300 moved
+=======================================  ==================================================
+
+The engine's configuration of the revision also plants four faults in the
+policy stage and the policy flops, each of which one of the bench's policy
+runs must catch, because the random draw of mutants seldom reaches a change
+of this size.

@@ -32,6 +32,25 @@ max = 100
 figure = "cells_moved"
 max = 300
 
+# The draws of mutants seldom land in the few lines of the policy stage, so
+# these faults show that the policy runs catch a broken policy. Each patches
+# the copy that make eco-src writes.
+[[fault]]
+patch = "eco/faults/open_code1.patch"
+fails = "bench:run/test=parity,policy"
+
+[[fault]]
+patch = "eco/faults/spare_opcode.patch"
+fails = "bench:run/test=parity,policy"
+
+[[fault]]
+patch = "eco/faults/every_result.patch"
+fails = "bench:run/test=parity,policy"
+
+[[fault]]
+patch = "eco/faults/policy_reset.patch"
+fails = "bench:run/test=core_reset,policy"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cls_engine.func.sdc"]

@@ -69,7 +69,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 5.7% on VDD and 10.6% on VSS at worst (2.1% and 5.4% in the median) | R23, R24 |
 | Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.8%, design 29.5% (`make idle-power`) | R23, R24 |
 | Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 15.6 ps before to 2.8 ps after the top's at SS on average, single pairs up to 104.4 ps apart (`scripts/clock_skew.py`) | R24 with R23 |
-| Action output path reserve | 100 ps of setup slack at placement | -2.7 ps at placement; +5.2 ps at SS on the finished engine | R08, commit 4375144; R23 |
+| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | -2.7 ps at placement; +5.2 ps at SS on the finished engine; the policy revision puts its logic after the result register instead and needs no reserve | R08, commit 4375144; R23 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 29 of 30 and 20 of 20, with one survivor that no port shows | CI run of commit ccb9c0b; engine `signoff` of R23 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | CI run of commit ccb9c0b; engine `signoff` of R23 |
@@ -80,7 +80,9 @@ The RTL is frozen at commit cfb2311. The sign-off runs of both levels (R21 to
 R23 for the engine, R22 and R24 for the top) call for no further RTL change: their
 misses lie in buffering, the clock trees and the power grid, and are listed
 in `signoff/pending`. The action output path keeps +5.2 ps at the slow corner
-(R23) where the plan keeps 100 ps, which stays open. From here on an RTL
+(R23) where the plan kept 100 ps for the parity policy. The policy revision
+puts that logic after the result register instead, so the reserve is no
+longer needed. From here on an RTL
 change needs a reason from a report, a review or a failing test.
 
 The outlines at freeze are those that the engine's SRAM stack sets. The
@@ -101,6 +103,34 @@ that the three 84 um tiers and their four register bands take. At the stack's
 height it is 82.91 um, which leaves 7.5 um channels beside the SRAMs' pin
 edges, where 9 um channels already kept 18,000 tracks of overflow at global
 routing (R10). The engine therefore stays at 39.4% (engine_utilization).
+
+## Parity policy revision
+
+A second revision makes keys that meet a table parity error fail closed. A
+2-bit policy field in CONTROL[13:12] selects fail-open (the base's behaviour),
+deny or trap, and code 3 acts as deny (Interface Specification, section 4.5).
+The logic lies between the engine's result register and its result port, off
+the action output path, and replaces only the opcode of a result with a parity
+error (Design Specification, sections 3.6 and 11). The top does not change. The
+revision is to be built as a functional ECO on the finished engine, as flow
+variant `policy`; that physical ECO has not been run.
+
+Its RTL and bench changes are the patch `eco/policy.patch`, which
+`make eco-src` applies to a copy in `build/eco/src`, so that the base's own
+files still build and test the base. The function-level figures of the
+revision are given in the following table.
+
+| Figure | Engine (`signoff/cls_engine_eco.toml`) | Top (`signoff/cls_top_eco.toml`) |
+|---|---|---|
+| Bench runs | 12 of 12 pass, `parity +policy` and `core_reset +policy` among them | 12 of 12 pass |
+| Mutants | 29 of 30 and 20 of 20 in control; the survivor is the base's (engine_mutant_survivor) | 30 of 30 and 20 of 20 |
+| Coverage | 99.6% of lines, 98.5% of branches | 99.8% of lines, 99.3% of branches |
+| Policy faults | 4 of 4 caught by the policy runs | not planted |
+| Cells of the change | +32 cells, 2 of them flops (`make eco-cells`: +6 in the policy stage, +26 in the command unit) | none |
+
+The engine's figures come from `make function-engine-eco` (about 14 minutes on
+3 threads with the faults), the top's from `make function-top-eco` (about 17
+minutes on 3 threads). Neither is part of `make test`.
 
 ## Tools
 
@@ -123,6 +153,11 @@ checks that they are installed.
 | `make handoff` | The hand-off views of doc/integration.rst (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |
 | `make bumps` | Regenerates the top's supply feed points (`signoff/cls_top.bumps.toml`) from its final database |
+| `make eco-src` | The RTL and bench of the parity policy revision: `eco/policy.patch` applied without fuzz to a copy of `rtl/` and `tb/` in `build/eco/src`; fails with a message when a hunk does not apply |
+| `make eco-patch` | Writes `eco/policy.patch` back from an edited copy in `build/eco/src` |
+| `make function-engine-eco`, `make function-top-eco` | Bench, coverage and mutants of the policy revision by `signoff`, the engine's with its four policy faults |
+| `make eco-cells` | Cells of the policy change, from a synthesis of the base and the patched engine |
+| `make policy-cases`, `make policy-cases-check` | Regenerates `tests/policy/` from the reference model, or compares it with a fresh run |
 
 Stages rerun only when the content of their inputs changes. `build/` may be a
 link to a cache folder.
@@ -136,6 +171,8 @@ link to a cache folder.
 | `tb/` | Top-level testbench, reset and scan-shift benches, and the simulation models of the SRAMs and the clock gate |
 | `model/` | Rule-set generator, table compiler, table interpreter, linear classifier and case generator |
 | `tests/cases/` | Test cases generated by `model/make_cases.py` |
+| `tests/policy/` | Parity policy cases of the policy revision, generated by `model/make_policy_cases.py` |
+| `eco/` | RTL and bench patch of the parity policy revision, its deliberate faults and its cell count |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hook scripts of both levels |
 | `scripts/` | Floorplan and scan check, layout picture, reset and scan-shift simulations, flat timing, clock skew, cell shares, idle power, bump sites |

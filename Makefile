@@ -22,7 +22,7 @@ include flow/flow.mk
 .PHONY: test model-check cases cases-check function-top function-engine \
         early-engine early-top
 
-test: model-check cases-check reset-check function-top early-engine early-top
+test: model-check cases-check eco-check reset-check function-top early-engine early-top
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -58,7 +58,7 @@ early-top: top-synth
 ECO_SRC   = build/eco/src
 ECO_PATCH = eco/policy.patch
 
-.PHONY: eco-src eco-patch policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells
+.PHONY: eco-src eco-patch eco-check policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells
 
 eco-src:
 	rm -rf $(ECO_SRC)
@@ -78,6 +78,10 @@ eco-patch:
 	    | sed -E -e '/^diff /d' -e 's|^--- ([^\t]*)\t.*|--- a/\1|' -e 's|^\+\+\+ $(ECO_SRC)/([^\t]*)\t.*|+++ b/\1|'; \
 	} > $(ECO_PATCH).new
 	mv $(ECO_PATCH).new $(ECO_PATCH)
+
+# The patch still applies and the policy cases are what the model writes. CI
+# runs this, as it takes seconds.
+eco-check: eco-src policy-cases-check
 
 policy-cases:
 	$(PYTHON) model/make_policy_cases.py

@@ -34,7 +34,7 @@
 +  // The policy acts between the result register and the port, because the
 +  // action output path into the register has no slack left. A result with a
 +  // parity error already holds the default action, so a policy that closes
-+  // replaces only its opcode: trap for code 2, deny for codes 1 and 3.
++  // replaces only its opcode, with trap for code 2 and deny for codes 1 and 3.
 +  wire policy_closed = result_word[0] & (|control_policy);
 +
 +  assign result_data = {result_word[49:33],
@@ -114,7 +114,7 @@
 +        policy_expected(lane, slot, data);
        if (core_cycle - expect_cycle[lane][slot] > latency_max)
          latency_max = core_cycle - expect_cycle[lane][slot];
-@@ -1991,4 +2009,171 @@
+@@ -1991,4 +2009,170 @@
  
    //----------------------------------------------------------------------------
 +  // policy
@@ -199,8 +199,7 @@
 +    if (data === new_result && !policy_switched) begin
 +      policy_switched     = 1'b1;
 +      policy_switch_cycle = core_cycle;
-+    end
-+    else if (data === old_result && policy_switched)
++    end else if (data === old_result && policy_switched)
 +      fail($sformatf("lane %0d key line %0d: policy %0d after a result of policy %0d", lane,
 +                     expect_line[lane][slot], policy_old, policy_new));
 +  endtask
@@ -286,7 +285,7 @@
 +  //----------------------------------------------------------------------------
    // Run control
    //----------------------------------------------------------------------------
-@@ -2163,4 +2348,13 @@
+@@ -2163,4 +2347,13 @@
        fail($sformatf("unknown test %s", test_name));
  
 +    if ($test$plusargs("policy")) begin

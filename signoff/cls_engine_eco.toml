@@ -34,7 +34,7 @@ max = 300
 
 # The draws of mutants seldom land in the few lines of the policy stage, so
 # these faults show that the policy runs catch a broken policy. Each patches
-# the copy that make eco-src writes.
+# the copy that make eco-src writes, so they are written anew with the patch.
 [[fault]]
 patch = "eco/faults/open_code1.patch"
 fails = "bench:run/test=parity,policy"

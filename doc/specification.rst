@@ -222,8 +222,8 @@ that logic after the register (section 3.6).
 -----------------------
 
 In the policy revision the parity policy acts between the result register of
-edge 16 and the engine's result port, in the north band beside the register.
-It needs nothing from the action output path, because the result register
+edge 16 and the engine's result port, and its cells belong in the north band
+beside the register. It needs nothing from the action output path, because the result register
 already holds all that the policy acts on. A result with a parity error has
 ``hit`` = 0, ``rule`` = 0, the default action in its action field and
 ``parity_error`` = 1. Its deny and trap forms differ from it only in the
@@ -235,8 +235,7 @@ result bit goes from the register to the port as in the base.
 The policy is held in two flops, CONTROL[13:12] of the command unit, which
 are written with the rest of CONTROL and read back as written (section 4.4).
 The stage and the flops add 32 cells to each engine, 2 of them flops
-(section 10.10). The
-top changes nothing. The table sequencer passes bits [31:0] of a register
+(section 10.10). The top changes nothing. The table sequencer passes bits [31:0] of a register
 write to the engines whole, and a register read returns the engine's 32 bits,
 so the policy field is written and read like the rest of CONTROL.
 

@@ -128,7 +128,7 @@ revision are given in the following table.
 | Policy faults | 4 of 4 caught by the policy runs | not planted |
 | Cells of the change | +32 cells, 2 of them flops (`make eco-cells`: +6 in the policy stage, +26 in the command unit) | none |
 
-The engine's figures come from `make function-engine-eco` (about 14 minutes on
+The engine's figures come from `make function-engine-eco` (about 13 minutes on
 3 threads with the faults), the top's from `make function-top-eco` (about 17
 minutes on 3 threads). Neither is part of `make test`.
 

@@ -151,9 +151,36 @@ Ports                                                      Edge
 =========================================================  =====
 
 The block routes its signals on M1 to M7. Its power grid has straps on M7, M8
-and M9, and the chip feeds VDD and VSS into the M8 and M9 straps at the bump
-sites over the block. Chip signals must not cross the block below M8, and on
-M8 and M9 only where the LEF shows no obstruction.
+and M9, and the chip feeds VDD and VSS at bump sites over the whole block. The
+M8 and M9 straps are 2 um wide and alternate between VDD and VSS every
+3.125 um, so that they cover 64% of each layer. Chip signals must not cross
+the block on any layer.
+
+6.1 Supply Feed
+---------------
+
+The block's grid is sized for the bump feed in the following table, and its
+static IR-drop figures assume it.
+
+=====================  ======================================================
+Item                   Feed assumed
+=====================  ======================================================
+Bump pitch             50 um in both axes, the array centred on the die
+Bump pad               16 um square
+Rails                  VDD and VSS alternate along both axes
+Sites                  17 columns by 7 rows, 60 for VDD and 59 for VSS
+Layer                  M9: each pad joins every M9 strap of its rail that
+                       runs under it, over the pad's whole length
+Pad position           over a crossing of its own rail's M8 and M9 straps,
+                       midway between a VDD and a VSS strap on both layers
+=====================  ======================================================
+
+The first column lies 25.462 um from the west edge of the die and the first
+row 16.89 um from its south edge. The pads, their vias to M9 and the bumps are
+the chip's. A pad that lies beside its rail's crossing instead of over it
+feeds the grid through several micrometres of M9 strap, which on the earlier
+grid raised the drop on VSS by about 20 mV over the whole die. A chip with
+another bump pitch or pad size must have the block's grid checked again.
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
 measured from the feed points. The block uses all of it (1% in the engines and

@@ -40,6 +40,7 @@ R21    e7d7942      engine    sign-off             -59.3     -2,219.0    -3.8   
 R22    0f57f7c+     top       global route         -101.0    -1,794.3    4.5         0         --       --
 R23    ceb2522      engine    sign-off (ECO)       -33.5     -659.9      3.0         --        pass     3,949 um2
 R24    a156fd6      top       sign-off             -73.3     -904.2      -4.2        0         pass     --
+R25    756158b      top       grid analysis        --        --          --          --        --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -59,7 +60,9 @@ at the end of its fourteenth round. R21's and R23's figures are those of
 ``signoff`` (slack at SS and FF with its own extraction; DRC is its check).
 R22 ran on the finished engine's views before its ECO, with the tree's repair
 settings of commit ceb2522. R24's figures are those of ``signoff`` on the
-engine of R23, and its overflow that of its global route.
+engine of R23, and its overflow that of its global route. R25 ran no flow
+stage. It analysed the static drop of R24's database with the top grid built
+again by the grid script of commit 756158b.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -85,3 +88,4 @@ engine of R23, and its overflow that of its global route.
 * R22_top_route.rst: top on the finished engine's views; core reset copy for the key input.
 * R23_engine_eco.rst: threshold-voltage ECO on the routed engine; a buffering ECO did not route in time.
 * R24_top_route.rst: top balanced against its boundary registers; LVS shorts along the engines' edge strips.
+* R25_top_ir.rst: VSS offset from bump sites beside the M8 crossings; bump sites over the crossings and a top grid for 2%.

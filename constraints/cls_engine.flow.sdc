@@ -17,6 +17,12 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports core_clk]]
 set_load 5 [all_outputs]
 
+# Fanout
+# Placement parasitics read the slew at the 129 loads of key_lane at 140 ps,
+# where routed wires gave 345 ps. A fanout limit makes the flow buffer such
+# nets; sign-off reads only the func and shift SDCs.
+set_max_fanout 32 [current_design]
+
 #-------------------------------------------------------------------------------
 # Port budgets on core_clk
 #-------------------------------------------------------------------------------

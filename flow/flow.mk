@@ -111,7 +111,8 @@ ENGINE_VIEW_STAGE   = $(or $(if $(filter 2_floorplan,$(ENGINE_VIEW_SOURCE)),floo
                            $(if $(filter 4_cts,$(ENGINE_VIEW_SOURCE)),cts),eco)
 ENGINE_VIEW_VARIANT = $(if $(filter eco,$(ENGINE_VIEW_STAGE)),eco,base)
 
-ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl
+ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl \
+                     $(SCRIPTS)/engine_clock_balance.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
 ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl

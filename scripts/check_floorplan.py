@@ -14,28 +14,32 @@ import odb
 #-------------------------------------------------------------------------------
 # Targets
 #-------------------------------------------------------------------------------
-# Placement repair adds buffers to the scan netlist that set the height, so
-# the placed engine is held to 52% within 4 points. The engine can't be lower
-# than its three 84 um tiers and four bands of 4.32 um, and at that height a
-# lower utilization passes.
+# The outline gives 52% at the finished engine's cell area. The tree and its
+# hold repair add about 6 points after placement (R23: 3,507 to 3,949 um2), so
+# a placed engine may lie that much lower.
 UTILIZATION = 52.0
 TOLERANCE   = 4.0
+BEFORE_TREE = 8.0
 TIER        = 84.0
-MIN_BAND    = 4.32
-ROW         = 0.27
+
+# Worst local cell density: the share of the free area that cells cover in any
+# 10 x 10 um window, stepped by 2 um. The engine routed globally without
+# overflow with a window at 71.4% (R29), and not with one at 84.6% (R27).
+WINDOW        = 10.0
+WINDOW_STEP   = 2.0
+LOCAL_DENSITY = 75.0
 
 MACRO_SIZES = {"fakeram_256x128": (16.72, 84.0), "fakeram_256x64": (16.72, 42.0)}
-HALO        = 1.0
-CHANNEL     = 12.0
-GAP         = 1.0
+HALO        = 0.5
+MIN_CHANNEL = 10.5
 TOP_LAYER   = {"cls_engine": "M6", "cls_top": "M7"}
 PIN_LAYERS  = {"M4", "M5"}
 
 # Wrapper instance: tier (1 is south) and column (0 to 3, west to east)
 ENGINE_SLOTS = {
     "u_sa_hi":     (1, 0), "u_sa_lo":     (1, 1), "u_da_hi":     (1, 2), "u_da_lo":     (1, 3),
-    "u_sp_trie":   (2, 0), "u_dp_trie":   (2, 1), "u_addr_pair": (2, 2), "u_port_pair": (2, 3),
-    "u_final0":    (3, 0), "u_final1":    (3, 1), "u_action":    (3, 2),
+    "u_sp_trie":   (2, 0), "u_dp_trie":   (2, 1), "u_addr_pair": (2, 2),
+    "u_final0":    (3, 0), "u_final1":    (3, 1), "u_action":    (3, 2), "u_port_pair": (3, 3),
 }
 
 ENGINES         = 8
@@ -251,6 +255,54 @@ def check_scan(checks, block, netlist, settings):
     checks.rule("every scan flop on a chain", missing == 0, f"{missing} not on a chain" if missing else "")
 
 
+def check_local_density(checks, block, macros):
+    # Cell area and macro area on a grid of WINDOW_STEP squares, summed over
+    # each window
+    core = block.getCoreArea()
+    step = WINDOW_STEP
+    span = int(round(WINDOW / step))
+    columns = int(math.ceil(microns(block, core.dx()) / step))
+    rows = int(math.ceil(microns(block, core.dy()) / step))
+    cells = [[0.0] * columns for _ in range(rows)]
+    blocked = [[0.0] * columns for _ in range(rows)]
+
+    def spread(grid, box, weight=1.0):
+        x1 = microns(block, box.xMin() - core.xMin())
+        x2 = microns(block, box.xMax() - core.xMin())
+        y1 = microns(block, box.yMin() - core.yMin())
+        y2 = microns(block, box.yMax() - core.yMin())
+        for row in range(max(0, int(y1 // step)), min(rows, int(math.ceil(y2 / step)))):
+            dy = min(y2, (row + 1) * step) - max(y1, row * step)
+            for column in range(max(0, int(x1 // step)), min(columns, int(math.ceil(x2 / step)))):
+                dx = min(x2, (column + 1) * step) - max(x1, column * step)
+                if dx > 0 and dy > 0:
+                    grid[row][column] += dx * dy * weight
+
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            spread(blocked, inst.getBBox())
+        elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER") and inst.isPlaced():
+            spread(cells, inst.getBBox())
+    worst = (0.0, 0, 0)
+    for row in range(rows - span + 1):
+        for column in range(columns - span + 1):
+            used = sum(cells[r][c] for r in range(row, row + span) for c in range(column, column + span))
+            macro = sum(blocked[r][c] for r in range(row, row + span) for c in range(column, column + span))
+            free = WINDOW * WINDOW - macro
+            if free < WINDOW * WINDOW / 2:
+                continue
+            share = 100.0 * used / free
+            if share > worst[0]:
+                worst = (share, column, row)
+    share, column, row = worst
+    x = microns(block, core.xMin()) + column * step
+    y = microns(block, core.yMin()) + row * step
+    checks.rule("local cell density", share <= LOCAL_DENSITY,
+                f"worst {share:.1f}% in the {WINDOW:.0f} um window at ({x:.1f}, {y:.1f}) um, "
+                f"limit {LOCAL_DENSITY:.0f}%")
+
+
 #-------------------------------------------------------------------------------
 # Engine rules
 #-------------------------------------------------------------------------------
@@ -286,16 +338,21 @@ def check_engine(checks, block, settings):
             wrong.append(f"{wrapper} {inst.getOrient()}, not {expected}")
     checks.rule("macro orientation", not wrong, "; ".join(wrong))
 
-    rows = sorted({inst.getBBox().yMin() for inst in macros.values()})
+    # Tiers by the macros' north edges, since the 256x64 macro sits in the
+    # north half of its slot
+    rows = sorted({inst.getBBox().yMax() for inst in macros.values()})
     wrong = []
     for wrapper, inst in macros.items():
-        tier = rows.index(inst.getBBox().yMin()) + 1 if len(rows) == 3 else 0
+        tier = rows.index(inst.getBBox().yMax()) + 1 if len(rows) == 3 else 0
         if tier != ENGINE_SLOTS[wrapper][0]:
             wrong.append(f"{wrapper} in tier {tier}")
+    if len(rows) == 3 and any(abs(microns(block, rows[i + 1] - rows[i]) - TIER) > 1e-3 for i in range(2)):
+        wrong.append("tiers do not abut")
     checks.rule("macro tiers", len(rows) == 3 and not wrong, "; ".join([f"{len(rows)} tier rows"] + wrong))
 
-    # Columns, channels and flush backs
+    # Columns, channels and abutting backs
     wrong = []
+    channels = []
     for wrapper, inst in macros.items():
         tier, column = ENGINE_SLOTS[wrapper]
         box = inst.getBBox()
@@ -306,11 +363,14 @@ def check_engine(checks, block, settings):
             wrong.append(f"{wrapper} not flush east")
         if neighbour:
             space = microns(block, macros[neighbour[0]].getBBox().xMin() - box.xMax())
-            if column in (0, 2) and abs(space - CHANNEL) > 0.05:
-                wrong.append(f"channel after {wrapper} {space:.3f} um")
-            if column == 1 and not GAP <= space < GAP + 0.1:
-                wrong.append(f"gap after {wrapper} {space:.3f} um")
-    checks.rule("pairs and channels", not wrong, "; ".join(wrong))
+            if column in (0, 2):
+                channels.append(space)
+                if space < MIN_CHANNEL:
+                    wrong.append(f"channel after {wrapper} {space:.3f} um")
+            if column == 1 and space != 0:
+                wrong.append(f"backs after {wrapper} {space:.3f} um apart")
+    checks.rule("pairs and channels", not wrong,
+                "; ".join(wrong) if wrong else f"channels {min(channels):.3f} to {max(channels):.3f} um")
 
     # Keep-outs
     wrong = []
@@ -328,17 +388,6 @@ def check_engine(checks, block, settings):
                 break
     checks.rule("macro halos", not wrong, "; ".join(wrong[:5]))
 
-    soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
-    wrong = []
-    for left, right in (("u_sa_hi", "u_sa_lo"), ("u_da_hi", "u_da_lo"), ("u_sp_trie", "u_dp_trie"),
-                        ("u_addr_pair", "u_port_pair"), ("u_final0", "u_final1")):
-        x1 = macros[left].getBBox().xMax()
-        x2 = macros[right].getBBox().xMin()
-        inside = [box for box in soft if box.xMin() >= x1 and box.xMax() <= x2]
-        if len(inside) < 2:
-            wrong.append(f"channel {left}/{right} has {len(inside)} soft blockages")
-    checks.rule("channel mouth blockages", not wrong, "; ".join(wrong))
-
     # Utilization outside the macros
     # Taps, fill and decap carry no logic and are left out.
     cells = sum(area(block, inst.getMaster()) for inst in block.getInsts()
@@ -347,14 +396,12 @@ def check_engine(checks, block, settings):
     macro_area = sum(area(block, inst.getMaster()) for inst in macros.values())
     free = microns(block, core.dx()) * microns(block, core.dy()) - macro_area
     utilization = 100.0 * cells / free
-    height = microns(block, core.dy())
-    lowest = math.ceil((3 * TIER + 4 * MIN_BAND) / ROW - 1e-6) * ROW
-    macro_bound = height <= lowest + ROW + 1e-6 and utilization < UTILIZATION
-    checks.rule("utilization outside the macros",
-                abs(utilization - UTILIZATION) <= TOLERANCE or macro_bound,
-                f"{utilization:.1f}% against {UTILIZATION} +/- {TOLERANCE}, core "
-                f"{microns(block, core.dx()):.3f} x {height:.3f} um"
-                + (f", the macro stack sets the height ({lowest:.2f} um)" if macro_bound else ""))
+    lowest = UTILIZATION - BEFORE_TREE
+    checks.rule("utilization outside the macros", lowest <= utilization <= UTILIZATION + TOLERANCE,
+                f"{utilization:.1f}% against {lowest} to {UTILIZATION + TOLERANCE}, core "
+                f"{microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um")
+
+    check_local_density(checks, block, list(macros.values()))
 
     check_pins(checks, block, lambda name: "south" if name.startswith("key_") else "north")
 

@@ -41,19 +41,16 @@ export ABC_AREA               = 0
 #-------------------------------------------------------------------------------
 # Floorplan
 #-------------------------------------------------------------------------------
-# Two facing pairs of 16.72 um macros with 12 um channels and a 1 um gap give
-# 91.88 um, rounded up to 1702 sites of 0.054 um. With 9 um channels (85.91 um)
-# the placed cells filled 63% of the free area and global routing kept 18,000
-# tracks of overflow beside the flop tables (run R10). Three tiers of 84 um
-# macros are stacked between four register bands, which need 269.28 um, more
-# than the height for 52% standard-cell utilization outside the macros
-#   (cell area / 0.52 + macro area) / width = (3259 / 0.52 + 14747) / 91.908
-#   = 228.7 um
-# with the scan netlist's cell area at the floorplan and 10 x 16.72 x 84 +
-# 16.72 x 42 um2 of macros. The macro stack sets the height, rounded up to 998
-# rows.
-export ENGINE_WIDTH    = 91.908
-export ENGINE_HEIGHT   = 269.46
+# The outline holds 52% standard-cell utilization outside the macros at the
+# finished engine's 3,949 um2 of cells (R23), with 10 x 16.72 x 84 +
+# 16.72 x 42 = 14,747 um2 of macros:
+#   core area = 3949 / 0.52 + 14747 = 22,341 um2
+# Three abutting tiers of 84 um macros need 252 um from the first M4 track
+# above the core's edge, which gives 935 rows (252.45 um), and the width is
+# what is left, 88.506 um (1,639 sites of 0.054 um). Four 16.72 um columns
+# then leave two channels of 10.81 um.
+export ENGINE_WIDTH    = 88.506
+export ENGINE_HEIGHT   = 252.45
 
 # The die adds four rows above and below the core, so that the outer rails keep
 # their vias, and is flush with the core at the sides.
@@ -62,9 +59,11 @@ export DIE_AREA       := 0 0 $(ENGINE_WIDTH) $(shell awk 'BEGIN { print $(ENGINE
 export CORE_AREA      := 0 $(ENGINE_MARGIN) $(ENGINE_WIDTH) $(shell awk 'BEGIN { print $(ENGINE_HEIGHT) + $(ENGINE_MARGIN) }')
 
 export MACRO_PLACEMENT_TCL = $(CLS_SCRIPTS)/engine_macros.tcl
-export MACRO_ROWS_HALO_X   = 1
-export MACRO_ROWS_HALO_Y   = 1
-export MACRO_HALO          = 1
+# A 0.5 um halo leaves 7,098 um2 of rows outside the macros, where 1 um left
+# 6,631 um2 and put the finished cells at 61% of the rows.
+export MACRO_ROWS_HALO_X   = 0.5
+export MACRO_ROWS_HALO_Y   = 0.5
+export MACRO_HALO          = 0.5
 
 export PDN_TCL             = $(CLS_SCRIPTS)/engine_pdn.tcl
 export POST_FLOORPLAN_TCL  = $(CLS_SCRIPTS)/scan_replace.tcl
@@ -78,7 +77,7 @@ export PRE_IO_PLACEMENT_TCL  = $(CLS_SCRIPTS)/engine_pins.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(CLS_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(CLS_SCRIPTS)/supply_connect.tcl
 
-export PLACE_DENSITY       = 0.60
+export PLACE_DENSITY       = 0.62
 export SCAN_BAND           = 10.8
 export GPL_TIMING_DRIVEN   = 1
 
@@ -95,10 +94,41 @@ export SCAN_CHAINS         = core_clk scan_in[0] scan_out[0] \
 # net of the register tree once it is built (cts_prepare.tcl, cts_finish.tcl).
 # The port budgets are read again against the built tree before the one timing
 # repair of the stage.
+#
+# Left to itself the tree builder made the whole tree of BUFx24, and the 69 of
+# them that are never gated burnt 1.55 of the 1.92 mW that the engine draws at
+# idle, 36 of those in the delay chains that balance the ungated registers
+# against the gated branches (resized in engine_clock_balance.tcl). Ten clock
+# gates share a leaf, where four did, and no dummy loads are added. The clock
+# nets get no non-default rule: with one, global routing read a single gated
+# clock net as 200 tracks in a gcell of one and kept hundreds of tracks of
+# overflow over the flop tables (R29). CTS_ARGS
+# replaces the ORFS settings, so the flow's own arguments are repeated.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+                                -sink_clustering_buffer BUFx4f_ASAP7_75t_L \
+                                -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+                                -macro_clustering_size 10 -macro_clustering_max_diameter 40 \
+                                -dont_use_dummy_load -apply_ndr none
 export PRE_CTS_TCL            = $(CLS_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_SDC                = $(SDC_FILE)
+export CLS_CLOCK_BALANCE_TCL  = $(CLS_SCRIPTS)/engine_clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# SRAM taps (cts_finish.tcl), in um and ps: the lead holds the tap buffer's
+# delay at the fast corner (about 45 ps) and 25 ps of the macros' 50 ps hold.
+export SRAM_TAP_REACH         = 50
+export SRAM_TAP_LEAD          = 70
+
+# Clock leaves and port register branches (engine_clock_balance.tcl), in um
+# and ps
+export CLOCK_LEAF_REACH       = 35
+export CLOCK_LEAF_CELL        = BUFx4f_ASAP7_75t_L
+export CLOCK_CHAIN_CELL       = BUFx2_ASAP7_75t_L
+export CLOCK_CHAIN_REACH      = 10
+export PORT_SKEW_TARGET       = 20
+export PORT_SKEW_ROUNDS       = 8
 
 # Hold is 4 to 6 ps worse in flat timing than in the engine alone.
 export HOLD_SLACK_MARGIN      = 10

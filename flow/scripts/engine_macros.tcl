@@ -15,6 +15,9 @@ set core_h [expr {double([$core dy]) / $dbu}]
 #-------------------------------------------------------------------------------
 # Columns 0 and 2 hold the mirrored left macro of a pair, columns 1 and 3 the
 # right one, so that the pins of a pair face each other across its channel.
+# The 256x64 macro takes the north half of the tier-3 slot of column 3. The
+# tier-2 slot below it and the south half of its own slot stay free, in the
+# middle of the east side, for the flop tables and their readers.
 set slots {
   u_sa_hi     1 0
   u_sa_lo     1 1
@@ -23,21 +26,18 @@ set slots {
   u_sp_trie   2 0
   u_dp_trie   2 1
   u_addr_pair 2 2
-  u_port_pair 2 3
   u_final0    3 0
   u_final1    3 1
   u_action    3 2
+  u_port_pair 3 3
 }
 set slot_of [dict create]
 foreach {wrapper tier column} $slots { dict set slot_of $wrapper [list $tier $column] }
-set channel 12.0
-set gap     1.0
-set halo    $::env(MACRO_HALO)
-set mouth   4.32
+set halo $::env(MACRO_HALO)
 
-# Row and M4 track grids meet every 2.16 um from the die origin, so the tiers
-# start on that pitch.
-set pitch_y 2.16
+# Macro pins sit on M4 tracks when the macro origin is on the 0.048 um track
+# pitch.
+set pitch_y 0.048
 
 #-------------------------------------------------------------------------------
 # Macros by wrapper instance
@@ -60,26 +60,30 @@ foreach {wrapper tier column} $slots {
   }
 }
 
-# Column x and tier height from the 256x128 macro
-set tall  [[[dict get $macros u_sa_hi] getMaster] getHeight]
-set width [expr {double([[[dict get $macros u_sa_hi] getMaster] getWidth]) / $dbu}]
+# Columns and tiers
+# The backs of the two pairs abut, and the two channels share what the four
+# columns leave of the core width. The tiers abut from the core's south edge.
+set tall   [[[dict get $macros u_sa_hi] getMaster] getHeight]
+set width  [expr {double([[[dict get $macros u_sa_hi] getMaster] getWidth]) / $dbu}]
 set tier_h [expr {double($tall) / $dbu}]
+set site    0.054
+set channel [expr {($core_w - 4 * $width) / 2.0}]
+set west    [expr {round(($width + $channel) / $site) * $site}]
 set east    [expr {$core_w - $width}]
-set columns [list 0.0 [expr {$width + $channel}] [expr {$east - $width - $channel}] $east]
-if {[lindex $columns 2] - [lindex $columns 1] - $width < $gap} {
-  utl::error FLW 914 "Core width $core_w um leaves less than $gap um between the pairs"
+set columns [list 0.0 $west [expr {$west + $width}] $east]
+if {$channel < 8.0} {
+  utl::error FLW 914 "Core width $core_w um leaves channels of $channel um"
 }
-
-# Four equal bands share what the tiers leave of the core height.
-set band [expr {($core_h - 3 * $tier_h) / 4.0}]
-if {$band < $pitch_y} {
-  utl::error FLW 913 "Core height $core_h um leaves bands of $band um between the tiers"
+set base [expr {ceil($core_y / $pitch_y - 1e-9) * $pitch_y}]
+if {$base + 3 * $tier_h > $core_y + $core_h + 1e-6} {
+  utl::error FLW 913 "Core height $core_h um is below the three tiers"
 }
 set tiers {}
 foreach tier {1 2 3} {
-  set y [expr {$core_y + $tier * $band + ($tier - 1) * $tier_h}]
-  lappend tiers [expr {round($y / $pitch_y) * $pitch_y}]
+  lappend tiers [expr {$base + ($tier - 1) * $tier_h}]
 }
+puts [format "Engine channels %.3f and %.3f um, tiers at %s um" \
+  [expr {$west - $width}] [expr {$east - $west - 2 * $width}] $tiers]
 
 #-------------------------------------------------------------------------------
 # Utilization outside the macros
@@ -106,6 +110,7 @@ foreach {wrapper tier column} $slots {
   set inst [dict get $macros $wrapper]
   set x [expr {$core_x + [lindex $columns $column]}]
   set y [lindex $tiers [expr {$tier - 1}]]
+  set y [expr {$y + $tier_h - double([[$inst getMaster] getHeight]) / $dbu}]
   set orient [expr {$column % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus LOCKED
@@ -118,24 +123,4 @@ foreach {wrapper tier column} $slots {
 set halo_dbu [expr {round($halo * $dbu)}]
 dict for {wrapper inst} $macros {
   odb::dbBox_create $inst -$halo_dbu -$halo_dbu $halo_dbu $halo_dbu
-}
-
-#-------------------------------------------------------------------------------
-# Channel mouths
-#-------------------------------------------------------------------------------
-# Global routing overflows where a channel between two facing macros meets a
-# band, so soft blockages keep the placer from crowding the channel ends.
-foreach {left right} {u_sa_hi u_sa_lo u_da_hi u_da_lo u_sp_trie u_dp_trie
-                      u_addr_pair u_port_pair u_final0 u_final1} {
-  set left_box  [[dict get $macros $left] getBBox]
-  set right_box [[dict get $macros $right] getBBox]
-  set x1 [expr {[$left_box xMax] + $halo_dbu}]
-  set x2 [expr {[$right_box xMin] - $halo_dbu}]
-  set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
-  set top    [expr {min([$left_box yMax], [$right_box yMax])}]
-  set depth  [expr {round($mouth * $dbu)}]
-  foreach {y1 y2} [list $bottom [expr {$bottom + $depth}] [expr {$top - $depth}] $top] {
-    set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-    $blockage setSoft
-  }
 }

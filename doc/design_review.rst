@@ -170,3 +170,126 @@ which they pass. The crossings check (R7) and the locked latency goals (R9)
 are judged by the sign-off command, and the four-state reset simulation (R3)
 is one of the project's sign-off scripts. These wait for the sign-off stage.
 The IR-drop check of S5 needs the routed top and has not been run.
+
+Review of the implementation
+============================
+
+The runs R20 to R24 were read against the requirements once both levels had
+reached a whole sign-off run. Findings I1 to I11 come from that reading, and
+findings P1 to P4 from a review of the first plan for the engine at its
+outline goal, made against the requirements before that plan was run. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - Severity
+     - Case
+     - Fix
+     - Covered by
+   * - I1
+     - high
+     - The engine was 24,964 um2 at 39.4% outside the macros against 52%,
+       and no floorplan at the outline had been tried.
+     - Three floorplans at 22,534 um2 (abutting tiers, 10.81 um channels,
+       0.5 um halos) were judged at global routing. None routed without
+       overflow, so the engine keeps its outline (Design Specification,
+       section 10.7).
+     - Runs R27, R29 and R30; open item ``engine_utilization``
+   * - I2
+     - high
+     - Detailed routing of the engine took 5.7 hours. Its last rounds ran
+       on one core in a 10 um window that cells covered to 64.5%.
+     - The floorplan check measures the worst local cell density of the
+       placed engine against a limit.
+     - Floorplan check; open item ``engine_route_runtime``
+   * - I3
+     - high
+     - One buffer drove the 129 loads of ``key_lane`` (setup -33.5 ps and
+       slew misses at sign-off), because the flow had no fanout or slew
+       limit.
+     - The flow SDCs of both levels set fanout and slew limits below
+       sign-off's bars, so the flow's repair buffers such nets at
+       placement and after the tree.
+     - Engine run R31, top run R26
+   * - I4
+     - high
+     - The engine's clock leaves reached 237.8 ps of slew, its port
+       registers spread 69.9 ps, and 69 ungated BUFx24 drew 1.55 of its
+       1.92 mW at idle.
+     - Buffer list without BUFx24, smaller sink clusters, delay-chain stages
+       resized, far leaves split and early port branches delayed. Each SRAM
+       is clocked ahead of the registers that launch into it.
+     - Engine run R31; open item ``cls_engine:clocks``
+   * - I5
+     - high
+     - The action output path kept 5.2 ps where 100 ps were kept for the
+       parity policy.
+     - The policy stage stands between the result register and the result
+       port, inside the output budget (Design Specification, section 3.5).
+     - Policy revision bench and mutants; physical ECO run R28
+   * - I6
+     - high
+     - The top's static drop was 5.7% on VDD and 10.6% on VSS, with VSS
+       about 20 mV above VDD everywhere.
+     - The bump sites lay beside the VSS strap crossings. They are placed
+       over both rails' crossings, and the grid is sized for 2%.
+     - Run R25 (analysis on R24's database)
+   * - I7
+     - high
+     - The east gather's clock-gate enable missed setup by 73.3 ps, with
+       the gate clocked high in the north tree.
+     - One gate for each 10-bit group and lane, placed with its registers.
+     - Top bench and mutants, run R26
+   * - I8
+     - high
+     - The top's port registers spread 84.8 ps, and the key registers,
+       clocked late, drew hold buffers onto the key inputs.
+     - The key input, result output and gather registers hang from roots of
+       their own, each balanced to the mean arrival.
+     - Run R26
+   * - I9
+     - medium
+     - Top wires in the 0.3 um strips that the engine's abstract leaves
+       open shorted engine pins (LVS).
+     - The top's floorplan closes M6 over the strips. Pin access still
+       reaches every engine pin.
+     - Pin access on R24's global route; LVS at the next routed top
+   * - I10
+     - medium
+     - 183 pins missed the slew bar at the top and 38 in the engine.
+     - As I3.
+     - Runs R26 and R31
+   * - I11
+     - low
+     - Engine mutant 8 (tier-2 slice gate enable stuck at 1) survived.
+     - An engine bench loads the four slices in other orders.
+     - Engine mutant run (30 of 30)
+   * - P1
+     - high
+     - With 1 um halos the finished cells would fill 61% of the rows at the
+       outline goal.
+     - Halos of 0.5 um.
+     - Run R27
+   * - P2
+     - high
+     - The flop tables and the ``addr_pair`` logic would fill 74% of the
+       tier-2 free slot, and a 90% partial blockage caps nothing.
+     - The blockage was dropped.
+     - Run R27
+   * - P3
+     - medium
+     - ``port_pair`` in the south half of the tier-3 slot put about 285
+       macro pins beside the stretch of channel that holds the action
+       output path.
+     - It stayed in tier 2 in R27 and took the north half of the tier-3
+       slot in R29 and R30.
+     - Runs R27 and R29
+   * - P4
+     - medium
+     - At a die height of 254.61 um the last M6 strap pair lay inside the
+       0.3 um strip that the abstract opens over the north pins.
+     - An M6 offset of 1.2 um, in the floorplans at the goal.
+     - Run R27

@@ -128,24 +128,24 @@ Edge   Place                   Operation
 0      top, west edge          Key input registers
 1      top, south strip        Deal, both lanes and the take signals
                                registered at mid-row
-2      engine, south band      Engine key register, lane selected
+2      engine, south end       Engine key register, lane selected
 3-6    tier 1                  ``sa_hi`` and ``da_hi`` read levels 0 to 3
-6      engine, south band      Fields still needed copied to a second key
+6      engine, south end       Fields still needed copied to a second key
                                register
-7      tier 3, flop tables     PR, DS, FL and IP labels registered
+7      free area, flop tables  PR, DS, FL and IP labels registered
 7-10   tiers 1 and 2           ``sa_lo`` and ``da_lo`` read levels 4 to 7,
                                ``sp_trie`` and ``dp_trie`` read levels 0 to 3
-8      tier 3, flop tables     Eight partial MI labels registered, one for
+8      free area, flop tables  Eight partial MI labels registered, one for
                                each protocol label
-9      tier 3, flop tables     MI label registered
-11     band 1-2                Trie labels, MI, tag, lane and error flag
+9      free area, flop tables  MI label registered
+11     tiers 1 and 2 meet      Trie labels, MI, tag, lane and error flag
                                registered
-12     tier 2                  ``addr_pair`` and ``port_pair`` read
-13     band 2-3                Pair labels selected, final index formed and
+12     tiers 2 and 3           ``addr_pair`` and ``port_pair`` read
+13     tiers 2 and 3 meet      Pair labels selected, final index formed and
                                registered
 14     tier 3                  Final bank read
 15     tier 3                  Action read, address from the final entry
-16     engine, north band      Action select, parity check, default action,
+16     engine, north end       Action select, parity check, default action,
                                result register
 17     top, north strip        Result gather, west and east halves
 18     top, east edge          Result output registers
@@ -222,8 +222,8 @@ that logic after the register (section 3.6).
 -----------------------
 
 In the policy revision the parity policy acts between the result register of
-edge 16 and the engine's result port, and its cells belong in the north band
-beside the register. It needs nothing from the action output path, because the result register
+edge 16 and the engine's result port, and its cells belong at the north end
+of the engine beside the register. It needs nothing from the action output path, because the result register
 already holds all that the policy acts on. A result with a parity error has
 ``hit`` = 0, ``rule`` = 0, the default action in its action field and
 ``parity_error`` = 1. Its deny and trap forms differ from it only in the
@@ -630,46 +630,54 @@ the reset by 16 core cycles, which the fabric's synchronizers always catch
 7 Engine Floorplan
 ==================
 
-The engine is a column of three tiers of four macro slots, about 92 um wide.
-Keys enter at the south edge and results leave at the north edge, and data
-flows north through the tiers. Each tier holds two facing pairs. The left
-macro of a pair is mirrored (MY), so that its pins face the pins of the right
-macro (R0) across a 12 um channel, which holds both trie loops of the pair. The
-backs of the two pairs are placed 1 um apart, and the outer backs are flush
-with the core edge. All signal pins of a macro are on one long edge (M4).
-Measured from the west core edge, the left macros of pairs A and B start at
-0 and 46.44 um and the right macros at 28.72 and 75.16 um, which gives a core
-width of 91.88 um. With 9 um channels (85.88 um) the placed cells filled 63%
-of the free area between the halos, and global routing kept about 18,000
-tracks of overflow beside the flop tables (run R10). The macros are assigned to the slots as given in the
-following table, where the first memory of a pair is the left one.
+The engine is a column of three abutting tiers of four macro slots, 88.506 um
+wide and 254.61 um tall (section 10.7). Keys enter at the south edge and
+results leave at the north edge, and data flows north through the tiers. Each
+tier holds two facing pairs. The left macro of a pair is mirrored (MY), so
+that its pins face the pins of the right macro (R0) across a channel of
+10.81 um, which holds both trie loops of the pair. The backs of the two pairs
+abut, and the outer backs are flush with the core edge. All signal pins of a
+macro are on one long edge (M4). Measured from the west core edge, the left
+macros of pairs A and B start at 0 and 44.26 um and the right macros at 27.54
+and 71.786 um. The tiers start at the first M4 track above the core's south
+edge, 1.104 um from the die edge, so that every macro pin sits on an M4
+track. The macros are assigned to the slots as given in the following table,
+where the first memory of a pair is the left one.
 
 ==========  ==========================  ================================================
 Tier        Pair A (channel 1)          Pair B (channel 2)
 ==========  ==========================  ================================================
 1 (south)   ``sa_hi``, ``sa_lo``        ``da_hi``, ``da_lo``
-2           ``sp_trie``, ``dp_trie``    ``addr_pair``, ``port_pair`` (south half of its
+2           ``sp_trie``, ``dp_trie``    ``addr_pair``, free slot
+3 (north)   ``final0``, ``final1``      ``action``, ``port_pair`` (north half of its
                                         slot)
-3 (north)   ``final0``, ``final1``      ``action``, flop tables and control logic
 ==========  ==========================  ================================================
 
-Four register bands run across the engine: the south band below tier 1, band
-1-2, band 2-3 and the north band above tier 3. They hold the pipeline
-registers of section 3.1. The key ports (``key_lane0``, ``key_lane1``,
-``key_take`` and ``key_lane``) are on the south edge, and every other port is
-on the north edge. Pins are placed by script.
+The free slot of tier 2 and the south half of the tier-3 slot above it form
+one free area of 16.72 x 126 um in the middle of the east side. It holds the
+flop tables between the key register at the south edge and the final index
+and result logic of tier 3. With the free area in the north-east corner, as
+in earlier floorplans, the cells covered 84.6% of a 10 um window there and
+global routing did not converge (run R27).
 
-Every macro has a 1 um halo. A soft placement blockage covers the mouth of
-each channel, to keep the entrances free for the staged buses and the loop
-logic.
+There are no register bands. The pipeline registers of section 3.1 are placed
+in the channels and the free area, beside their readers. The key ports
+(``key_lane0``, ``key_lane1``, ``key_take`` and ``key_lane``) are on the south
+edge, and every other port is on the north edge. Pins are placed by script,
+on M5 over the whole width of the edge.
+
+Every macro has a 0.5 um halo. The worst 10 um window of the placed engine
+may be covered by cells to at most 75%, which the floorplan check holds.
 
 The power grid uses the M1 and M2 rails of the standard-cell rows, M5 straps
 over the whole core and M6 straps. The macros block only M1 to M4, and their
 M4 supply rails are joined from M5. The supply pins of the engine are on M6,
-whose straps reach the die edge. The M5 straps end at the core, 1.08 um inside
-the north and south die edges, because at the edge they ended in supply shapes
-that touched or stood within one spacing of 23 of the M5 signal pins (run
-R13). Engine signals route on M1 to M6.
+whose straps reach the die edge. The last M6 strap pair ends 4.3 um below the
+north die edge, clear of the strip that the abstract opens over the edge
+pins. The M5 straps end at the core, 1.08 um inside the north and south die
+edges, because at the edge they ended in supply shapes that touched or stood
+within one spacing of 23 of the M5 signal pins (run R13). Engine signals route
+on M1 to M6.
 
 8 Top Floorplan
 ===============
@@ -837,16 +845,8 @@ its edge, which in the policy revision also holds the policy stage of
 10.7 Engine area and outline
 ----------------------------
 
-The macros of one engine take 10 x 16.72 x 84 + 16.72 x 42 = 14,747 um2. The
-width is fixed by the slots of section 7 at W = 91.88 um. The height H gives
-52% standard-cell utilization outside the macros::
-
-    H = (A_cells / 0.52 + 14,747 um2) / 91.88 um
-
-Here A_cells is the standard-cell area of the scan netlist. The three macro
-tiers alone are 252 um tall. The first estimate of about 86 x 268 um holds for
-a cell area of about 4,300 um2. The outline is fixed from the formula at RTL
-freeze.
+The macros of one engine take 10 x 16.72 x 84 + 16.72 x 42 = 14,747 um2, and
+the three macro tiers alone are 252 um tall.
 
 The trial synthesis set the address label width. With A = 6 the engine has
 17,864 cells at synthesis, macros and clock gates included, and 18,980 cells
@@ -856,23 +856,43 @@ the planned 20,000 cells. The corrected planned size is 18,000 cells for an
 engine and 5,000 for the top at synthesis (4,867 measured, 7,699 after
 placement, run R05), about 150,000 in all.
 
-At that cell area the formula gives a height below the 252 um of the tiers,
-so the tiers and the 4 bands set the outline, at 85.91 x 269.46 um with 9 um
-channels and 91.91 x 269.46 um with 12 um channels. Utilization outside the
-macros was 40.3% at placement with 9 um channels against the 52% asked at RTL
-freeze. The clock tree and the hold buffers of the SRAM inputs add
-area before freeze. The shortfall stands as an open item.
+The first floorplans kept four register bands between the tiers and 12 um
+channels, 91.908 x 271.62 um of die, which left the engine at 39.4% outside
+the macros when finished (run R23).
 
-The south edge carries 258 key pins over 91.88 um, about 0.36 um for each pin,
-and the north edge carries 148 pins.
+The outline goal fixed at RTL freeze is a die of at most 22,540 um2, which
+gives 52% at the finished engine's 3,949 um2 of cells::
+
+    core area = 3,949 um2 / 0.52 + 14,747 um2 = 22,341 um2
+
+Three abutting tiers need 252 um from the first M4 track above the core edge,
+so the core is 935 rows (252.45 um) tall and 88.506 um wide, and the die is
+88.506 x 254.61 um (22,534 um2). The four 16.72 um columns then leave two
+channels of 10.81 um and no register bands. With 1 um halos the rows outside
+the macros hold 6,631 um2, which the finished cells would fill to 61%, so
+the halos must be 0.5 um (7,098 um2 of rows, 56%).
+
+Three floorplans of that outline were placed, given a clock tree and routed
+globally (runs R27, R29 and R30). With the free area in the north-east
+corner the cells covered 84.6% of a 10 um window there and global routing did
+not converge. With the free area in the middle of the east side it kept about
+55 tracks of overflow, and a lower placement density made it worse. The
+clock tree's non-default rule caused much of that overflow: global routing
+read single gated clock nets of the flop tables as 200 tracks in one gcell.
+Built without it, the floorplan of section 7 routed globally without
+overflow (run R29).
+
+The south edge carries 258 key pins over 88.506 um, about 0.34 um for each
+pin, and the north edge carries 148 pins.
 
 10.8 Top outline
 ----------------
 
-Eight engines and seven channels are 8 x 91.88 + 7 x 10 = 805 um wide, and the
-key input and result output registers at the ends bring the width to about 850
-um. The engine height plus the south and north strips (25 and 35 um) give
-about 330 um, and the aspect ratio is about 2.6:1. A height of 400 um for 2:1
+Eight engines and seven channels are 8 x 88.506 + 7 x 10.5 = 782 um wide, and
+the key input and result output registers at the ends bring the width to
+823.7 um of die. The engine height plus the south and north strips (25 and
+35 um) and the margins give 316.8 um, 260,900 um2 against the goal of
+261,600 um2, and the aspect ratio is about 2.6:1. A height of 400 um for 2:1
 would add about 70 um of strip with nothing to place, 17.5% of the outline.
 Two rows of four engines give about 1.5:1, no nearer to 2:1, and need a key
 highway and a result gather for each row. The west edge carries 258 key pins,

@@ -53,6 +53,9 @@ layouts follow the table.
    * - ``scripts/check_floorplan.py``
      - placed engine with ``u_sa_hi.u_macro`` turned to R180
      - ``FAIL  macro orientation  u_sa_hi R180, not MY`` and ``check_floorplan: 3 rules failed``
+   * - ``scripts/check_floorplan.py``
+     - placed engine of R27, whose flop tables crowd the north-east corner
+     - ``FAIL  local cell density  worst 84.6% in the 10 um window at (76.0, 227.1) um, limit 75%``
    * - ``tb/cls_engine_tb.sv``
      - bench copy that forces the enable of ``u_command.u_tier2.slice[3].u_slice_gate`` high
      - ``BENCH FAIL at 144.80 ns: table 4 index 17 word 3 after load order 3210: read b5b13871, written a1f057af``,

@@ -18,34 +18,46 @@ strip with the key deal and, at its west end, the key input.
 
 ## Status
 
-The design is not signed off. Both levels now reach GDS. The engine was
-routed with no router violation (R20), finished, and taken through a
-threshold-voltage ECO on its routed database (`make engine-eco`, R23). Its
-whole `signoff` run passes 24 checks, DRC, LVS, IR drop and equivalence among
-them, and fails three, all listed in `signoff/pending`: setup at the slow
-corner (-33.5 ps from the `key_lane` input, whose one buffer drives 129
-loads), slew at the loads of that net and one other, and the clocks check
-(skew at the port registers and the slew of nine clock leaf nets). These need
-buffering, and a buffering ECO could not be routed in the time an ECO has:
-the engine's one crowded corner, at the south end of the flop tables, costs
-the detailed router most of its time (R20, R23).
+The design is not signed off. The whole `signoff` runs of record are R23 for
+the engine and R24 for the top, described below. Since then the engine's flow
+has moved to its outline goal, and both levels' flows have changed, judged at
+placement, clock tree and global routing. `make` from a clean checkout
+therefore builds an engine and a top that no whole `signoff` run has read yet.
 
-The top of R24 was built by `make top-final` on the engine's views after
-that ECO, with its clock trunk balanced against the engines' port registers
-as measured on the finished engine, and routed with no router violation. Its
-whole `signoff` run passes 23 checks, DRC (on the 585 of 2,924 windows that
-the command draws), equivalence, crossings, routing, the grid, power, the
-bench and mutants among them. It fails setup (-73.3 ps, engine
-result valid to the east gather's clock gate), hold (-4.2 ps at FF, a key
-valid input), slew, the clocks check, IR drop (10.6% on VSS at worst),
-LVS (two shorts where top wires ran along the engines' edge strips, which
-the top's floorplan now closes on M6, not yet routed), and levels,
-which reads the engine's verdict. Flat timing across both levels (-76.6 ps
-setup, -17.7 ps hold at FF), the boundary skew check (the engines' port
-registers now within 16 ps of the top's boundary registers on average, but
-single pairs up to 104 ps apart) and the engine's idle power (37.7% of full
-load) fail too. The RTL is frozen
-(see RTL freeze).
+* The engine is built at its outline goal, 88.506 x 254.61 um (22,534 um2
+  against 22,540), with abutting tiers, 10.81 um channels and the free area
+  in the middle of the east side (R29). Two other floorplans at the goal did
+  not route globally (R27, R30). Much of their overflow came from the clock
+  tree's double-spacing rule, which made global routing read single gated
+  clock nets as 200 tracks. Without it the engine routes globally with no
+  overflow, with -15.9 ps of setup and +3.3 ps of hold after the repair
+  there (R29). DETAILED_ROUTE_STATUS
+* The engine's tree uses BUFx4f to BUFx8 with no BUFx24, resizes its delay
+  chains, splits far leaves and balances the port registers' branches, and
+  clocks each SRAM ahead of the registers that launch into it. A fanout limit
+  of 32 buffers `key_lane` (R29, R31).
+* The top's gather has one clock gate per 10-bit group and lane beside its
+  registers, the key, result and gather registers hang from balanced roots of
+  their own, and the flow SDC limits slew, capacitance and fanout (R26, on
+  the views of R23's engine).
+* The top's grid and bump sites were rebuilt for 2% of static drop. On R24's
+  database with the new grid the drop is 1.62% on VDD and 1.71% on VSS
+  (R25, an analysis of the project, not a sign-off figure). R24's offset of
+  VSS came from bump sites beside the VSS strap crossings.
+* The parity policy revision passes its bench, mutants and coverage on both
+  levels. Its physical ECO on the routed engine is POLICY_STATUS.
+
+R23, the engine of record, passes 24 checks of its whole `signoff` run, DRC,
+LVS, IR drop and equivalence among them, and fails setup at the slow corner
+(-33.5 ps from the `key_lane` input), slew at 38 pins and the clocks check.
+R24, the top of record, passes 23 checks and fails setup (-73.3 ps, engine
+result valid to the east gather's clock gate), hold (-4.2 ps at FF), slew,
+the clocks check, IR drop (10.6% on VSS), LVS (two shorts where top wires ran
+along the engines' edge strips, which the top's floorplan now closes on M6)
+and levels. Flat timing across both levels (-76.6 ps setup, -17.7 ps hold at
+FF), the boundary skew check and the engine's idle power (37.7% of full load)
+fail too. The RTL is frozen (see RTL freeze). Each miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -61,15 +73,17 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -73.3 ps at SS (engine result valid to the gather's clock gate, 68 endpoints), hold -4.2 ps at FF (3 endpoints); flat timing -76.6 ps setup and -17.7 ps hold | R24 with the engine of R23 |
 | Engine cells | 20,000 estimated | 17,862 synthesized, 22,293 finished | R21, R23 |
 | Top cells | 12,000 estimated | 8,279 placed, 13,555 finished (191,899 with the engines) | R24 |
-| Engine utilization | 52% outside macros at RTL freeze | 39.4% finished (3,949 um2 of cells), 33.8% at placement with 12 um channels; 52% does not fit the SRAM stack (see RTL freeze) | R23, R16 |
+| Engine utilization | 52% outside macros at RTL freeze | 39.4% on the finished engine of record; the committed outline gives 52% at that cell area, and its engine is at 44.8% placed and 48.0% after the tree | R23; R29, commit f6157d2 |
 | SLVT share | at most 32% of cells | engine 1.6%, top 5.9%, design 1.9% (`make cell-share`) | R23, R24 |
 | Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R24 |
-| Skew at port registers | within 40 ps of the mean at every corner | engine 69.9 ps, top 84.8 ps at SS | R23, R24 |
+| Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 69.9 ps, top 84.8 ps at SS; after the tree on placement parasitics: engine 72.9 ps at SS and 41.2 ps at FF; at global routing: top 25.9 ps at worst | R23, R24; R29; R26 |
 | Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 195.7 ps (27 pins) | R23, R24 |
-| Static IR drop | top 2%, engine 1% | engine passes `signoff`; top 5.7% on VDD and 10.6% on VSS at worst (2.1% and 5.4% in the median) | R23, R24 |
+| Static IR drop | top 2%, engine 1% | engine passes `signoff` (0.46%); top 5.7% on VDD and 10.6% on VSS at sign-off, and 1.62% and 1.71% with the rebuilt grid and bump sites on the same database (own analysis, not a sign-off figure) | R23, R24; R25 |
 | Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.8%, design 29.5% (`make idle-power`) | R23, R24 |
 | Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 15.6 ps before to 2.8 ps after the top's at SS on average, single pairs up to 104.4 ps apart (`scripts/clock_skew.py`) | R24 with R23 |
 | Action output path reserve | 100 ps of setup slack at placement, for the parity policy | -2.7 ps at placement; +5.2 ps at SS on the finished engine; the policy revision puts its logic after the result register instead and needs no reserve | R08, commit 4375144; R23 |
+| Engine die area | at most 22,540 um2 (outline goal) | 24,964 um2 finished; 22,534 um2 in the committed flow, not yet finished | R23; R29 |
+| Top die area | at most 261,600 um2 (outline goal) | 284,021 um2 finished; 260,900 um2 on the engine at its outline, not yet built | R24 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20, with the tier-2 slice gate mutant caught by the engine's own bench of load orders, and 29 of 30 by the top's bench alone, which is what counts at a release | `signoff` function runs of commit c04f93f on both levels |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | CI run of commit ccb9c0b; engine `signoff` of R23 |
@@ -94,15 +108,16 @@ macros would give at the finished engine's cell area of 3,949 um2 (R23).
 | Engine die, at freeze | 91.908 | 271.62 | 24,964 | R23 |
 | Engine die at 52%, at the stack's width | 91.908 | 245.24 | 22,540 | from R23 |
 | Engine die at 52%, at the stack's height | 82.91 | 271.62 | 22,520 | from R23 |
+| Engine die at 52%, tiers abutting | 88.506 | 254.61 | 22,534 | R29 |
 | Top die, at freeze | 850.924 | 333.780 | 284,021 | R22, R24 |
 | Top die on the engine at 52%, at the stack's width | 850.924 | 307.40 | 261,574 | from R23 |
 
 52% would need 22,342 um2 of engine core for 14,747 um2 of SRAMs and the
-cells. At the stack's width that is 243.08 um of core, less than the 269.28 um
-that the three 84 um tiers and their four register bands take. At the stack's
-height it is 82.91 um, which leaves 7.5 um channels beside the SRAMs' pin
-edges, where 9 um channels already kept 18,000 tracks of overflow at global
-routing (R10). The engine therefore stays at 39.4% (engine_utilization).
+cells. With register bands between the tiers neither outline above leaves
+room. With the tiers abutting and the pipeline registers in the channels,
+the core is 88.506 x 252.45 um and the die 88.506 x 254.61 um (22,534 um2),
+with 10.81 um channels, which the committed flow now builds (R29, Design
+Specification, sections 7 and 10.7).
 
 ## Parity policy revision
 

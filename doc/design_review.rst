@@ -194,26 +194,31 @@ findings are listed in the following table.
      - The engine was 24,964 um2 at 39.4% outside the macros against 52%,
        and no floorplan at the outline had been tried.
      - Three floorplans at 22,534 um2 (abutting tiers, 10.81 um channels,
-       0.5 um halos) were judged at global routing. None routed without
-       overflow, so the engine keeps its outline (Design Specification,
-       section 10.7).
+       0.5 um halos) were judged at global routing. The one with the free
+       area in the middle of the east side routed without overflow once the
+       clock nets lost their non-default rule, and is the engine's
+       floorplan (Design Specification, sections 7 and 10.7).
      - Runs R27, R29 and R30; open item ``engine_utilization``
    * - I2
      - high
      - Detailed routing of the engine took 5.7 hours. Its last rounds ran
        on one core in a 10 um window that cells covered to 64.5%.
-     - The floorplan check measures the worst local cell density of the
-       placed engine against a limit.
-     - Floorplan check; open item ``engine_route_runtime``
+     - The clock nets carry no non-default rule, and the floorplan check
+       holds the worst 10 um window of the placed engine to 75%. The engine
+       at its outline went from 18,065 to 19 router violations in 51
+       minutes on 8 threads. Six of those left are structural, at the seams
+       of the abutting tiers.
+     - Run R29, floorplan check; open item ``engine_route_runtime``
    * - I3
      - high
      - One buffer drove the 129 loads of ``key_lane`` (setup -33.5 ps and
        slew misses at sign-off), because the flow had no fanout or slew
        limit.
-     - The flow SDCs of both levels set fanout and slew limits below
-       sign-off's bars, so the flow's repair buffers such nets at
-       placement and after the tree.
-     - Engine run R31, top run R26
+     - The engine's flow SDC limits fanout to 32 and the top's limits
+       fanout, slew and capacitance below sign-off's bars, so the flow's
+       repair buffers such nets at placement and after the tree. A slew
+       limit for the engine was tried in R31 and is not in its flow yet.
+     - Engine runs R29 and R31, top run R26
    * - I4
      - high
      - The engine's clock leaves reached 237.8 ps of slew, its port

@@ -93,8 +93,43 @@ Global routing then converged in 4 minutes 45 seconds:
 
 The repair at global routing left one setup endpoint at -15.9 ps
 (``u_pair_stage.error_held``) and hold met by 3.3 ps against its 10 ps
-margin (137 endpoints inside the margin). Detailed routing was started from
-this database on 8 threads; its figures are in the run table.
+margin (137 endpoints inside the margin).
+
+Detailed routing
+----------------
+
+Detailed routing ran from this database on 8 threads, beside other runs
+(load average 12 to 22 on 15 cores):
+
+.. code-block:: text
+
+   round   violations   minutes   CPU time
+   0       18,065       16.2      1:30:12
+   1        5,212       12.3      1:29:44
+   2        5,279       10.7      1:13:35
+   3          546        4.9      0:30:06
+   4           87        1.8      0:07:05
+   5           20        2.0      0:02:28
+   6 to 7      19        2.7
+
+R20 took 29.9, 42.0 and 31.2 minutes for its first three rounds on 12
+threads, and a copy of R16's placement with this tree but with the
+non-default rule (not committed) took 43.7 minutes of 4:50:12 CPU time for
+round 0. Of the 19 violations left after round 7, six are one kind, M4
+spacing at the tier seams:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_sa_hi.u_macro net:sp_trie_data\[0\]
+     bbox = (16.6960, 85.1040) - (16.7200, 85.1520) on Layer M4
+
+The lowest signal pin of each upper-tier macro (``rd_out[0]``, 0.048 um above
+its bottom edge) faces the channel 0.048 um from the blockage of the macro
+below, which abuts it, and no access to it meets the spacing rule. The other
+13 lie in the free area and channel 2 (x = 70 to 80 um, y = 100 to
+146 um). A gap of 0.192 um between the tiers fits in the core's 0.45 um of
+spare height and should clear the first kind. It has not been run.
 
 Result
 ------

@@ -31,7 +31,10 @@ therefore builds an engine and a top that no whole `signoff` run has read yet.
   tree's double-spacing rule, which made global routing read single gated
   clock nets as 200 tracks. Without it the engine routes globally with no
   overflow, with -15.9 ps of setup and +3.3 ps of hold after the repair
-  there (R29). DETAILED_ROUTE_STATUS
+  there (R29). Detailed routing on 8 threads then went from 18,065 to 19
+  violations in eight rounds and 51 minutes, where R20 took 5.7 hours, and six of those left
+  are structural, at the seams between the abutting tiers (engine_route_runtime).
+  The engine at the new outline has not been finished or signed off.
 * The engine's tree uses BUFx4f to BUFx8 with no BUFx24, resizes its delay
   chains, splits far leaves and balances the port registers' branches, and
   clocks each SRAM ahead of the registers that launch into it. A fanout limit
@@ -45,7 +48,7 @@ therefore builds an engine and a top that no whole `signoff` run has read yet.
   (R25, an analysis of the project, not a sign-off figure). R24's offset of
   VSS came from bump sites beside the VSS strap crossings.
 * The parity policy revision passes its bench, mutants and coverage on both
-  levels. Its physical ECO on the routed engine is POLICY_STATUS.
+  levels. Its physical ECO on the routed engine has not landed.
 
 R23, the engine of record, passes 24 checks of its whole `signoff` run, DRC,
 LVS, IR drop and equivalence among them, and fails setup at the slow corner

@@ -18,6 +18,21 @@ set_clock_uncertainty -hold  8  [get_clocks fabric_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+#-------------------------------------------------------------------------------
+# Electrical limits
+#-------------------------------------------------------------------------------
+# Repair works to limits below the Liberty bars that sign-off holds (320 ps of
+# slew), since routed wires came out slower than their estimates. With the
+# Liberty limits alone, buffers that carry one key bit to three engines
+# (BUFx2, 260 um) kept up to 392 ps at global routing, where repair inserted
+# no buffer on them, and 183 pins passed 320 ps at sign-off (R24). Liberty
+# gives the x1 cells 46 fF and the x2 cells 92 fF, and the stronger cells are
+# held to 92 fF as well. The fanout limit splits nets such as the gather's lane
+# selects, which drove 29 and 45 loads on the way to its clock-gate enables.
+set_max_transition  250 [current_design]
+set_max_capacitance 92  [current_design]
+set_max_fanout      16  [current_design]
+
 source /opt/signoff/sdc.tcl
 set core   [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fabric_clk]

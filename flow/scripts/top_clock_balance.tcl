@@ -7,7 +7,8 @@
 # engine is trimmed to the latest, and the earlier side is then delayed at the
 # port until the mean late arrival of the engines' port registers (their clock
 # pins plus the latency measured on the finished engine) meets that of the
-# top's boundary registers at the slow corner.
+# top's boundary registers at the slow corner. The group roots are then delayed
+# until their registers meet the mean arrival of all the top's registers.
 
 set block [ord::get_db_block]
 
@@ -261,6 +262,83 @@ puts [format "Clock balance: %d delay buffers ahead of the %s side, engine port 
         $stage $side [expr {$gap + $aim}] $aim]
 foreach pin $macro_pins {
   puts [format "Clock balance: %s at %.1f ps" [get_full_name $pin] [late_arrival $pin]]
+}
+
+# Group roots
+# Each group root (top_clock_prepare.tcl) gets delay buffers at its input until
+# the mean arrival of its registers lies within half a stage of the mean of
+# all the top's registers at the slow corner. The port budgets count from that
+# mean, and sign-off holds every port register within 40 ps of it at each
+# corner. Arrivals are taken as the SDC's at_mean_arrival takes them.
+proc root_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst   [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        dict set found [get_full_name [get_pins [$inst getName]/CLK]] 1
+      }
+    }
+  }
+  return $found
+}
+
+# group_offsets(members): {corner {mean offset, earliest, latest}} of the
+# members' arrivals against the mean of all registers, in ps
+proc group_offsets {members} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set result {}
+  dict for {corner mean} $means {
+    set offsets {}
+    dict for {pin corners} $pins {
+      if {[dict exists $members [get_full_name $pin]]} {
+        lappend offsets [expr {([dict get $corners $corner] - $mean) * 1e12}]
+      }
+    }
+    dict set result $corner [list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] \
+                               [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+  return $result
+}
+
+foreach group [dict keys $::group_roots] {
+  set root    [$block findInst clk_${group}_root]
+  set members [root_registers [[$root findITerm Y] getNet]]
+  set offsets [group_offsets $members]
+  if {![dict exists $offsets slow]} { utl::error FLW 957 "No slow corner among [dict keys $offsets]" }
+  set location [lrange [[$root findITerm A] getAvgXY] 1 2]
+  set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  set chain_loads [get_pins clk_${group}_root/A]
+  set gap   [lindex [dict get $offsets slow] 0]
+  set stage 0
+  set step  20.0
+  while {$gap < -$step / 2.0} {
+    if {$stage == 40} { utl::error FLW 958 "clk_${group}_root still $gap ps early after 40 delay buffers" }
+    incr stage
+    set name clk_${group}_delay_$stage
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $chain_loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $chain_loads 0]] -filter "direction==output"]
+    set chain_loads [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    estimate_parasitics -placement
+    set previous $gap
+    set offsets [group_offsets $members]
+    set gap  [lindex [dict get $offsets slow] 0]
+    set step [expr {$gap - $previous}]
+    if {$step <= 0.0} { utl::error FLW 959 "Delay stage $stage of clk_${group}_root moved its registers by $step ps" }
+  }
+  dict for {corner figures} $offsets {
+    puts [format "Group balance: clk_%s_root with %d delay buffers, %d registers at %+.1f ps from the mean of all registers (%+.1f to %+.1f), %s corner" \
+            $group $stage [dict size $members] {*}$figures $corner]
+  }
 }
 detailed_placement
 

@@ -31,6 +31,66 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Engine clock pins taken off the clock net: [llength $::macro_clock_pins]"
 
+# Group roots
+# The key input, the result output, the reset pipeline and each half of the
+# result gather hang from a root of their own beside their clock gates and
+# ungated registers (the key input's copy of the core reset stage goes with
+# the key input). Under the strips' roots the tree builder padded the strips'
+# long register trees to their slowest gated branch: at sign-off the port
+# registers lay from 34 ps before the mean arrival of all registers (result
+# data) to 85 ps after it (key valids), against 40 ps (R24), and the gather's
+# gates stood high in the north tree. The roots join the strips' trees below,
+# as sinks of the north and south roots. Taken straight from the clock net,
+# they spread its tree over the die, and one unbuffered wire of that tree took
+# 324 ps at global routing (R26). top_clock_balance.tcl delays each root until
+# its registers meet the mean.
+set ::group_roots [dict create \
+  key         {u_key_input.* u_reset_pipeline.top_rst_n_key*} \
+  result      {u_result_output.*} \
+  reset       {u_reset_pipeline.*} \
+  gather_west {u_gather_west.*} \
+  gather_east {u_gather_east.*}]
+
+proc top_group_roots {} {
+  set block  [ord::get_db_block]
+  set net    [$block findNet $::macro_clock_net]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  dict for {group patterns} $::group_roots {
+    set members {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set name [string map {\\ {}} [[$term getInst] getName]]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { lappend members $term; break }
+      }
+    }
+    if {![llength $members]} { utl::error FLW 956 "No clock sinks in the $group group" }
+    set sum_x 0
+    set sum_y 0
+    foreach term $members {
+      lassign [lrange [$term getAvgXY] 1 2] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set inst [odb::dbInst_create $block $master clk_${group}_root]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clk_${group}_net]
+    $leaf setSigType CLOCK
+    [$inst findITerm Y] connect $leaf
+    [$inst findITerm A] connect $net
+    foreach term $members {
+      $term disconnect
+      $term connect $leaf
+    }
+    puts [format "Group root: %d sinks of the %s group on clk_%s_root at %.1f, %.1f um" [llength $members] $group $group \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+top_group_roots
+
 # North and south roots
 # The top routes on M1 to M7 and crosses the engine row on M7 only, which runs
 # north to south. The tree builder spread one H-tree over all the flops, the

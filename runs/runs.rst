@@ -41,8 +41,9 @@ R22    0f57f7c+     top       global route         -101.0    -1,794.3    4.5    
 R23    ceb2522      engine    sign-off (ECO)       -33.5     -659.9      3.0         --        pass     3,949 um2
 R24    a156fd6      top       sign-off             -73.3     -904.2      -4.2        0         pass     --
 R25    756158b      top       grid analysis        --        --          --          --        --       --
+R26    d028272      top       global route         -33.1     -260.8      -2.2        0         --       --
 R27    2cdd38e+     engine    global route         5.1       --          10.0        >1,000    --       3,840 um2
-R29    f6157d2      engine    global route         -15.9     -15.9       3.3         0         --       3,829 um2
+R29    f6157d2      engine    detailed route       -15.9     -15.9       3.3         0         6        3,829 um2
 R30    2cdd38e+     engine    global route         5.1       --          10.0        2,464     --       3,709 um2
 R31    2cdd38e+     engine    global route         5.1       --          10.0        0         --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
@@ -93,6 +94,7 @@ again by the grid script of commit 756158b.
 * R23_engine_eco.rst: threshold-voltage ECO on the routed engine; a buffering ECO did not route in time.
 * R24_top_route.rst: top balanced against its boundary registers; LVS shorts along the engines' edge strips.
 * R25_top_ir.rst: VSS offset from bump sites beside the M8 crossings; bump sites over the crossings and a top grid for 2%.
+* R26_top_grt.rst: gather gates in groups, flow SDC limits and register group roots, judged at global routing, on the views of R23's engine.
 * R27_engine_floorplan_f1.rst: engine at its outline goal with the free area in the north-east corner; global route did not converge.
 * R29_engine_floorplan_f2.rst: engine at its outline goal with the free area in the middle of the east side; global route without overflow once the clock nets lost their non-default rule.
 * R30_engine_floorplan_f3.rst: as R29 with a lower placement density; worse overflow.
@@ -103,4 +105,7 @@ slack is that after the tree on placement parasitics. R27's overflow did not
 converge in 60 rounds, and R30's is that after 15 rounds, both with the
 tree's non-default rule; R31's overflow is that without the rule (671 with
 it). R29's slack and overflow are those of the global route without the
-rule, after the repair of that step, and its cell area includes the taps.
+rule, after the repair of that step, its DRC count the router's after 64
+rounds, and its cell area includes the taps.
+R26's figures are those of its trial T2 at global routing on the views of
+R23's engine, read one corner a session with the functional SDC.

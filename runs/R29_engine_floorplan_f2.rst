@@ -111,6 +111,7 @@ Detailed routing ran from this database on 8 threads, beside other runs
    4           87        1.8      0:07:05
    5           20        2.0      0:02:28
    6 to 7      19        2.7
+   8 to 63      6       about 28
 
 R20 took 29.9, 42.0 and 31.2 minutes for its first three rounds on 12
 threads, and a copy of R16's placement with this tree but with the
@@ -129,7 +130,9 @@ its bottom edge) faces the channel 0.048 um from the blockage of the macro
 below, which abuts it, and no access to it meets the spacing rule. The other
 13 lie in the free area and channel 2 (x = 70 to 80 um, y = 100 to
 146 um). A gap of 0.192 um between the tiers fits in the core's 0.45 um of
-spare height and should clear the first kind. It has not been run.
+spare height and should clear the first kind. It has not been run. The
+router's stubborn rounds cleared the others and ended after round 63 with
+the six, and the stage with filling took 82 minutes.
 
 Result
 ------

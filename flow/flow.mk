@@ -72,13 +72,16 @@ place_reports = for step in 3_3_place_gp 3_5_place_dp; do \
                   cat $(CLS_BUILD)/$(1)/reports/asap7/$(1)/base/timing_$$step.rpt | sed -n '1,/^Startpoint/p' | head -n -1; \
                 done
 
-# checks(level): constraints in every mode, then the floorplan and scan rules
-checks = for mode in flow func shift; do \
-           $(call orfs,$(1),$(DONT_USE_FLOW),RUN_SCRIPT=$(SCRIPTS)/check_design.tcl \
-             RUN_LOG_NAME_STEM=check_$$mode CHECK_MODE=$$mode \
-             CHECK_SDC=$(CLS_ROOT)/constraints/$(1).$$mode.sdc) run >/dev/null || \
-             { grep -E 'FAIL|ERROR|Error' $(CLS_BUILD)/$(1)/logs/asap7/$(1)/base/check_$$mode.log; exit 1; }; \
-         done && \
+# checks(level): constraints in every mode, side by side, then the floorplan
+# and scan rules
+checks = pids=""; for mode in flow func shift; do \
+           ( $(call orfs,$(1),$(DONT_USE_FLOW),RUN_SCRIPT=$(SCRIPTS)/check_design.tcl \
+               RUN_LOG_NAME_STEM=check_$$mode CHECK_MODE=$$mode \
+               CHECK_SDC=$(CLS_ROOT)/constraints/$(1).$$mode.sdc) run >/dev/null || \
+             { grep -E 'FAIL|ERROR|Error' $(CLS_BUILD)/$(1)/logs/asap7/$(1)/base/check_$$mode.log; exit 1; } ) & \
+           pids="$$pids $$!"; \
+         done; \
+         failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0 && \
          $(call orfs,$(1),$(DONT_USE_FLOW),RUN_SCRIPT=$(CLS_ROOT)/scripts/check_floorplan.py \
            RUN_LOG_NAME_STEM=check_floorplan CHECK_CONFIG=$(CLS_ROOT)/flow/$(1)/config.mk) run
 
@@ -140,7 +143,7 @@ $(ENGINE_BUILD)/floorplan.done: $(ENGINE_BUILD)/floorplan.key $(ENGINE_BUILD)/sy
 
 $(ENGINE_BUILD)/place.done: $(ENGINE_BUILD)/place.key $(ENGINE_BUILD)/floorplan.done
 	@$(call timed,cls_engine,place,$(call orfs,cls_engine,$(DONT_USE_FLOW)) do-place)
-	@$(call place_reports,cls_engine)
+	@$(if $(SKIP_PLACE_REPORTS),true,$(call place_reports,cls_engine))
 	@touch $@
 
 $(ENGINE_BUILD)/check.done: $(ENGINE_BUILD)/check.key $(ENGINE_BUILD)/place.done
@@ -235,7 +238,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.key $(TOP_BUILD)/synth.done
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.key $(TOP_BUILD)/floorplan.done
 	@$(call timed,cls_top,place,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-place)
-	@$(call place_reports,cls_top)
+	@$(if $(SKIP_PLACE_REPORTS),true,$(call place_reports,cls_top))
 	@touch $@
 
 $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.key $(TOP_BUILD)/place.done

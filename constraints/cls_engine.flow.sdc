@@ -17,11 +17,16 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports core_clk]]
 set_load 5 [all_outputs]
 
-# Fanout
+# Fanout, slew and load
 # Placement parasitics read the slew at the 129 loads of key_lane at 140 ps,
 # where routed wires gave 345 ps. A fanout limit makes the flow buffer such
-# nets; sign-off reads only the func and shift SDCs.
-set_max_fanout 32 [current_design]
+# nets; sign-off reads only the func and shift SDCs. Repair works to a slew
+# below sign-off's 320 ps, since routed wires came out slower than their
+# estimates (38 pins over 320 ps at SS in R23), and holds the stronger cells
+# to the x2 cells' 92 fF, as the top's flow SDC does.
+set_max_fanout      32  [current_design]
+set_max_transition  250 [current_design]
+set_max_capacitance 92  [current_design]
 
 #-------------------------------------------------------------------------------
 # Port budgets on core_clk

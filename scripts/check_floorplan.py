@@ -21,6 +21,7 @@ UTILIZATION = 52.0
 TOLERANCE   = 4.0
 BEFORE_TREE = 8.0
 TIER        = 84.0
+TIER_GAP    = 0.192
 
 # Worst local cell density: the share of the free area that cells cover in any
 # 10 x 10 um window, stepped by 2 um. The engine routed globally without
@@ -346,8 +347,9 @@ def check_engine(checks, block, settings):
         tier = rows.index(inst.getBBox().yMax()) + 1 if len(rows) == 3 else 0
         if tier != ENGINE_SLOTS[wrapper][0]:
             wrong.append(f"{wrapper} in tier {tier}")
-    if len(rows) == 3 and any(abs(microns(block, rows[i + 1] - rows[i]) - TIER) > 1e-3 for i in range(2)):
-        wrong.append("tiers do not abut")
+    # The tiers stand one gap of four M4 pitches apart (engine_macros.tcl).
+    if len(rows) == 3 and any(abs(microns(block, rows[i + 1] - rows[i]) - TIER - TIER_GAP) > 1e-3 for i in range(2)):
+        wrong.append(f"tiers not {TIER_GAP} um apart")
     checks.rule("macro tiers", len(rows) == 3 and not wrong, "; ".join([f"{len(rows)} tier rows"] + wrong))
 
     # Columns, channels and abutting backs

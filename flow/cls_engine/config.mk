@@ -45,8 +45,9 @@ export ABC_AREA               = 0
 # finished engine's 3,949 um2 of cells (R23), with 10 x 16.72 x 84 +
 # 16.72 x 42 = 14,747 um2 of macros:
 #   core area = 3949 / 0.52 + 14747 = 22,341 um2
-# Three abutting tiers of 84 um macros need 252 um from the first M4 track
-# above the core's edge, which gives 935 rows (252.45 um), and the width is
+# Three tiers of 84 um macros need 252 um from the first M4 track above the
+# core's edge, which gives 935 rows (252.45 um); the 0.45 um left over holds
+# the two 0.192 um gaps between the tiers (engine_macros.tcl). The width is
 # what is left, 88.506 um (1,639 sites of 0.054 um). Four 16.72 um columns
 # then leave two channels of 10.81 um.
 export ENGINE_WIDTH    = 88.506

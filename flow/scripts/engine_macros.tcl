@@ -39,6 +39,12 @@ set halo $::env(MACRO_HALO)
 # pitch.
 set pitch_y 0.048
 
+# Tiers stand 0.192 um (four M4 pitches) apart. Abutting, the lowest M4 pin of
+# an upper macro (0.048 um above its edge) broke M4 spacing against the
+# blockage of the macro below, six router violations that no round cleared
+# (R29). The core's spare height above the tiers takes the two gaps.
+set tier_gap 0.192
+
 #-------------------------------------------------------------------------------
 # Macros by wrapper instance
 #-------------------------------------------------------------------------------
@@ -62,7 +68,8 @@ foreach {wrapper tier column} $slots {
 
 # Columns and tiers
 # The backs of the two pairs abut, and the two channels share what the four
-# columns leave of the core width. The tiers abut from the core's south edge.
+# columns leave of the core width. The tiers stand from the core's south edge,
+# one tier gap apart.
 set tall   [[[dict get $macros u_sa_hi] getMaster] getHeight]
 set width  [expr {double([[[dict get $macros u_sa_hi] getMaster] getWidth]) / $dbu}]
 set tier_h [expr {double($tall) / $dbu}]
@@ -75,12 +82,12 @@ if {$channel < 8.0} {
   utl::error FLW 914 "Core width $core_w um leaves channels of $channel um"
 }
 set base [expr {ceil($core_y / $pitch_y - 1e-9) * $pitch_y}]
-if {$base + 3 * $tier_h > $core_y + $core_h + 1e-6} {
+if {$base + 3 * $tier_h + 2 * $tier_gap > $core_y + $core_h + 1e-6} {
   utl::error FLW 913 "Core height $core_h um is below the three tiers"
 }
 set tiers {}
 foreach tier {1 2 3} {
-  lappend tiers [expr {$base + ($tier - 1) * $tier_h}]
+  lappend tiers [expr {$base + ($tier - 1) * ($tier_h + $tier_gap)}]
 }
 puts [format "Engine channels %.3f and %.3f um, tiers at %s um" \
   [expr {$west - $width}] [expr {$east - $west - 2 * $width}] $tiers]

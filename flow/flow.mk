@@ -116,7 +116,7 @@ ENGINE_VIEW_VARIANT = $(if $(filter eco,$(ENGINE_VIEW_STAGE)),eco,base)
 
 ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl \
                      $(SCRIPTS)/engine_clock_balance.tcl
-ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
+ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/clock_leaves.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
 ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl
 ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py \

@@ -140,6 +140,7 @@ export SETUP_SLACK_MARGIN     = 5
 #-------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER      = M2
 export PRE_GLOBAL_ROUTE_TCL   = $(CLS_SCRIPTS)/route_layers.tcl
+export CLS_CLOCK_LEAVES_TCL   = $(CLS_SCRIPTS)/clock_leaves.tcl
 
 #-------------------------------------------------------------------------------
 # Finishing

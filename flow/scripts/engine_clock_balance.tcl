@@ -119,7 +119,13 @@ estimate_parasitics -placement
 # up to 57 ps early at the slow corner. The branch of a port register that is
 # earlier than PORT_SKEW_TARGET, from its clock gate down or from the top of the
 # ungated subtree, gets a buffer ahead of its loads, one a round, unless one of
-# its port registers is already that late.
+# its port registers is already that late. Within a branch the registers can
+# spread by 70 ps, so a branch is centred on the mean rather than pushed to
+# one bound. A branch whose centre is more than the target late is taken once
+# one buffer up the tree: its top cell's clock input moves to the input net of
+# the buffer that drove it, unless that would leave the buffer without loads.
+# The key registers otherwise stayed 73 ps after the mean at the slow corner
+# (R29), since buffers only ever delay.
 set target [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
 
 # Registers whose worst path starts at an input or ends at an output
@@ -168,6 +174,45 @@ proc branch_net {net} {
   }
 }
 
+# take_up(net): moves the clock input of the net's driver to the input net of
+# the buffer above it, and returns that net's name, or "" where the cell above
+# is no buffer. Where the buffer above drives nothing else, that buffer is
+# taken up instead.
+proc take_up {net} {
+  set top ""
+  foreach term [$net getITerms] { if {[$term isOutputSignal]} { set top [$term getInst] } }
+  if {$top eq ""} { return "" }
+  set input [$top findITerm [expr {[string match ICG* [[$top getMaster] getName]] ? "CLK" : "A"}]]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set parent ""
+  set siblings 0
+  foreach term [[$input getNet] getITerms] {
+    if {[$term isOutputSignal]} { set parent [$term getInst] } elseif {[$term isInputSignal]} { incr siblings }
+  }
+  if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { return "" }
+  if {$siblings < 2} { return [take_up [$input getNet]] }
+  set upstream [[$parent findITerm A] getNet]
+  if {$upstream eq "NULL"} { return "" }
+  $input disconnect
+  $input connect $upstream
+  return [$upstream getName]
+}
+
+# centre(rows, sums, count): how far the registers of a group lie before and
+# after the mean, at the worst corner for each
+proc centre {rows sums count} {
+  set early 0.0
+  set late -1.0
+  dict for {corner sum} $sums {
+    set mean [expr {$sum / $count}]
+    foreach row $rows {
+      set early [expr {max($early, $mean - [dict get $row $corner])}]
+      set late  [expr {max($late, [dict get $row $corner] - $mean)}]
+    }
+  }
+  return [list $early $late]
+}
+
 for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
   array unset ::gate_below
   set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
@@ -194,8 +239,18 @@ for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
         set late  [expr {max($late, [dict get $row $corner] - $mean)}]
       }
     }
-    if {$early <= $target || $late >= $target} continue
     set net [$block findNet $name]
+    if {$late - $early > 2 * $target} {
+      if {[info exists ::taken_up($name)]} continue
+      set ::taken_up($name) 1
+      set upstream [take_up $net]
+      if {$upstream eq ""} continue
+      incr moved
+      puts [format "Port registers: round %d, %s %.1f ps late, taken from %s" $round $name \
+        [expr {$late * 1e12}] $upstream]
+      continue
+    }
+    if {$early - $late <= $target} continue
     set driver ""
     set pins {}
     foreach term [$net getITerms] {
@@ -208,6 +263,39 @@ for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
       -buffer_name clk_port_${round}_[incr moved] -net_name clk_port_${round}_${moved}_net
     puts [format "Port registers: round %d, %s %.1f ps early, %.1f ps late, buffered" $round $name \
       [expr {$early * 1e12}] [expr {$late * 1e12}]]
+  }
+  estimate_parasitics -placement
+  if {!$moved} break
+}
+
+# Leaves
+# The clock leaves that stand beside far registers put those registers a
+# buffer after their branch: the key registers in the south-east corner came
+# out 49.5 ps after the mean at the slow corner once their branch was centred.
+# A leaf net of port registers that lies late is taken one buffer up, once.
+for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sums [dict create]
+  dict for {pin corners} $arrivals {
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  set leaf_nets [dict create]
+  dict for {pin corners} $arrivals {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+    dict lappend leaf_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $corners
+  }
+  set moved 0
+  dict for {name rows} $leaf_nets {
+    lassign [centre $rows $sums [dict size $arrivals]] early late
+    if {$late - $early <= 2 * $target || [info exists ::taken_up($name)]} continue
+    set ::taken_up($name) 1
+    set upstream [take_up [$block findNet $name]]
+    if {$upstream eq ""} continue
+    incr moved
+    puts [format "Port register leaves: round %d, %s %.1f ps late, taken from %s" $round $name \
+      [expr {$late * 1e12}] $upstream]
   }
   estimate_parasitics -placement
   if {!$moved} break

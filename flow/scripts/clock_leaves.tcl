@@ -9,7 +9,10 @@
 # net of port registers whose registers lie more than twice the target after
 # the mean is taken one buffer up the tree, once.
 
+# The written SDC leaves the clock ideal until the flow propagates it after
+# this hook.
 source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
 set block  [ord::get_db_block]
 set target [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
 estimate_parasitics -placement
@@ -51,6 +54,7 @@ proc take_up {net} {
 }
 
 set taken [dict create]
+set taken_up 0
 for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
   set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   set sums [dict create]
@@ -80,9 +84,11 @@ for {set round 1} {$round <= $::env(PORT_SKEW_ROUNDS)} {incr round} {
     set upstream [take_up [$block findNet $name]]
     if {$upstream eq ""} continue
     incr moved
+    incr taken_up
     puts [format "Port register leaves: round %d, %s %.1f ps late, taken from %s" $round $name \
       [expr {$late * 1e12}] $upstream]
   }
   estimate_parasitics -placement
   if {!$moved} break
 }
+puts "Port register leaves: $taken_up taken up, [dict size $port_registers] port registers"

@@ -28,8 +28,12 @@ add_pdn_stripe  -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 # site of the 50 um bump array, centred on the die, midway between a VDD and a
 # VSS strap on both layers, so that every 16 um pad covers a crossing of its
 # own rail's straps; scripts/bump_sources.py fails where one does not.
-add_pdn_stripe  -grid top -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 1.748
-add_pdn_stripe  -grid top -layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 4.069
+# On the 316.8 um die the array's 7 rows come within 0.4 um of the north and
+# south edges, and its 17 columns within 4 um of the west and east edges, so
+# both layers reach the die's edge. Ended at their last crossing inside the
+# core, the straps held 6 rows and 16 columns.
+add_pdn_stripe  -grid top -layer M8 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 2.617 -extend_to_boundary
+add_pdn_stripe  -grid top -layer M9 -width 2.0   -spacing 1.125 -pitch 6.25 -offset 2.962 -extend_to_boundary
 
 # Vias
 add_pdn_connect -grid top -layers {M1 M2}

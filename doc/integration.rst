@@ -150,7 +150,7 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 6 Physical Integration
 ======================
 
-The outline is about 850 x 330 um. The exact size is given by the LEF. The
+The outline is about 824 x 317 um. The exact size is given by the LEF. The
 ports are placed by interface on the edges given in the following table.
 
 =========================================================  =====
@@ -187,9 +187,10 @@ Pad position           over a crossing of its own rail's M8 and M9 straps,
                        midway between a VDD and a VSS strap on both layers
 =====================  ======================================================
 
-The first column lies 25.462 um from the west edge of the die and the first
-row 16.89 um from its south edge. The pads, their vias to M9 and the bumps are
-the chip's. A pad that lies beside its rail's crossing instead of over it
+The first column lies 11.854 um from the west edge of the die and the first
+row 8.384 um from its south edge, so that the pads of the outer rows come
+within 0.4 um of the north and south edges. The M8 and M9 straps run to the
+die's edge for them. The pads, their vias to M9 and the bumps are the chip's. A pad that lies beside its rail's crossing instead of over it
 feeds the grid through several micrometres of M9 strap, which on the earlier
 grid raised the drop on VSS by about 20 mV over the whole die. A chip with
 another bump pitch or pad size must have the block's grid checked again.

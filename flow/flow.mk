@@ -245,8 +245,10 @@ $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.key $(TOP_BUILD)/place.done
 	@$(call timed,cls_top,check,$(call checks,cls_top))
 	@touch $@
 
+# The clock balance reads the engine's port-register latency by the views'
+# source (top_clock_balance.tcl).
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.key $(TOP_BUILD)/place.done
-	@$(call timed,cls_top,cts,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-cts)
+	@$(call timed,cls_top,cts,$(call orfs,cls_top,$(DONT_USE_FLOW),ENGINE_VIEW_SOURCE=$(ENGINE_VIEW_SOURCE)) do-cts)
 	@touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.key $(TOP_BUILD)/cts.done

@@ -23,11 +23,40 @@ set port_net [$block findNet $::macro_clock_net]
 set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::trunk_index  0
 
+# Views before the engine's tree
+# ORFS writes an abstract with ideal clocks when its source has no tree yet.
+# The arcs of the floorplan's and the placement's views then start at the
+# clock pin, and the pin carries the placed engine's whole clock net (474.8 fF
+# at the slow corner on the placed engine). The trunk's lowest buffers drove
+# two such pins, and a trim buffer at one of them made both it and its
+# neighbour earlier (FLW-0955, -82.4 ps). With these views each engine gets a
+# buffer of its own at its clock pin, which the trunk and the trims drive.
+set ::ideal_views [expr {[info exists ::env(ENGINE_VIEW_SOURCE)] && $::env(ENGINE_VIEW_SOURCE) in {2_floorplan 3_place}}]
+set ::pin_buffers [dict create]
+if {$::ideal_views} {
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name
+    set term [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [lrange [$term getAvgXY] 1 2] x y
+    set inst [odb::dbInst_create $block $master ${inst_name}_clock_pin]
+    $inst setLocation $x [expr {$y + 2 * $dbu}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${inst_name}_clock_pin_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    $term connect $net
+    dict set ::pin_buffers $inst_name [$inst findITerm A]
+  }
+  puts "Engine pin buffers: [dict size $::pin_buffers] for the $::env(ENGINE_VIEW_SOURCE) views"
+}
+
 set sinks {}
 set strip_y 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   set term [[$block findInst $inst_name] findITerm $pin_name]
+  if {[dict exists $::pin_buffers $inst_name]} { set term [dict get $::pin_buffers $inst_name] }
   lassign [lrange [$term getAvgXY] 1 2] x y
   lappend sinks [list $x $y $term]
   set strip_y [expr {max($strip_y, $y + 3 * $dbu)}]
@@ -138,7 +167,12 @@ if {![llength $register_pins]} { utl::error FLW 953 "No register of the top face
 # The views stage measures their mean late arrival behind the clock port on the
 # finished engine at the slow corner (engine_clock.tcl). An SRAM's clock pin
 # is its register.
+#
+# Views with ideal clocks put their port registers at the clock pin, 0 ps
+# here. A clock file beside such views is left over from an earlier build of
+# the finished engine and is not read.
 proc macro_latency {master} {
+  if {$::ideal_views} { return 0.0 }
   foreach file $::env(SLOW_LIB_FILES) {
     if {[file tail $file] ne "${master}_slow.lib"} continue
     set path [file join [file dirname $file] ${master}_clock.txt]
@@ -163,6 +197,8 @@ foreach entry $::macro_clock_pins {
 }
 set macro_latency 0.0
 foreach latency $macro_latencies { set macro_latency [expr {$macro_latency + $latency / [llength $macro_latencies]}] }
+puts [format "Engine port registers: %.1f ps behind the clock pin%s" $macro_latency \
+        [expr {$::ideal_views ? ", on the views' ideal clocks" : ""}]]
 
 proc balance_gap {} {
   upvar macro_pins macro_pins register_pins register_pins macro_latency macro_latency
@@ -172,7 +208,8 @@ proc balance_gap {} {
 # Engine trim
 # The trunk's branches differ after repair (engines 0 to 3 at 371 ps and 4 to
 # 7 at 347 ps in R22), so each earlier engine gets delay buffers at its clock
-# pin until it is within half a stage of the latest.
+# pin, or ahead of its pin buffer, until it is within half a stage of the
+# latest.
 set latest 0.0
 foreach pin $macro_pins { set latest [expr {max($latest, [late_arrival $pin])}] }
 foreach pin $macro_pins {
@@ -180,18 +217,21 @@ foreach pin $macro_pins {
   set term  [$block findITerm $name]
   lassign [lrange [$term getAvgXY] 1 2] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + 2 * $dbu}]]]
+  set inst  [lindex [split $name /] 0]
   set loads $pin
+  if {[dict exists $::pin_buffers $inst]} { set loads [get_pins ${inst}_clock_pin/A] }
   set stage 0
   set step  20.0
   set early [expr {$latest - [late_arrival $pin]}]
   while {$early > $step / 2.0} {
     if {$stage == 20} { utl::error FLW 954 "$name still $early ps early after 20 trim buffers" }
     incr stage
-    set inst [lindex [split [get_full_name $pin] /] 0]
     set buffer ${inst}_clock_trim_$stage
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $loads -location $location \
       -buffer_name $buffer -net_name ${buffer}_net
-    set loads [get_pins $buffer/A]
+    # The inserted buffer now drives the loads, whatever its name.
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]
+    set loads  [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
     estimate_parasitics -placement
     set previous $early
     set early [expr {$latest - [late_arrival $pin]}]

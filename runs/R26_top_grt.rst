@@ -255,4 +255,6 @@ the gather's enable, with +6.7 ps in T2, and the other paths from the engines
 into the top can lose that much at sign-off. Only the bench, mutants,
 coverage and design checks (``make function-top``) ran on the new RTL, and
 the flow's constraint and floorplan checks (``make top-place``) did not run
-on T2's placement. The repair's hold margin was left at 10 ps.
+on T2's placement. They were later run on the placement of the top at the
+engine's 52% outline, not on T2's, and passed there (record Top at the
+Engine's 52% Outline, section 3). The repair's hold margin was left at 10 ps.

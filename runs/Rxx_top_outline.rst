@@ -34,7 +34,9 @@ ran. The commands, on 4 threads:
 
 Stage times were 21 s for synthesis, 49 s for the floorplan, 636 s for
 placement, 266 s for the checks, 93 s for the tree and 442 s for global
-routing.
+routing. After trial B (section 7) the top was built again from the
+committed scripts. Its placement and tree databases had the same checksums
+as this run's, and its global route the same wirelength, overflow and slack.
 
 The timing figures were read as in R26, in one OpenSTA session per corner,
 with the functional SDC read once the tree was built, the step's database,
@@ -44,7 +46,8 @@ read from a file give no parasitics (GRT-0008). A port register is one that
 a timing path joins to a port (362 on ``core_clk``), and its skew is its
 clock arrival, midway between early and late, against the mean of all 1,583
 ``core_clk`` registers. The slew count is that of the timer's maximum-slew
-check against the Liberty limit of 320 ps.
+check against the Liberty limit of 320 ps. The reading sessions ran from a
+working script that is not part of the repository.
 
 2 Floorplan and bump feed
 -------------------------

@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   Rxx_top_outline.rst  Top at the engine's 52% outline
+   R33_top_outline_grt.rst  Top at the engine's outline, global route
    ---------------------------------------------------------------------------
 
-Top at the Engine's 52% Outline
-===============================
+R33 Top at the engine's outline, to global routing
+==================================================
 
 The engine was redesigned to its 52% outline (88.506 x 254.61 um, R29), and
 the top's outline follows the engine's LEF, which gives a die of 823.708 x

@@ -83,3 +83,27 @@ and ended at -28.4 ps with 174 endpoints below its margin. Hold repair left
 one scan input at -26.5 ps (``u_protocol.word[6].entry[23].label[1]/SI``,
 from a register of word 4 on another gated branch), which reads +7.3 ps on
 placement parasitics.
+
+Detailed routing
+----------------
+
+Detailed routing on 8 threads, with no other run of that size beside it:
+
+.. code-block:: text
+
+   round   violations   minutes
+   0       18,860       7.2
+   1        6,211       about 7
+   2        5,563
+   3          577
+   4           70
+   5 to 7   26, 12, 12
+   8            0
+   [INFO DRT-0267] cpu time = 02:51:21, elapsed time = 00:25:05
+   Total wire length = 408412 um, total number of vias = 378247
+
+No violation was left at the tier seams. The last twelve lay in the free area
+(x = 70 to 81 um, y = 91 to 153 um), mostly M3 spacing to the VSS rails, and
+the router's later rounds cleared them. The route stage, global routing and
+its repair included, took 2,502 s (R29: 82 minutes for detailed routing
+alone, with six violations left).

@@ -20,9 +20,9 @@ include flow/flow.mk
 # The bench and mutants run beside the engine flow, and each sign-off run has
 # its own output folder.
 .PHONY: test model-check cases cases-check function-top function-engine \
-        early-engine early-top
+        early-engine early-top pin-compare-test
 
-test: model-check cases-check eco-check reset-check function-top early-engine early-top
+test: model-check cases-check eco-check reset-check pin-compare-test function-top early-engine early-top
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -35,6 +35,10 @@ cases-check:
 	rm -rf build/cases
 	$(PYTHON) model/make_cases.py --out build/cases
 	diff -r build/cases tests/cases
+
+# The hand-off's pin check on LEFs that the test writes, in about a second
+pin-compare-test:
+	$(PYTHON) scripts/pin_compare_test.py
 
 function-top:
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_top.function

@@ -13,6 +13,7 @@ ENGINE_VIEW_SOURCE ?= 2_floorplan
 endif
 
 include flow/flow.mk
+include flow/handoff.mk
 
 #------------------------------------------------------------------------------
 # Test (CI)

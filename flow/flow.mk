@@ -265,24 +265,3 @@ top-cts:       $(TOP_BUILD)/cts.done
 top-route:     $(TOP_BUILD)/route.done
 top-final:     $(TOP_BUILD)/final.done
 top:           top-place top-final
-
-#-------------------------------------------------------------------------------
-# Hand-off views
-#-------------------------------------------------------------------------------
-# The top's timing views are written one corner a session, as the engine's.
-HANDOFF = $(CLS_BUILD)/handoff
-
-.PHONY: handoff
-handoff: $(TOP_BUILD)/final.done $(ENGINE_BUILD)/eco.done
-	@mkdir -p $(HANDOFF)
-	@$(foreach corner,slow fast,$(call orfs,cls_top,$(DONT_USE_FLOW),ABSTRACT_SOURCE=6_final CORNERS=$(corner)) \
-	  do-generate_abstract &&) true
-	cp $(TOP_RESULT)/6_final.gds $(HANDOFF)/cls_top.gds
-	cp $(TOP_RESULT)/cls_top.lef $(HANDOFF)/cls_top.lef
-	cp $(TOP_RESULT)/cls_top_slow.lib $(HANDOFF)/cls_top_slow.lib
-	cp $(TOP_RESULT)/cls_top_fast.lib $(HANDOFF)/cls_top_fast.lib
-	cp $(TOP_RESULT)/6_final.v $(HANDOFF)/cls_top.v
-	cp $(TOP_RESULT)/6_final.spef $(HANDOFF)/cls_top.spef
-	cp $(ENGINE_ECO)/6_final.v $(HANDOFF)/cls_engine.v
-	cp $(ENGINE_ECO)/6_final.spef $(HANDOFF)/cls_engine.spef
-	cp $(CLS_ROOT)/constraints/cls_top.func.sdc $(CLS_ROOT)/constraints/cls_top.shift.sdc $(HANDOFF)/

@@ -121,6 +121,13 @@ export MIN_ROUTING_LAYER      = M2
 export PRE_GLOBAL_ROUTE_TCL   = $(CLS_SCRIPTS)/top_route.tcl
 
 #-------------------------------------------------------------------------------
+# Views
+#-------------------------------------------------------------------------------
+# The typical view is written for the hand-off only. This section stands ahead
+# of Finishing, so that the finishing stage's inputs keep their hash.
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ENGINE_VIEW)/cls_engine_typ.lib
+
+#-------------------------------------------------------------------------------
 # Finishing
 #-------------------------------------------------------------------------------
 export ADDITIONAL_GDS         = $(ENGINE_VIEW)/cls_engine.gds

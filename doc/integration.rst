@@ -23,6 +23,7 @@ The base revision returns a miss for a key that meets a parity error (fail
 open). The policy revision adds a parity policy field in CONTROL[13:12] that
 can make such keys return deny or trap instead (Interface Specification,
 section 4.5). In the base revision that field is reserved and reads as 0.
+Section 8 gives what differs between the two.
 
 2 Clocks
 ========
@@ -150,23 +151,26 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 6 Physical Integration
 ======================
 
-The outline is about 850 x 330 um. The exact size is given by the LEF. The
-ports are placed by interface on the edges given in the following table.
+The outline is given by the SIZE of the block's LEF. The top of R24 measured
+850.924 x 333.780 um. The committed flow builds the top on the engine at its
+outline goal, which gives 823.7 x 316.8 um, and no such top has been
+built yet. The ports are placed by interface on the edges given in the
+following table.
 
-=========================================================  =====
-Ports                                                      Edge
-=========================================================  =====
-``key0_*``, ``key1_*``                                     west
-``result0_*``, ``result1_*``                               east
-``ahb_*``, ``core_clk``, ``fabric_clk``, ``core_rst_n``,   north
-``fabric_rst_n``, ``scan_*``
-=========================================================  =====
+=====================================================================================  =====
+Ports                                                                                  Edge
+=====================================================================================  =====
+``key0_*``, ``key1_*``                                                                 west
+``result0_*``, ``result1_*``                                                           east
+``ahb_*``, ``core_clk``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_*``  north
+=====================================================================================  =====
 
-The block routes its signals on M1 to M7. Its power grid has straps on M7, M8
-and M9, and the chip feeds VDD and VSS at bump sites over the whole block. The
-M8 and M9 straps are 2 um wide and alternate between VDD and VSS every
-3.125 um, so that they cover 64% of each layer. Chip signals must not cross
-the block on any layer.
+The pin plan of section 7 gives the layer and rectangles of every pin. The
+block routes its signals on M1 to M7. Its power grid has straps on M7, M8 and
+M9, and the chip feeds VDD and VSS at bump sites over the whole block. The M8
+and M9 straps are 2 um wide and alternate between VDD and VSS every 3.125 um,
+so that they cover 64% of each layer (R25). Chip signals must not cross the
+block on any layer.
 
 6.1 Supply Feed
 ---------------
@@ -180,49 +184,257 @@ Item                   Feed assumed
 Bump pitch             50 um in both axes, the array centred on the die
 Bump pad               16 um square
 Rails                  VDD and VSS alternate along both axes
-Sites                  17 columns by 7 rows, 60 for VDD and 59 for VSS
-Layer                  M9: each pad joins every M9 strap of its rail that
-                       runs under it, over the pad's whole length
-Pad position           over a crossing of its own rail's M8 and M9 straps,
+Layer                  M9, where each pad joins every M9 strap of its rail
+                       that runs under it, over the pad's whole length
+Pad position           Over a crossing of its own rail's M8 and M9 straps,
                        midway between a VDD and a VSS strap on both layers
 =====================  ======================================================
 
-The first column lies 25.462 um from the west edge of the die and the first
-row 16.89 um from its south edge. The pads, their vias to M9 and the bumps are
-the chip's. A pad that lies beside its rail's crossing instead of over it
-feeds the grid through several micrometres of M9 strap, which on the earlier
-grid raised the drop on VSS by about 20 mV over the whole die. A chip with
-another bump pitch or pad size must have the block's grid checked again.
+The sites follow from the die and its grid, and are generated from the top's
+final database by ``make bumps``. On the die of R24 with the grid of R25 the
+array has 17 columns by 7 rows, 60 sites for VDD and 59 for VSS, with the
+first column 25.462 um from the west edge of the die and the first row
+16.89 um from its south edge. The sites of the released top come from the
+release run, which has not been made.
+
+**Placeholder, release run.** *The released top's array has __ columns by __
+rows, __ sites for VDD and __ for VSS, with the first column __ um from the
+west edge and the first row __ um from the south edge (run __).*
+
+The pads, their vias to M9 and the bumps are the chip's. A pad that lies
+beside its rail's crossing instead of over it feeds the grid through several
+micrometres of M9 strap, which raised the drop on VSS by about 20 mV over the
+whole die of R24 (R25). A chip with another bump pitch or pad size must have
+the block's grid checked again.
+
+6.2 IR-Drop Share
+-----------------
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
-measured from the feed points. The block uses all of it (1% in the engines and
-2% in the top), so none is left to the chip. The drop from the package to the
-feed points must be budgeted at chip level, in addition to the block's 3%. The
-chip grid carries the block's power, which is 212 mW for the 88 SRAMs (2.5 mW
-for each 256x128 and 1.5 mW for each 256x64 macro) plus the standard-cell
-power of the workload.
+measured from the feed points. The block uses all of it, 1% in the engines
+from their M6 supply pins and 2% in the top from the feed points to the
+engines' pins and the top's cells, so none is left to the chip. The drop from
+the package to the feed points must be budgeted at chip level, in addition to
+the block's 3%. The chip grid carries the block's power, which is 212 mW for
+the 88 SRAMs (2.5 mW for each 256x128 and 1.5 mW for each 256x64 macro) plus
+the standard-cell power of the workload. The analysis of R25 loaded the grid
+with 585.2 mW in all, 21.2 mW of the top's cells from R24's sign-off and
+70.5 mW for each engine from the engine's own sign-off.
+
+The drop figures measured so far are given in the following table. Only the
+engine's figure and R24's are sign-off figures. R25 analysed R24's database
+with the present top grid built on it again, and no top has been routed with
+that grid.
+
+===========  ======  =====================================  ==========  ===========
+Level        Limit   Grid and feed                          Drop        Run
+===========  ======  =====================================  ==========  ===========
+cls_engine   1%      Engine grid, from its M6 pins          0.46%       R23
+cls_top      2%      R24's grid and bump sites, VDD         5.7%        R24
+cls_top      2%      R24's grid and bump sites, VSS         10.6%       R24
+cls_top      2%      Present grid and sites, VDD            1.62%       R25
+cls_top      2%      Present grid and sites, VSS            1.71%       R25
+===========  ======  =====================================  ==========  ===========
+
+The sign-off figures of the released top come from the release run.
+
+**Placeholder, release run.** *The released top's static drop is __% on VDD
+and __% on VSS, and the released engine's __% (run __).*
 
 7 Hand-Off Views
 ================
 
-The views are built from the routed database by ``make handoff`` and are
-written to ``build/handoff/``. They are listed in the following table.
+``make handoff`` builds the views of both revisions from their finished
+databases and writes them to ``build/handoff/<revision>/<level>/``, where the
+revision is ``base`` or ``policy`` and the level ``cls_top`` or
+``cls_engine``. The chip receives the ``cls_top`` folder of its revision. The
+``cls_engine`` folder serves timing and checks across the engine boundary,
+since the top's netlist holds the eight engines as instances of
+``cls_engine``. The databases of each revision are given in the following
+table.
 
-======================  ========================================================
-File                    View
-======================  ========================================================
-``cls_top.gds``         Layout, with the eight engines merged
-``cls_top.lef``         Abstract for placement and routing
-``cls_top_slow.lib``    Timing at the slow corner (SS, 0.63 V, 100 C)
-``cls_top_fast.lib``    Timing at the fast corner (FF, 0.77 V, 0 C)
-``cls_top.v``           Netlist of the top, with the engines as ``cls_engine``
-``cls_engine.v``        Netlist of the engine
-``cls_top.spef``        Parasitics of the top
-``cls_engine.spef``     Parasitics of the engine
-``cls_top.func.sdc``    Constraints of mode ``func``
-``cls_top.shift.sdc``   Constraints of mode ``shift``
-======================  ========================================================
+===========  ==============================================  ==================================================
+Revision     ``cls_engine``                                  ``cls_top``
+===========  ==============================================  ==================================================
+base         Engine after the closure ECO (flow variant      Finished top (flow variant ``base``)
+             ``eco``)
+policy       Policy ECO on that engine (flow variant         The base top's layout, finished again on the
+             ``policy``)                                     policy engine's views (flow variant ``policy``)
+===========  ==============================================  ==================================================
 
-The SRAM macros have a typical timing view only. The Liberty views rest on
-that view derated by 10%, and their figures for paths through the SRAMs are
-estimates.
+Each folder holds the files of the following table, named after its level.
+
+===========================  =================================================================
+File                         Content
+===========================  =================================================================
+``<level>.gds``              Layout, in the top's case with the eight engines merged
+``<level>.lef``              Abstract for placement and routing
+``<level>_slow.lib``         Timing at the slow corner (SS, 0.63 V, 100 C)
+``<level>_fast.lib``         Timing at the fast corner (FF, 0.77 V, 0 C)
+``<level>_typ.lib``          Timing at the typical corner (TT, 0.70 V, 25 C)
+``<level>.v``                Final netlist
+``<level>.spef``             Parasitics extracted from the final layout
+``<level>.func.sdc``         Constraints of mode ``func``
+``<level>.shift.sdc``        Constraints of mode ``shift``
+``<level>.pins``             Pin plan
+``cls_engine_clock.txt``     Clock latency of the engine's port registers, engine folder only
+===========================  =================================================================
+
+Each Liberty view is written from the final database with its extracted
+parasitics and propagated clocks, in an OpenROAD session of its own. With
+several corners in one session the fast view got the slow corner's
+clock-to-output. The top's views of each revision rest on the engine views of
+the same revision.
+
+The SRAM macros have a typical timing view only, which the views use derated
+(section 9.2), so the views' figures for paths through the SRAMs are
+estimates. The SRAMs are the kit's abstract memory models, so the GDS holds
+no layout for them.
+
+The mode SDCs take their port budgets from the mean clock arrival at the port
+registers through the procedure ``at_mean_arrival``, which they source from
+the sign-off tool's SDC library (``/opt/signoff/sdc.tcl``). A tool that reads
+them needs that library.
+
+The pin plan lists each signal port with its direction, the edges of the
+outline that it touches, and the layer and corners of each of its rectangles
+in um. It lists each supply pin with its count of rectangles on each layer.
+``make handoff`` fails when the two revisions of a level differ in the pins
+of their LEFs (name, direction, layer or rectangles), in their SIZE or
+obstructions, or in their pin plans, and it prints each difference.
+
+8 Revisions
+===========
+
+8.1 Ports and Pins
+------------------
+
+The two revisions have the same ports, outline, pins and supply pins at both
+levels, so that one chip floorplan takes either. The top's RTL is the same in
+both. The policy ECO keeps the engine's block pins, outline and ports and
+every wire on M5, V5 and M6 (Design Specification, section 11), and the check
+of section 7 holds the two revisions' LEFs and pin plans equal.
+
+8.2 Registers
+-------------
+
+The revisions differ in one register field, CONTROL[13:12] of every engine
+(Interface Specification, section 4.4). In the base revision it is reserved
+and reads as 0. In the policy revision it holds the parity policy, which
+decides the action of a key that meets a parity error (Interface
+Specification, section 4.5). The codes are given in the following table.
+
+======  ============  ===========================================================
+Code    Policy        Action of a key with a parity error
+======  ============  ===========================================================
+0       fail-open     DEFAULT_ACTION as stored, as in the base revision
+1       deny          DEFAULT_ACTION with opcode 1
+2       trap          DEFAULT_ACTION with opcode 2
+3       deny          As code 1, and read back as 3
+======  ============  ===========================================================
+
+A key without a parity error returns the same result under every code and in
+both revisions. CONTROL is not reset, so software writes the policy with the
+split at start-up (section 3) and may change it under traffic (section 4.3).
+
+8.3 Views
+---------
+
+In the policy revision ``result_data`` bits 32 and 31 of each engine pass one
+stage of logic after the engine's result register (Design Specification,
+section 3.6). The clock-to-output arcs of these two engine outputs therefore
+differ between the revisions' engine views. The top registers every result
+again before its ports, so the top's port timing does not depend on the
+revision. The engine's GDS, netlist, parasitics and Liberty views differ
+between the revisions. The top of the policy revision is the base top's layout
+finished again, so its netlist and parasitics come from the same layout, and
+its GDS and Liberty views carry the policy engine.
+
+9 Engine Views
+==============
+
+9.1 Clock Latency
+-----------------
+
+The engine's Liberty views hold the engine's clock tree in their arcs. They
+are written with propagated clocks and no source latency, so the setup and
+hold arcs of each input and the clock-to-output arc of each output count from
+the engine's ``core_clk`` pin and include the tree's insertion delay. The
+engine's implementation constraints, under which the views are written, give
+``core_clk`` no driving cell, because ``write_timing_model`` would count its
+delay into every arc.
+
+``cls_engine_clock.txt`` gives the number of the engine's port registers and
+their mean and latest late clock arrival behind ``core_clk`` at the slow
+corner, in ps. The port registers are the registers that a register of the
+top reaches in one path through an engine port, the clock, scan ports and
+scan enable excepted. The top's clock tree balances its trunk to the engines
+against the mean, not against the middle of the views' clock-tree paths,
+which the gated tables set. The top of R24 was balanced on 369.8 ps, read on
+the engine of R23, whose outline the committed flow no longer builds. The
+figures of the released engines come from the release run.
+
+**Placeholder, release run.** *The port registers of the base engine lie
+__ ps behind core_clk on average and __ ps at the latest at the slow corner,
+over __ registers, and those of the policy engine __ ps and __ ps over __
+registers (run __).*
+
+9.2 Port Timing
+---------------
+
+Every engine port is registered inside the engine and again in the top, so
+each boundary path is one register-to-register wire. The engine's budgets in
+the two modes are given in the following table as maximum external delays.
+They count from the mean clock arrival at the engine's port registers, and
+each minimum external delay is 0 (Design Specification, section 10.6).
+
+=======================================================  =====  =========  ========  ========
+Ports                                                    Mode   Period     Input     Output
+=======================================================  =====  =========  ========  ========
+Inputs but ``core_clk`` and ``scan_en``                  func   800 ps     400 ps    --
+Outputs                                                  func   800 ps     --        400 ps
+Inputs but ``core_clk``, ``scan_en`` and ``core_rst_n``  shift  10,000 ps  5,000 ps  --
+Outputs                                                  shift  10,000 ps  --        5,000 ps
+=======================================================  =====  =========  ========  ========
+
+``scan_en`` is held at 0 in mode ``func`` and at 1 in mode ``shift``, and
+``core_rst_n`` at 1 in mode ``shift``. The clock uncertainty is 25 ps for
+setup and 8 ps for hold. Cells and nets are derated by 5% early and late, and
+the SRAMs by 10%. In the policy revision the output budget of
+``result_data`` bits 32 and 31 holds the policy stage as well as the
+register's clock-to-output and the wire.
+
+The setup, hold and clock-to-output figures of the engine's ports in the
+views come from the release run.
+
+**Placeholder, release run.** *At the slow corner the engine's input setup
+arcs reach __ ps and its clock-to-output arcs __ ps, ``result_data`` bits 32
+and 31 __ ps in the base and __ ps in the policy revision, and at the fast
+corner its input hold arcs reach __ ps (run __).*
+
+10 Not Checked
+==============
+
+The following items were not run or not checked.
+
+* ``make handoff`` has not run to its end. The engine at its outline goal has
+  not been finished, the policy ECO has not landed on it, and neither top has
+  been built on it. The pin check has run on the LEFs of its own test, which
+  ``make test`` runs, and on an engine LEF written from the placement of the
+  committed flow, where it named a pin moved in a copy and passed an
+  identical copy.
+* Neither level's Liberty views were compared with sign-off's timing of the
+  same database, nor the top's views with flat timing of the top and its
+  engines.
+* The top's implementation constraints give its clock ports a driving cell,
+  which the engine's leave out because ``write_timing_model`` counts it into
+  every arc. Whether the top's views carry that delay was not checked.
+* Paths through the SRAMs rest on their derated typical view and are
+  estimates at every corner (section 7).
+* The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
+  its level, and it holds no SRAM layout.
+* The bump sites and the top's drop on the released die come from the release
+  run (section 6). Current density was not checked, since ASAP7 gives no
+  limits.
+* The physical ECO of the policy revision has not been signed off, nor its
+  top.

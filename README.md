@@ -161,14 +161,14 @@ checks that they are installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
+| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the hand-off's pin check on its own LEFs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, and the project's own checks |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
-| `make handoff` | The hand-off views of doc/integration.rst (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff/` |
+| `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |
 | `make bumps` | Regenerates the top's supply feed points (`signoff/cls_top.bumps.toml`) from its final database |
 | `make eco-src` | The RTL and bench of the parity policy revision: `eco/policy.patch` applied without fuzz to a copy of `rtl/` and `tb/` in `build/eco/src`; fails with a message when a hunk does not apply |
@@ -193,7 +193,7 @@ link to a cache folder.
 | `eco/` | RTL and bench patch of the parity policy revision, its deliberate faults and its cell count |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and hook scripts of both levels |
-| `scripts/` | Floorplan and scan check, layout picture, reset and scan-shift simulations, flat timing, clock skew, cell shares, idle power, bump sites |
+| `scripts/` | Floorplan and scan check, layout picture, reset and scan-shift simulations, flat timing, clock skew, cell shares, idle power, bump sites, pin plan and its comparison |
 | `signoff/` | Sign-off configurations, locked limits and the open items |
 | `designs/` | Design descriptions read by `signoff` |
 | `runs/` | Run table, run records and layout pictures |

@@ -179,6 +179,8 @@ class Reader:
                 return shapes
             words = self.statement()
             if keyword == "LAYER":
+                if not words:
+                    self.fail("LAYER without a name")
                 layer = words[0]
             elif keyword in ("CLASS", "WIDTH"):
                 continue

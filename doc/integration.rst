@@ -417,12 +417,12 @@ corner its input hold arcs reach __ ps (run __).*
 
 The following items were not run or not checked.
 
-* ``make handoff`` has not run to its end. The engine at its outline goal has
-  not been finished, the policy ECO has not landed on it, and neither top has
-  been built on it. The pin check has run on the LEFs of its own test, which
-  ``make test`` runs, and on an engine LEF written from the placement of the
-  committed flow, where it named a pin moved in a copy and passed an
-  identical copy.
+* ``make handoff`` has not run to its end. No run of record has finished the
+  engine at its outline goal, the policy ECO has not landed on it, and
+  neither top has been built on it. The pin check has run on the LEFs of its
+  own test, which ``make test`` runs, and on engine LEFs of the committed
+  flow written after placement and after finishing. On each it named a pin
+  moved in a copy and passed an identical copy.
 * Neither level's Liberty views were compared with sign-off's timing of the
   same database, nor the top's views with flat timing of the top and its
   engines.

@@ -151,11 +151,10 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 6 Physical Integration
 ======================
 
-The outline is given by the SIZE of the block's LEF. The top of R24 measured
-850.924 x 333.780 um. The committed flow builds the top on the engine at its
-outline goal, which gives 823.7 x 316.8 um, and no such top has been
-built yet. The ports are placed by interface on the edges given in the
-following table.
+The outline is given by the SIZE of the block's LEF. On the engine at its
+outline the top's die measures 823.708 x 316.770 um (R33), and no top of that
+outline has been finished. The ports are placed by interface on the edges
+given in the following table.
 
 =====================================================================================  =====
 Ports                                                                                  Edge
@@ -190,16 +189,13 @@ Pad position           Over a crossing of its own rail's M8 and M9 straps,
                        midway between a VDD and a VSS strap on both layers
 =====================  ======================================================
 
-The sites follow from the die and its grid, and are generated from the top's
-final database by ``make bumps``. On the die of R24 with the grid of R25 the
-array has 17 columns by 7 rows, 60 sites for VDD and 59 for VSS, with the
-first column 25.462 um from the west edge of the die and the first row
-16.89 um from its south edge. The sites of the released top come from the
-release run, which has not been made.
-
-**Placeholder, release run.** *The released top's array has __ columns by __
-rows, __ sites for VDD and __ for VSS, with the first column __ um from the
-west edge and the first row __ um from the south edge (run __).*
+The sites follow from the die and its grid, and ``make bumps`` generates them
+from the top's database. On the die of R33 the array has 17 columns by 7 rows,
+60 sites for VDD and 59 for VSS, with the first column 11.854 um from the west
+edge of the die and the first row 8.384 um from its south edge. The pads of
+the outer rows thus come within 0.4 um of the north and south edges, and the
+M8 and M9 straps run to the die's edge for them. ``make bumps-check`` fails
+the top's sign-off when the sites of its final database differ from these.
 
 The pads, their vias to M9 and the bumps are the chip's. A pad that lies
 beside its rail's crossing instead of over it feeds the grid through several
@@ -223,8 +219,9 @@ with 585.2 mW in all, 21.2 mW of the top's cells from R24's sign-off and
 
 The drop figures measured so far are given in the following table. Only the
 engine's figure and R24's are sign-off figures. R25 analysed R24's database
-with the present top grid built on it again, and no top has been routed with
-that grid.
+with its grid built again with the straps of the present grid, which R33
+then carried to the die's edge on the smaller outline. The drop on the
+present grid and sites has not been analysed.
 
 ===========  ======  =====================================  ==========  ===========
 Level        Limit   Grid and feed                          Drop        Run
@@ -232,8 +229,8 @@ Level        Limit   Grid and feed                          Drop        Run
 cls_engine   1%      Engine grid, from its M6 pins          0.46%       R23
 cls_top      2%      R24's grid and bump sites, VDD         5.7%        R24
 cls_top      2%      R24's grid and bump sites, VSS         10.6%       R24
-cls_top      2%      Present grid and sites, VDD            1.62%       R25
-cls_top      2%      Present grid and sites, VSS            1.71%       R25
+cls_top      2%      R25's grid and sites on R24, VDD       1.62%       R25
+cls_top      2%      R25's grid and sites on R24, VSS       1.71%       R25
 ===========  ======  =====================================  ==========  ===========
 
 The sign-off figures of the released top come from the release run.
@@ -433,7 +430,7 @@ The following items were not run or not checked.
   estimates at every corner (section 7).
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
-* The bump sites and the top's drop on the released die come from the release
+* The top's drop on the present grid and bump sites comes from the release
   run (section 6). Current density was not checked, since ASAP7 gives no
   limits.
 * The physical ECO of the policy revision has not been signed off, nor its

@@ -116,7 +116,7 @@ ENGINE_VIEW_VARIANT = $(if $(filter eco,$(ENGINE_VIEW_STAGE)),eco,base)
 
 ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl \
                      $(SCRIPTS)/engine_clock_balance.tcl
-ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl
+ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/clock_leaves.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
 ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl
 ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py \
@@ -245,8 +245,10 @@ $(TOP_BUILD)/check.done: $(TOP_BUILD)/check.key $(TOP_BUILD)/place.done
 	@$(call timed,cls_top,check,$(call checks,cls_top))
 	@touch $@
 
+# The clock balance reads the engine's port-register latency by the views'
+# source (top_clock_balance.tcl).
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.key $(TOP_BUILD)/place.done
-	@$(call timed,cls_top,cts,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-cts)
+	@$(call timed,cls_top,cts,$(call orfs,cls_top,$(DONT_USE_FLOW),ENGINE_VIEW_SOURCE=$(ENGINE_VIEW_SOURCE)) do-cts)
 	@touch $@
 
 $(TOP_BUILD)/route.done: $(TOP_BUILD)/route.key $(TOP_BUILD)/cts.done

@@ -161,7 +161,7 @@ checks that they are installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the hand-off's pin check on its own LEFs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
+| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, and the project's own checks |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |

@@ -137,9 +137,10 @@ scan-top:
 
 floorplan-final:
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(ENGINE_ECO)/6_final.odb --synth $(ENGINE_RESULT)/1_2_yosys.v --config flow/cls_engine/config.mk --level cls_engine
+	  --odb $(ENGINE_ECO)/6_final.odb --synth $(ENGINE_RESULT)/1_2_yosys.v --config flow/cls_engine/config.mk --level cls_engine \
+	  --finished
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(TOP_RESULT)/6_final.odb --config flow/cls_top/config.mk --level cls_top
+	  --odb $(TOP_RESULT)/6_final.odb --config flow/cls_top/config.mk --level cls_top --finished
 
 cell-share:
 	scripts/cell_share.py --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_RESULT)/6_final.odb

@@ -256,7 +256,7 @@ def check_scan(checks, block, netlist, settings):
     checks.rule("every scan flop on a chain", missing == 0, f"{missing} not on a chain" if missing else "")
 
 
-def check_local_density(checks, block, macros):
+def check_local_density(checks, block, macros, placed=True):
     # Cell area and macro area on a grid of WINDOW_STEP squares, summed over
     # each window
     core = block.getCoreArea()
@@ -299,15 +299,19 @@ def check_local_density(checks, block, macros):
     share, column, row = worst
     x = microns(block, core.xMin()) + column * step
     y = microns(block, core.yMin()) + row * step
-    checks.rule("local cell density", share <= LOCAL_DENSITY,
-                f"worst {share:.1f}% in the {WINDOW:.0f} um window at ({x:.1f}, {y:.1f}) um, "
-                f"limit {LOCAL_DENSITY:.0f}%")
+    found = f"worst {share:.1f}% in the {WINDOW:.0f} um window at ({x:.1f}, {y:.1f}) um"
+    if placed:
+        checks.rule("local cell density", share <= LOCAL_DENSITY, f"{found}, limit {LOCAL_DENSITY:.0f}%")
+    else:
+        # The limit holds for the placed engine, ahead of the tree and its
+        # hold buffers, which gather at the SRAMs' input pins.
+        print(f"NOTE  local cell density  {found}, not judged after placement")
 
 
 #-------------------------------------------------------------------------------
 # Engine rules
 #-------------------------------------------------------------------------------
-def check_engine(checks, block, settings):
+def check_engine(checks, block, settings, placed=True):
     core = block.getCoreArea()
     macros = {}
     for inst in block.getInsts():
@@ -403,7 +407,7 @@ def check_engine(checks, block, settings):
                 f"{utilization:.1f}% against {lowest} to {UTILIZATION + TOLERANCE}, core "
                 f"{microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um")
 
-    check_local_density(checks, block, list(macros.values()))
+    check_local_density(checks, block, list(macros.values()), placed)
 
     check_pins(checks, block, lambda name: "south" if name.startswith("key_") else "north")
 
@@ -470,6 +474,7 @@ def main():
     parser.add_argument("--config", default=os.environ.get("CHECK_CONFIG"))
     parser.add_argument("--level", default=os.environ.get("DESIGN_NAME"))
     parser.add_argument("--synth", help="synthesis netlist; default 1_2_yosys.v beside the database")
+    parser.add_argument("--finished", action="store_true", help="a routed database, after the tree")
     options = parser.parse_args()
     checks = Checks()
     if options.level not in TOP_LAYER:
@@ -484,7 +489,7 @@ def main():
         block = db.getChip().getBlock()
         print(f"Checking {options.odb} as {options.level}")
         if options.level == "cls_engine":
-            check_engine(checks, block, settings)
+            check_engine(checks, block, settings, not options.finished)
         else:
             check_top(checks, block)
         check_layers(checks, block, settings, options.level)

@@ -107,3 +107,79 @@ No violation was left at the tier seams. The last twelve lay in the free area
 the router's later rounds cleared them. The route stage, global routing and
 its repair included, took 2,502 s (R29: 82 minutes for detailed routing
 alone, with six violations left).
+
+Finishing and the threshold-voltage ECO
+---------------------------------------
+
+Finishing took 117 s and the ECO variant 205 s (``make engine-views``, 8
+threads). The extracted engine missed setup by far more than the global
+route had estimated, and the ECO's flavor swaps took most of it back:
+
+.. code-block:: text
+
+   base 6_finish.rpt   wns max -88.55   tns max -2192.78
+   ECO hold: 5 cells to the slow flavor
+   ECO slew: 2 drivers over 310.0 ps, 2 to the fast flavor
+   ECO setup: 434 cells to the fast flavor
+   eco 6_finish.rpt    wns max -24.79   tns max -65.73   hold violation count 2
+
+The ECO's own closing report (-488.39 ps) is not a figure of the layout: it
+was read in the session that swapped the cells, and the final report of the
+variant, read afresh, gives -24.79 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/cls_engine.toml -j 4`` on the ECO's layout, with the
+pending rows of R23 still in place:
+
+.. code-block:: text
+
+   PASS  lvs, drc, routing, ir, power, grid, placement, macros, equiv, bench,
+         gatesim, mutants, coverage, crossings, design, rtl, corners, sdc
+   FAIL  electrical   fail pending/*: nothing fails under the pending row cls_engine:electrical
+   OPEN  slack        setup/func/SS: -0.024798 ns, u_da_lo.u_macro/rd_out[0] to u_pair_stage.error_held$_DFF_P_/D; 11 of 11921 endpoints
+                      hold/shift/FF: -0.023174 ns, u_flop_tables.u_protocol.word[4].entry[26].label[0]$_DFF_P_/QN
+                      to u_flop_tables.u_protocol.word[6].entry[23].label[1]$_DFF_P_/SI; 1 of 11920 endpoints
+   OPEN  clocks       port_skew/func/SS/core_clk: 0.062107 ns, u_flop_tables.u_flags.word[1].entry[30]$_DFF_P_/CLK
+                      at 0.507, mean 0.4449; 8 of 278 port registers over
+                      slew/func/TT: 60.636 ps, u_sp_walker.label_held[0]$_SDFF_PP0_/CLK; 2 of 5189 pins over
+   FAIL  goals        fail pending/die_area_um2: nothing fails under the pending row
+   FAIL  record       cell_area_um2 3842.9, core_area_um2 22343, die_area_um2 22535, hold_slack_ns -0.023174,
+                      wire_length_um 4.0841e+05 against the figures recorded for R23
+   figures: synth_cells=17862 die_area_um2=22535 core_area_um2=22343 cell_area_um2=3842.9
+            wire_length_um=4.0841e+05 power_mw=69.993
+   SIGNOFF FAIL cls_engine (not signed off): 24 passed; failed: electrical, goals, record; open: slack, clocks
+
+Slew and capacitance now pass at every corner, and the die meets its goal
+(22,535 um2 against 22,540). The floorplan check on the finished database
+gives 50.6% of the core outside the macros, and the scan shift simulation
+passes through all four chains of the ECO netlist. The pending rows for
+slew, the outline, utilization and routing time were removed after this run,
+and the record check needs a run with ``--record``.
+
+The 83.4% local density that the floorplan check reads on the finished
+database lies beside ``u_sa_hi``'s input pins, where the tree's hold buffers
+gather. The limit of 75% holds for the placed engine (72.2% here), and the
+check now prints the finished figure without judging it.
+
+Result
+------
+
+=========================  ===============  ===============
+Figure                     R23 (finished)   R32 (finished)
+=========================  ===============  ===============
+Die area                   24,964 um2       22,535 um2
+Cell area                  3,949 um2        3,843 um2
+Outside the macros         39.4%            50.6%
+Detailed routing           5.7 h (R20)      25 min, 0 violations
+Setup at SS (sign-off)     -33.5 ps, 48     -24.8 ps, 11
+Hold (sign-off)            met              -23.2 ps, 1 scan input
+Slew over 320 ps at SS     38 pins          0
+Port-register skew at SS   69.9 ps          62.1 ps
+Clock-pin slew at TT       237.8 ps, 89     60.6 ps, 2
+=========================  ===============  ===============
+
+Three misses remain: the SRAM-read setup paths into the pair stage, one scan
+input's hold, and the flags table's word 1 among the port registers. The
+clock pins' slew is 0.6 ps over at two pins.

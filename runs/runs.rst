@@ -46,6 +46,8 @@ R27    2cdd38e+     engine    global route         5.1       --          10.0   
 R29    f6157d2      engine    detailed route       -15.9     -15.9       3.3         0         6        3,829 um2
 R30    2cdd38e+     engine    global route         5.1       --          10.0        2,464     --       3,709 um2
 R31    2cdd38e+     engine    global route         5.1       --          10.0        0         --       --
+R32    9ad3999      engine    sign-off             -24.8     -115.2      -23.2       0         0        3,843 um2
+R33    ab6ca9c      top       global route         -38.8     -1,691.4    7.1         0         --       1,371 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -99,6 +101,8 @@ again by the grid script of commit 756158b.
 * R29_engine_floorplan_f2.rst: engine at its outline goal with the free area in the middle of the east side; global route without overflow once the clock nets lost their non-default rule.
 * R30_engine_floorplan_f3.rst: as R29 with a lower placement density; worse overflow.
 * R31_engine_clock_rework.rst: tree, fanout and SRAM taps on R23's floorplan; the clock nets' non-default rule as the cause of single-bin overflow.
+* R32_engine_outline_route.rst: engine at its outline from a clean folder to sign-off; tiers 0.192 um apart, routed in 25 minutes with no violation.
+* R33_top_outline_grt.rst: top at the engine's outline to global routing on the placed engine's views; grid to the die's edge and new bump sites.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -109,3 +113,6 @@ rule, after the repair of that step, its DRC count the router's after 64
 rounds, and its cell area includes the taps.
 R26's figures are those of its trial T2 at global routing on the views of
 R23's engine, read one corner a session with the functional SDC.
+R32's figures are those of sign-off on the ECO variant (setup at SS, hold at
+FF in both modes, TNS as sign-off sums it). R33's slack is read on the
+placed engine's views, which have ideal clocks, and is an estimate.

@@ -30,8 +30,8 @@ therefore accept 2 keys per cycle, which is 2,500 Mlookups/s. Minimum-size
 frames at the line rate need 2,380.95 Mlookups/s, and table writes use the
 remaining slots (section 10.1). The first estimates were 20,000 standard
 cells for an engine and 12,000 for the top. The trial synthesis gave about
-18,000 and 5,000, about 150,000 in all (section 10.7), in an outline of about
-850 x 330 um.
+18,000 and 5,000, about 150,000 in all (section 10.7), in an outline of
+823.7 x 316.8 um.
 
 2 Lookup Algorithm and Table Formats
 ====================================
@@ -630,8 +630,9 @@ the reset by 16 core cycles, which the fabric's synchronizers always catch
 7 Engine Floorplan
 ==================
 
-The engine is a column of three abutting tiers of four macro slots, 88.506 um
-wide and 254.61 um tall (section 10.7). Keys enter at the south edge and
+The engine is a column of three tiers of four macro slots, 88.506 um wide and
+254.61 um tall (section 10.7). The tiers stand 0.192 um (four M4 pitches)
+apart. Keys enter at the south edge and
 results leave at the north edge, and data flows north through the tiers. Each
 tier holds two facing pairs. The left macro of a pair is mirrored (MY), so
 that its pins face the pins of the right macro (R0) across a channel of
@@ -640,8 +641,10 @@ abut, and the outer backs are flush with the core edge. All signal pins of a
 macro are on one long edge (M4). Measured from the west core edge, the left
 macros of pairs A and B start at 0 and 44.26 um and the right macros at 27.54
 and 71.786 um. The tiers start at the first M4 track above the core's south
-edge, 1.104 um from the die edge, so that every macro pin sits on an M4
-track. The macros are assigned to the slots as given in the following table,
+edge, 1.104 um from the die edge, and at 85.296 and 169.488 um, so that every
+macro pin sits on an M4 track. Abutting, the lowest pin of each upper macro
+lay 0.048 um from the blockage of the macro below, and no access to it met
+the M4 spacing rule (run R29). The macros are assigned to the slots as given in the following table,
 where the first memory of a pair is the left one.
 
 ==========  ==========================  ================================================
@@ -691,7 +694,7 @@ the result gather, whose results run east to the output registers. The keys
 have their pins on the west edge and the results on the east edge. AHB-Lite,
 the clocks, the resets and scan have their pins on the north edge.
 
-The outline is about 850 x 330 um, an aspect ratio of 2.6:1. This is the
+The outline is 823.7 x 316.8 um, an aspect ratio of 2.6:1. This is the
 arrangement nearest to 2:1 that the 84 um macro columns allow without empty
 area (section 10.8).
 
@@ -865,8 +868,9 @@ gives 52% at the finished engine's 3,949 um2 of cells::
 
     core area = 3,949 um2 / 0.52 + 14,747 um2 = 22,341 um2
 
-Three abutting tiers need 252 um from the first M4 track above the core edge,
-so the core is 935 rows (252.45 um) tall and 88.506 um wide, and the die is
+Three tiers need 252 um from the first M4 track above the core edge, so the
+core is 935 rows (252.45 um) tall, and the 0.45 um left over holds the two
+0.192 um gaps between the tiers. The core is 88.506 um wide, and the die is
 88.506 x 254.61 um (22,534 um2). The four 16.72 um columns then leave two
 channels of 10.81 um and no register bands. With 1 um halos the rows outside
 the macros hold 6,631 um2, which the finished cells would fill to 61%, so
@@ -880,7 +884,10 @@ not converge. With the free area in the middle of the east side it kept about
 clock tree's non-default rule caused much of that overflow: global routing
 read single gated clock nets of the flop tables as 200 tracks in one gcell.
 Built without it, the floorplan of section 7 routed globally without
-overflow (run R29).
+overflow (run R29). With the tiers 0.192 um apart, the engine was finished
+at 22,535 um2 of die with 50.6% of the core outside the macros covered, and
+detailed routing took 25 minutes on 8 threads with no violation left (run
+R32).
 
 The south edge carries 258 key pins over 88.506 um, about 0.34 um for each
 pin, and the north edge carries 148 pins.

@@ -197,8 +197,9 @@ findings are listed in the following table.
        0.5 um halos) were judged at global routing. The one with the free
        area in the middle of the east side routed without overflow once the
        clock nets lost their non-default rule, and is the engine's
-       floorplan (Design Specification, sections 7 and 10.7).
-     - Runs R27, R29 and R30; open item ``engine_utilization``
+       floorplan (Design Specification, sections 7 and 10.7). Finished,
+       it is 22,535 um2 of die with 50.6% outside the macros.
+     - Runs R27, R29, R30 and R32
    * - I2
      - high
      - Detailed routing of the engine took 5.7 hours. Its last rounds ran
@@ -206,28 +207,31 @@ findings are listed in the following table.
      - The clock nets carry no non-default rule, and the floorplan check
        holds the worst 10 um window of the placed engine to 75%. The engine
        at its outline went from 18,065 to 19 router violations in 51
-       minutes on 8 threads. Six of those left are structural, at the seams
-       of the abutting tiers.
-     - Run R29, floorplan check; open item ``engine_route_runtime``
+       minutes on 8 threads. Six of those left were structural, at the
+       seams of the abutting tiers, and the tiers now stand 0.192 um apart.
+       The engine then routed in 25 minutes with no violation.
+     - Runs R29 and R32, floorplan check
    * - I3
      - high
      - One buffer drove the 129 loads of ``key_lane`` (setup -33.5 ps and
        slew misses at sign-off), because the flow had no fanout or slew
        limit.
-     - The engine's flow SDC limits fanout to 32 and the top's limits
-       fanout, slew and capacitance below sign-off's bars, so the flow's
-       repair buffers such nets at placement and after the tree. A slew
-       limit for the engine was tried in R31 and is not in its flow yet.
-     - Engine runs R29 and R31, top run R26
+     - Both levels' flow SDCs limit fanout, slew (250 ps) and
+       capacitance (92 fF) below sign-off's bars, so the flow's repair
+       buffers such nets at placement and after the tree. The engine of
+       R32 has no slew or capacitance miss at sign-off.
+     - Engine runs R31 and R32, top run R26
    * - I4
      - high
      - The engine's clock leaves reached 237.8 ps of slew, its port
        registers spread 69.9 ps, and 69 ungated BUFx24 drew 1.55 of its
        1.92 mW at idle.
      - Buffer list without BUFx24, smaller sink clusters, delay-chain stages
-       resized, far leaves split and early port branches delayed. Each SRAM
-       is clocked ahead of the registers that launch into it.
-     - Engine run R31; open item ``cls_engine:clocks``
+       resized, far leaves split, and port branches and leaves centred on
+       the mean arrival. Each SRAM is clocked ahead of the registers that
+       launch into it. At sign-off the port registers spread 62.1 ps and
+       two clock pins reach 60.6 ps at TT.
+     - Engine runs R31, R32 and R34; open item ``cls_engine:clocks``
    * - I5
      - high
      - The action output path kept 5.2 ps where 100 ps were kept for the

@@ -154,7 +154,10 @@ pending rows of R23 still in place:
 Slew and capacitance now pass at every corner, and the die meets its goal
 (22,535 um2 against 22,540). The floorplan check on the finished database
 gives 50.6% of the core outside the macros, and the scan shift simulation
-passes through all four chains of the ECO netlist. The pending rows for
+passes through all four chains of the ECO netlist. Idle power
+(``scripts/idle_power.py`` on this run and an idle run of the power check)
+is 1.119 of 4.574 mW, 24.5% against at most 15% (R23: 37.7%), with 99.3% of
+the flops gated. The pending rows for
 slew, the outline, utilization and routing time were removed after this run,
 and the record check needs a run with ``--record``.
 
@@ -178,6 +181,7 @@ Hold (sign-off)            met              -23.2 ps, 1 scan input
 Slew over 320 ps at SS     38 pins          0
 Port-register skew at SS   69.9 ps          62.1 ps
 Clock-pin slew at TT       237.8 ps, 89     60.6 ps, 2
+Idle power share           37.7%            24.5%
 =========================  ===============  ===============
 
 Three misses remain: the SRAM-read setup paths into the pair stage, one scan

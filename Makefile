@@ -58,7 +58,8 @@ early-top: top-synth
 ECO_SRC   = build/eco/src
 ECO_PATCH = eco/policy.patch
 
-.PHONY: eco-src eco-patch eco-check policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells
+.PHONY: eco-src eco-patch eco-check policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells \
+        policy-changes scan-engine-policy
 
 eco-src:
 	rm -rf $(ECO_SRC)
@@ -100,6 +101,15 @@ eco-cells: eco-src
 	  yosys -q -l build/eco/cells/policy.log -c eco/policy_cells.tcl
 	$(PYTHON) eco/policy_cells.py build/eco/cells/base.json build/eco/cells/policy.json
 
+# Cells that the policy ECO moved, resized, added and removed against the
+# routed base, each listed; the target fails above the specification's limits.
+POLICY_START ?= $(ENGINE_ECO)/6_final.odb
+POLICY_FINAL ?= $(ENGINE_POLICY)/6_final.odb
+
+policy-changes:
+	openroad -no_init -no_splash -threads 1 -exit -python scripts/eco_changes.py \
+	  --start $(POLICY_START) --final $(POLICY_FINAL)
+
 function-engine-eco: eco-src
 	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage,faults --out build/signoff/cls_engine_eco.function
 
@@ -117,6 +127,10 @@ reset-check:
 scan-engine:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_engine \
 	  --engine $(ENGINE_ECO)/6_final.v $(ENGINE_RESULT)/scan_chains.txt
+
+scan-engine-policy:
+	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_engine_policy \
+	  --engine $(ENGINE_POLICY)/6_final.v $(ENGINE_POLICY)/scan_chains.txt
 
 scan-top:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_top \

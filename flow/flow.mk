@@ -197,6 +197,94 @@ engine-views:     $(ENGINE_BUILD)/views.done
 engine:           engine-place engine-views
 
 #-------------------------------------------------------------------------------
+# Engine policy revision
+#-------------------------------------------------------------------------------
+# The policy revision is a functional ECO on the finished engine of the
+# closure ECO. Its patched RTL (make eco-src) is synthesized as the base's is,
+# in flow variant policy, and the changed cones of that netlist are copied
+# into the routed database of variant eco.
+ENGINE_POLICY     = $(ENGINE_BUILD)/results/asap7/cls_engine/policy
+ENGINE_POLICY_RTL = $(call design_files,cls_engine_eco)
+
+ENGINE_POLICY_SYNTH_FILES = $(ENGINE_POLICY_RTL) $(CLS_ROOT)/constraints/cls_engine.flow.sdc \
+                            $(SCRIPTS)/synth_keep.tcl
+
+$(eval $(call stage_key,cls_engine,policy_synth,$(ENGINE_POLICY_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
+
+# The patched copy is written again before its key is read.
+$(ENGINE_BUILD)/policy_synth.key: | eco-src
+
+$(ENGINE_BUILD)/policy_synth.done: $(ENGINE_BUILD)/policy_synth.key
+	@$(call timed,cls_engine,policy_synth,$(call orfs,cls_engine,$(DONT_USE_SYNTH),FLOW_VARIANT=policy \
+	  VERILOG_FILES='$(ENGINE_POLICY_RTL)') do-yosys-canonicalize do-yosys)
+	@cp $(ENGINE_POLICY)/1_2_yosys.v $(ENGINE_POLICY)/1_synth.v
+	@touch $@
+
+# The ECO reads the routed base of variant eco. policy_patch.py finds the
+# endpoints whose function changes and mends each at its cheapest pin,
+# policy_eco.tcl places the new cells there, policy_route.tcl routes the
+# changed nets in a copy, and policy_splice.py puts their wires back. The
+# layers that the sign-off configuration freezes keep every wire, so no net
+# with a wire on them may change.
+POLICY_FROZEN_LAYERS = M5 V5 M6
+
+# Each round of the ECO's detailed route stops after a number of iterations,
+# and releases the held nets in its violations for the next round.
+POLICY_ROUTE_ROUNDS     = 3
+POLICY_ROUTE_ITERATIONS = 12
+
+POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib* \
+                       $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x*.lib
+
+ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.key $(SCRIPTS)/frozen_nets.py \
+                           $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl $(SCRIPTS)/policy_route.tcl \
+                           $(SCRIPTS)/policy_splice.py
+ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/engine_clock.tcl
+
+$(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
+  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS)))
+$(eval $(call stage_key,cls_engine,policy_views,$(ENGINE_POLICY_VIEW_FILES),Views,slow fast typ))
+
+$(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/policy_synth.done
+	@$(call timed,cls_engine,policy,\
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit -python $(SCRIPTS)/frozen_nets.py \
+	    $(ENGINE_ECO)/6_final.odb $(ENGINE_POLICY)/frozen_nets.txt $(POLICY_FROZEN_LAYERS) && \
+	  $(FLOW_PYTHON) $(SCRIPTS)/policy_patch.py --layout $(ENGINE_ECO)/6_final.v --synth $(ENGINE_POLICY)/1_synth.v \
+	    --liberty $(POLICY_LIBERTY) --hold scan_en=0 --inserted 'port scan_out*' \
+	    --avoid $(ENGINE_POLICY)/frozen_nets.txt --out $(ENGINE_POLICY)/policy_patch.txt && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_eco.tcl \
+	    RUN_LOG_NAME_STEM=policy ECO_SOURCE=$(ENGINE_ECO) POLICY_PATCH=$(ENGINE_POLICY)/policy_patch.txt \
+	    POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt POLICY_CHAINS=$(ENGINE_RESULT)/scan_chains.txt) run && \
+	  rm -f $(ENGINE_POLICY)/policy_release.txt && \
+	  for round in $$(seq $(POLICY_ROUTE_ROUNDS)); do \
+	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_route.tcl \
+	      RUN_LOG_NAME_STEM=policy_route_$$round POLICY_ROUND=$$round POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) \
+	      POLICY_ROUTE_ITERATIONS=$(POLICY_ROUTE_ITERATIONS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1; \
+	    test -f $(ENGINE_POLICY)/policy_route_again || break; \
+	  done && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_splice.py \
+	    RUN_LOG_NAME_STEM=policy_splice) run && \
+	  cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_POLICY)/6_final.sdc && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy) do-6_report do-gds)
+	@touch $@
+
+# Views of the policy engine, written as the base's are, one corner a session
+$(ENGINE_BUILD)/policy_views.done: $(ENGINE_BUILD)/policy_views.key $(ENGINE_BUILD)/policy.done
+	@$(call timed,cls_engine,policy_views,\
+	  $(foreach corner,slow fast typ,$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy \
+	    ABSTRACT_SOURCE=6_final CORNERS=$(corner)) do-generate_abstract &&) \
+	  $(FLOW_PYTHON) $(SCRIPTS)/engine_abstract.py $(ENGINE_POLICY)/cls_engine.lef && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy CORNERS=slow \
+	    RUN_SCRIPT=$(SCRIPTS)/engine_clock.tcl RUN_LOG_NAME_STEM=engine_clock) run && \
+	  cp $(ENGINE_POLICY)/6_final.gds $(ENGINE_POLICY)/cls_engine.gds)
+	@touch $@
+
+.PHONY: engine-policy-synth engine-policy engine-policy-views
+engine-policy-synth: $(ENGINE_BUILD)/policy_synth.done
+engine-policy:       $(ENGINE_BUILD)/policy.done
+engine-policy-views: $(ENGINE_BUILD)/policy_views.done
+
+#-------------------------------------------------------------------------------
 # Top
 #-------------------------------------------------------------------------------
 TOP_SYNTH_FILES = $(TOP_RTL) $(CLS_ROOT)/constraints/cls_top.flow.sdc $(SCRIPTS)/synth_keep.tcl \
@@ -253,7 +341,26 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
 	@$(call timed,cls_top,final,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-finish do-gds)
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top
+# The top of the policy revision is the base's layout, finished again in flow
+# variant policy with the policy engine's views: the final report times it on
+# the policy engine's Liberty and the GDS merges the policy engine's GDS. The
+# ECO keeps the engine's pins and outline, so its abstract must equal the
+# base's, or the top would need its own ECO. The base's routed top is taken
+# as it stands, keyed on its database, and is not built again here.
+TOP_POLICY       = $(TOP_BUILD)/results/asap7/cls_top/policy
+TOP_POLICY_FILES = $(TOP_RESULT)/6_1_fill.odb $(TOP_RESULT)/6_1_fill.sdc $(ENGINE_BUILD)/policy_views.key
+
+$(eval $(call stage_key,cls_top,policy,$(TOP_POLICY_FILES),Finishing,$(DONT_USE_FLOW)))
+
+$(TOP_BUILD)/policy.done: $(TOP_BUILD)/policy.key $(ENGINE_BUILD)/policy_views.done
+	@$(call timed,cls_top,policy,\
+	  diff $(ENGINE_RESULT)/cls_engine.lef $(ENGINE_POLICY)/cls_engine.lef && \
+	  mkdir -p $(TOP_POLICY) && cp $(TOP_RESULT)/6_1_fill.odb $(TOP_RESULT)/6_1_fill.sdc $(TOP_POLICY)/ && \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY)) do-6_report do-gds)
+	@touch $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top top-policy
+top-policy:    $(TOP_BUILD)/policy.done
 top-synth:     $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place:     $(TOP_BUILD)/place.done $(TOP_BUILD)/check.done

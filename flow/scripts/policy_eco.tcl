@@ -1,0 +1,504 @@
+#-------------------------------------------------------------------------------
+# policy_eco.tcl  Parity policy ECO on the routed engine
+#-------------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set tech  [$db getTech]
+
+# Extracted parasitics
+# The SDC counts port budgets from the mean clock arrival, so it is read once
+# the layout's parasitics are, and they are read again after its loads.
+set spef $::env(ECO_SOURCE)/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+set ::clock_tree_built 1
+source $::env(CLS_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+puts "Policy ECO start"
+report_worst_slack -max
+report_worst_slack -min
+
+#-------------------------------------------------------------------------------
+# Helpers
+#-------------------------------------------------------------------------------
+# Names of the patch are those of the Verilog; the database escapes brackets
+# in instance and net names, but not in port names.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} { utl::error FLW 940 "Policy ECO: no instance $name" }
+  return $inst
+}
+
+proc find_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { utl::error FLW 941 "Policy ECO: no pin $pin on [$inst getName]" }
+  return $iterm
+}
+
+# Net of a patch reference: new NET, at INSTANCE PIN or port PORT
+proc reference_net {words} {
+  set block [ord::get_db_block]
+  switch [lindex $words 0] {
+    new  { set net [$block findNet [lindex $words 1]] }
+    at   { set net [[find_iterm [find_inst [lindex $words 1]] [lindex $words 2]] getNet] }
+    port { set net [[$block findBTerm [lindex $words 1]] getNet] }
+    default { utl::error FLW 942 "Policy ECO: bad reference $words" }
+  }
+  if {$net eq "NULL"} { utl::error FLW 943 "Policy ECO: reference $words has no net" }
+  return $net
+}
+
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::policy_touched [$net getName] $net }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Nets whose wires lie on the frozen layers must keep them.
+set frozen [dict create]
+set handle [open $::env(POLICY_AVOID)]
+while {[gets $handle line] >= 0} {
+  if {[string trim $line] ne ""} { dict set frozen [string trim $line] 1 }
+}
+close $handle
+
+proc check_free {net what} {
+  if {[dict exists $::frozen [$net getName]]} {
+    utl::error FLW 944 "Policy ECO: $what would change net [$net getName], whose wires are frozen"
+  }
+}
+
+#-------------------------------------------------------------------------------
+# Edits
+#-------------------------------------------------------------------------------
+set ::policy_touched [dict create]
+set new_insts {}
+set new_flops {}
+set siblings  [dict create]
+set old_nets  {}
+
+set handle [open $::env(POLICY_PATCH)]
+while {[gets $handle line] >= 0} {
+  set words [split [string trim $line] " "]
+  if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} continue
+  switch [lindex $words 0] {
+    net {
+      odb::dbNet_create $block [lindex $words 1]
+    }
+    cell {
+      set master [$db findMaster [lindex $words 2]]
+      if {$master eq "NULL"} { utl::error FLW 945 "Policy ECO: no master [lindex $words 2]" }
+      lappend new_insts [odb::dbInst_create $block $master [lindex $words 1]]
+    }
+    flop {
+      # The register takes the scan twin of its synthesized flop.
+      if {![regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [lindex $words 2] -> edge drive suffix]} {
+        utl::error FLW 946 "Policy ECO: no scan twin for [lindex $words 2]"
+      }
+      set flop [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_$suffix] [db_name [lindex $words 1]]]
+      lappend new_insts $flop
+      lappend new_flops $flop
+    }
+    clock {
+      dict set siblings [db_name [lindex $words 1]] [lmap name [lrange $words 2 end] { find_inst $name }]
+    }
+    pin {
+      set net [reference_net [lrange $words 3 end]]
+      [find_iterm [find_inst [lindex $words 1]] [lindex $words 2]] connect $net
+      touch $net
+    }
+    move {
+      set net [reference_net [lrange $words 3 end]]
+      if {[lindex $words 1] eq "port"} {
+        set bterm [$block findBTerm [lindex $words 2]]
+        set old [$bterm getNet]
+        check_free $old "moving port [lindex $words 2]"
+        $bterm disconnect
+        $bterm connect $net
+      } else {
+        set iterm [find_iterm [find_inst [lindex $words 1]] [lindex $words 2]]
+        set old [$iterm getNet]
+        check_free $old "moving [lindex $words 1]/[lindex $words 2]"
+        $iterm disconnect
+        $iterm connect $net
+      }
+      touch $old
+      touch $net
+      lappend old_nets $old
+    }
+    default {
+      utl::error FLW 947 "Policy ECO: cannot read patch line '$line'"
+    }
+  }
+}
+close $handle
+dict for {name net} $::policy_touched {
+  if {![string match policy_net_* $name]} { check_free $net "the patch" }
+}
+puts "Policy ECO: [llength $new_insts] cells added, [llength $old_nets] pins moved"
+
+#-------------------------------------------------------------------------------
+# Sweep
+#-------------------------------------------------------------------------------
+# Logic that drives nothing once its loads have moved is removed, back to the
+# registers.
+proc is_loaded {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return 1 }
+  }
+  return 0
+}
+
+set removed {}
+set pending $old_nets
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[is_loaded $net]} continue
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} continue
+    set inputs {}
+    set dead 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [is_loaded [$iterm getNet]]} { set dead 0 }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    if {!$dead} continue
+    foreach input $inputs { check_free $input "removing [$inst getName]" }
+    lappend removed "[$inst getName] ([$master getName])"
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      touch $input
+      lappend pending $input
+    }
+  }
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset ::policy_touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+puts "Policy ECO: [llength $removed] cells removed"
+foreach item $removed { puts "  removed $item" }
+
+#-------------------------------------------------------------------------------
+# Placement
+#-------------------------------------------------------------------------------
+# Each new cell starts at the mean place of the drivers of its inputs and the
+# loads of its outputs, the flops with their clock siblings as well, and is
+# legalised with every other cell locked.
+set position [dict create]
+foreach inst $new_insts { dict set position [$inst getName] {} }
+
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
+      if {[$iterm isOutputSignal] && ![$other isInputSignal]} continue
+      lappend found [$other getInst]
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $found
+}
+
+set die [$block getDieArea]
+set middle [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+for {set pass 0} {$pass < 20} {incr pass} {
+  foreach inst $new_insts {
+    set points {}
+    foreach other [neighbours $inst] {
+      if {[llength $other] == 2 && [string is integer -strict [lindex $other 0]]} {
+        lappend points $other
+      } elseif {[dict exists $position [$other getName]]} {
+        if {[dict get $position [$other getName]] ne ""} { lappend points [dict get $position [$other getName]] }
+      } else {
+        lappend points [center $other]
+      }
+    }
+    if {[dict exists $siblings [$inst getName]]} {
+      foreach sibling [dict get $siblings [$inst getName]] { lappend points [center $sibling] }
+    }
+    if {![llength $points]} { set points [list $middle] }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    dict set position [$inst getName] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Fill
+# The fill is taken out for legalisation and put back where no new cell
+# stands, so that the other fill keeps its names.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+                    [$inst getPlacementStatus] [[$inst getBBox] xMin] [[$inst getBBox] yMin] \
+                    [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+  }
+}
+remove_fillers
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_insts $inst] >= 0} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set moved 0
+foreach inst $new_insts {
+  set wanted [dict get $position [$inst getName]]
+  incr moved [distance $wanted [center $inst]]
+}
+puts [format "Policy ECO: new cells placed %.1f um from their mean places on average" \
+        [expr {double($moved) / [llength $new_insts] / [$block getDbUnitsPerMicron]}]]
+
+# The fill that a new cell covers is replaced by fill of the kit's fill
+# masters, widest first, in the gaps that the new cells leave of it. The
+# placer's own fill pass would cover the rest of the fill a second time.
+set boxes [lmap inst $new_insts { $inst getBBox }]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set masters {}
+foreach name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  if {$master ne "NULL" && [string match *_ASAP7_75t_L $name]} { lappend masters [list [$master getWidth] $master] }
+}
+set masters [lsort -integer -decreasing -index 0 $masters]
+set restored 0
+set refilled 0
+foreach item $fill {
+  lassign $item name master x y orient status x1 y1 x2 y2
+  set gaps [list [list $x1 $x2]]
+  foreach box $boxes {
+    if {!($y1 < [$box yMax] && [$box yMin] < $y2)} continue
+    set cut {}
+    foreach gap $gaps {
+      lassign $gap from to
+      if {[$box xMax] <= $from || $to <= [$box xMin]} {
+        lappend cut $gap
+        continue
+      }
+      if {$from < [$box xMin]} { lappend cut [list $from [$box xMin]] }
+      if {[$box xMax] < $to} { lappend cut [list [$box xMax] $to] }
+    }
+    set gaps $cut
+  }
+  if {$gaps eq [list [list $x1 $x2]]} {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+    continue
+  }
+  foreach gap $gaps {
+    lassign $gap from to
+    while {$to - $from >= $site} {
+      set filler ""
+      foreach pair $masters {
+        lassign $pair width filler
+        if {$width <= $to - $from} break
+        set filler ""
+      }
+      if {$filler eq ""} {
+        utl::error FLW 952 "Policy ECO: no fill master fits a gap of [expr {$to - $from}] at $from $y"
+      }
+      set inst [odb::dbInst_create $block $filler "policy_fill_[incr refilled]"]
+      $inst setOrient $orient
+      $inst setLocation $from $y
+      $inst setPlacementStatus $status
+      incr from $width
+    }
+  }
+}
+puts "Policy ECO: [llength $fill] fill cells, $restored kept, [expr {[llength $fill] - $restored}] replaced by $refilled"
+
+#-------------------------------------------------------------------------------
+# Clock, scan enable and chain
+#-------------------------------------------------------------------------------
+# A new flop takes the clock leaf of its nearest sibling on the CONTROL
+# register's gate, and the scan enable of the nearest flop whose enable net
+# may be rewired. Both flops enter the chain just ahead of that sibling, so
+# the chain stays on the gate's branch.
+proc nearest {inst candidates} {
+  set best ""
+  set best_distance 0
+  foreach other $candidates {
+    set gap [distance [center $inst] [center $other]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $other
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+foreach flop $new_flops {
+  set sibling [nearest $flop [dict get $siblings [$flop getName]]]
+  set clock [[$sibling findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $clock
+  touch $clock
+  puts "Policy ECO: [$flop getName] on clock net [$clock getName]"
+
+  set enables {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && ![dict exists $frozen [$net getName]]} { lappend enables $inst }
+  }
+  set enable [[[nearest $flop $enables] findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  touch $enable
+}
+
+set first  [lindex $new_flops 0]
+set last   [lindex $new_flops end]
+set heads {}
+foreach sibling [dict get $siblings [$first getName]] {
+  set net [[$sibling findITerm SI] getNet]
+  if {$net ne "NULL" && ![dict exists $frozen [$net getName]] && ![llength [$net getBTerms]]} { lappend heads $sibling }
+}
+if {![llength $heads]} { utl::error FLW 948 "Policy ECO: no sibling whose scan input may be rewired" }
+set head [nearest $first $heads]
+set scan_in [[$head findITerm SI] getNet]
+[$head findITerm SI] disconnect
+[$first findITerm SI] connect $scan_in
+touch $scan_in
+set previous $first
+foreach flop [lrange $new_flops 1 end] {
+  [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+  set previous $flop
+}
+[$head findITerm SI] connect [[$last findITerm QN] getNet]
+puts "Policy ECO: new flops enter the chain ahead of [$head getName]"
+
+#-------------------------------------------------------------------------------
+# Scan chain list
+#-------------------------------------------------------------------------------
+# Each chain is traced from its scan input through buffers and inverters to
+# its scan output, and the list gets its new length.
+proc scan_next {net} {
+  set found {}
+  set queue [list $net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && [dict size $seen] < 64} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend queue $output }
+      }
+    }
+  }
+  return $found
+}
+
+set chains {}
+set handle [open $::env(POLICY_CHAINS)]
+while {[gets $handle line] >= 0} {
+  if {[string trim $line] eq ""} continue
+  lassign $line clock scan_in scan_out
+  set net [[$block findBTerm $scan_in] getNet]
+  set length 0
+  while 1 {
+    set next [scan_next $net]
+    if {[llength $next] != 1} {
+      utl::error FLW 950 "Policy ECO: chain from $scan_in has [llength $next] successors after $length flops"
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} break
+    incr length
+    set net [[$item findITerm QN] getNet]
+  }
+  if {$item ne $scan_out} { utl::error FLW 951 "Policy ECO: chain from $scan_in ends at $item, not $scan_out" }
+  lappend chains "$clock $scan_in $scan_out $length"
+  puts "Policy ECO: chain $scan_in to $scan_out, $length flops"
+}
+close $handle
+set handle [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $handle [join $chains \n]
+close $handle
+
+#-------------------------------------------------------------------------------
+# Routing
+#-------------------------------------------------------------------------------
+# Only the changed nets are routed again, by policy_route.tcl. Their old wires
+# and guides are destroyed here.
+global_connect
+
+set changed [dict values $::policy_touched]
+foreach net $changed {
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "Policy ECO: [llength $changed] nets to route"
+foreach net $changed { puts "  route [$net getName]" }
+
+#-------------------------------------------------------------------------------
+# Result
+#-------------------------------------------------------------------------------
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/policy_placed.odb
+set handle [open $::env(RESULTS_DIR)/policy_nets.txt w]
+foreach net $changed { puts $handle [$net getName] }
+close $handle
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

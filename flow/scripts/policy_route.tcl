@@ -1,0 +1,134 @@
+#-------------------------------------------------------------------------------
+# policy_route.tcl  Detailed route of the policy ECO's nets alone
+#-------------------------------------------------------------------------------
+# The router stops on any net that already has wires (DRT-0415), and after an
+# incremental global route it routes every net again. So the placed ECO is
+# routed in a copy in which every other routed net is held: its wire becomes
+# special boxes that the router keeps, and its cell pins are let go, since
+# the router crashes writing access points for them on a special net. Block
+# pins stay on their nets: above the top routing layer and without a net,
+# they crash the router as it reads the design.
+# policy_splice.py then appends the new wires to the placed database.
+#
+# A held net that the router cannot pass without a violation is released in
+# the next round: its wires are destroyed and it is routed with the changed
+# nets, unless its wires lie on a frozen layer.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/policy_placed.odb
+set block [ord::get_db_block]
+set round $::env(POLICY_ROUND)
+set again $::env(RESULTS_DIR)/policy_route_again
+file delete -force $again
+
+proc read_names {path} {
+  set names [dict create]
+  if {![file exists $path]} { return $names }
+  set handle [open $path]
+  while {[gets $handle name] >= 0} {
+    if {$name ne ""} { dict set names $name 1 }
+  }
+  close $handle
+  return $names
+}
+
+set routed   [read_names $::env(RESULTS_DIR)/policy_nets.txt]
+set released [read_names $::env(RESULTS_DIR)/policy_release.txt]
+set frozen   [read_names $::env(POLICY_AVOID)]
+foreach name [concat [dict keys $routed] [dict keys $released]] {
+  if {[$block findNet $name] eq "NULL"} { utl::error FLW 960 "Policy route: no net $name" }
+}
+
+# Released nets
+foreach name [dict keys $released] {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# Held nets
+set start [clock seconds]
+set held 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $routed $name] || [dict exists $released $name]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  $paths begin $wire
+  set path [odb::new_dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set item [odb::new_dbWirePathShape]
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+  }
+  $net setSpecial
+  incr held
+}
+puts "Policy route: round $round, $held nets held, [dict size $routed] changed and\
+      [dict size $released] released nets to route ([expr {[clock seconds] - $start}] s)"
+
+# Route
+# The global route, which sees the held nets as blockages, guides the nets
+# around the SRAMs on M2 to M4.
+set_routing_layers -signal M2-M4 -clock M2-M4
+set report $::env(REPORTS_DIR)/policy_route_drc_$round.rpt
+set start [clock seconds]
+global_route -verbose
+detailed_route -verbose 1 -droute_end_iter $::env(POLICY_ROUTE_ITERATIONS) -output_drc $report \
+  -output_maze $::env(RESULTS_DIR)/policy_maze.log
+puts "Policy route: round $round, detailed route [expr {[clock seconds] - $start}] s"
+
+# Violations
+set violations 0
+set blocking [dict create]
+set handle [open $report]
+while {[gets $handle line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {![regexp {^net:(.*)$} $source -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $routed $name] || [dict exists $released $name]} continue
+    dict set blocking $name 1
+  }
+}
+close $handle
+if {!$violations} {
+  puts "Policy route: round $round routed without violations"
+  orfs_write_db $::env(RESULTS_DIR)/policy_routed.odb
+  exit
+}
+
+set free [lmap name [dict keys $blocking] { expr {[dict exists $frozen $name] ? [continue] : $name} }]
+puts "Policy route: round $round left $violations violations, [dict size $blocking] held nets in them,\
+      [llength $free] of them free to release"
+if {$round >= $::env(POLICY_ROUTE_ROUNDS) || ![llength $free]} {
+  utl::error FLW 961 "Policy route: $violations violations left after round $round, see $report"
+}
+set handle [open $::env(RESULTS_DIR)/policy_release.txt a]
+foreach name $free {
+  puts $handle $name
+  puts "  release $name"
+}
+close $handle
+close [open $again w]

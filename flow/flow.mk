@@ -228,6 +228,10 @@ $(ENGINE_BUILD)/policy_synth.done: $(ENGINE_BUILD)/policy_synth.key
 # with a wire on them may change.
 POLICY_FROZEN_LAYERS = M5 V5 M6
 
+# A base net with less setup slack than the margin (ps) takes no new load but
+# a buffer, so that the policy logic does not slow the base's tight paths.
+POLICY_MARGIN = 100
+
 # Each round of the ECO's detailed route stops after a number of iterations,
 # and releases the held nets in its violations for the next round.
 POLICY_ROUTE_ROUNDS     = 3
@@ -237,24 +241,28 @@ POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x*.lib
 
 ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.key $(SCRIPTS)/frozen_nets.py \
-                           $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl $(SCRIPTS)/policy_route.tcl \
-                           $(SCRIPTS)/policy_splice.py
+                           $(SCRIPTS)/policy_slack.tcl $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl \
+                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py
 ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/engine_clock.tcl
 
 $(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
-  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS)))
+  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN)))
 $(eval $(call stage_key,cls_engine,policy_views,$(ENGINE_POLICY_VIEW_FILES),Views,slow fast typ))
 
 $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/policy_synth.done
 	@$(call timed,cls_engine,policy,\
 	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit -python $(SCRIPTS)/frozen_nets.py \
 	    $(ENGINE_ECO)/6_final.odb $(ENGINE_POLICY)/frozen_nets.txt $(POLICY_FROZEN_LAYERS) && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_slack.tcl \
+	    RUN_LOG_NAME_STEM=policy_slack ECO_SOURCE=$(ENGINE_ECO)) run && \
 	  $(FLOW_PYTHON) $(SCRIPTS)/policy_patch.py --layout $(ENGINE_ECO)/6_final.v --synth $(ENGINE_POLICY)/1_synth.v \
 	    --liberty $(POLICY_LIBERTY) --hold scan_en=0 --inserted 'port scan_out*' \
-	    --avoid $(ENGINE_POLICY)/frozen_nets.txt --out $(ENGINE_POLICY)/policy_patch.txt && \
+	    --avoid $(ENGINE_POLICY)/frozen_nets.txt --slack $(ENGINE_POLICY)/net_slack.txt --margin $(POLICY_MARGIN) \
+	    --out $(ENGINE_POLICY)/policy_patch.txt && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_eco.tcl \
 	    RUN_LOG_NAME_STEM=policy ECO_SOURCE=$(ENGINE_ECO) POLICY_PATCH=$(ENGINE_POLICY)/policy_patch.txt \
-	    POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt POLICY_CHAINS=$(ENGINE_RESULT)/scan_chains.txt) run && \
+	    POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt POLICY_CHAINS=$(ENGINE_RESULT)/scan_chains.txt \
+	    POLICY_MARGIN=$(POLICY_MARGIN)) run && \
 	  rm -f $(ENGINE_POLICY)/policy_release.txt && \
 	  for round in $$(seq $(POLICY_ROUTE_ROUNDS)); do \
 	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_route.tcl \

@@ -205,6 +205,89 @@ puts "Policy ECO: [llength $removed] cells removed"
 foreach item $removed { puts "  removed $item" }
 
 #-------------------------------------------------------------------------------
+# Scan chain
+#-------------------------------------------------------------------------------
+# Both new flops enter the chain just ahead of a sibling on the CONTROL
+# register's gate, so the chain stays on the gate's branch. The flop ahead of
+# that sibling then drives the first new flop's scan input too, so the
+# sibling is taken whose scan input net has the most setup slack, and a
+# buffer keeps the new load off that net where its slack is under the margin.
+proc net_slack {net} {
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+    if {$slack eq "INF"} { set slack 1e9 }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return [expr {$worst eq "" ? 1e9 : $worst}]
+}
+
+set first [lindex $new_flops 0]
+set last  [lindex $new_flops end]
+set head  ""
+foreach sibling [dict get $siblings [$first getName]] {
+  set net [[$sibling findITerm SI] getNet]
+  if {$net eq "NULL" || [dict exists $frozen [$net getName]] || [llength [$net getBTerms]]} continue
+  set slack [net_slack $net]
+  if {$head eq "" || $slack > $head_slack} {
+    set head $sibling
+    set head_slack $slack
+  }
+}
+if {$head eq ""} { utl::error FLW 948 "Policy ECO: no sibling whose scan input may be rewired" }
+set scan_in [[$head findITerm SI] getNet]
+[$head findITerm SI] disconnect
+touch $scan_in
+if {$head_slack < $::env(POLICY_MARGIN)} {
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] policy_buffer_scan]
+  lappend new_insts $buffer
+  set isolated [odb::dbNet_create $block policy_net_scan]
+  [$buffer findITerm A] connect $scan_in
+  [$buffer findITerm Y] connect $isolated
+  touch $isolated
+  set scan_in $isolated
+}
+[$first findITerm SI] connect $scan_in
+set previous $first
+foreach flop [lrange $new_flops 1 end] {
+  [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+  set previous $flop
+}
+[$head findITerm SI] connect [[$last findITerm QN] getNet]
+puts [format "Policy ECO: new flops enter the chain ahead of %s, whose scan input net has %.1f ps of slack" \
+        [$head getName] $head_slack]
+
+# Drivers of tight nets
+# The logic cell that drives a tight net which now feeds a new buffer takes
+# the fast flavor, whose layout is the same, to win back the buffer's load.
+# A driver whose paths have little hold slack keeps its flavor, since hold
+# buffers on scan paths are such drivers.
+set hold_margin 20
+set swapped {}
+foreach inst $new_insts {
+  if {![string match policy_buffer_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+    set master [[$driver getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL fast]} continue
+    set fast_master [$db findMaster $fast]
+    if {$fast_master eq "NULL"} continue
+    set hold [get_property [get_pins "[$driver getName]/[[$iterm getMTerm] getName]"] slack_min]
+    if {$hold ne "INF" && $hold < $hold_margin} {
+      puts [format "  kept %s %s, %.1f ps of hold slack" [$driver getName] $master $hold]
+      continue
+    }
+    $driver swapMaster $fast_master
+    lappend swapped "[$driver getName] $master -> $fast"
+  }
+}
+puts "Policy ECO: [llength $swapped] drivers of tight nets to the fast flavor"
+foreach item $swapped { puts "  swapped $item" }
+
+#-------------------------------------------------------------------------------
 # Placement
 #-------------------------------------------------------------------------------
 # Each new cell starts at the mean place of the drivers of its inputs and the
@@ -250,6 +333,18 @@ for {set pass 0} {$pass < 20} {incr pass} {
     }
     if {[dict exists $siblings [$inst getName]]} {
       foreach sibling [dict get $siblings [$inst getName]] { lappend points [center $sibling] }
+    }
+
+    # A buffer that keeps the new loads off a tight net stands at its driver.
+    if {[string match policy_buffer_* [$inst getName]]} {
+      set points {}
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { lappend points [center [$iterm getInst]] }
+      }
+      foreach bterm [[[$inst findITerm A] getNet] getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
     }
     if {![llength $points]} { set points [list $middle] }
     set sum_x 0
@@ -361,12 +456,11 @@ foreach item $fill {
 puts "Policy ECO: [llength $fill] fill cells, $restored kept, [expr {[llength $fill] - $restored}] replaced by $refilled"
 
 #-------------------------------------------------------------------------------
-# Clock, scan enable and chain
+# Clock and scan enable
 #-------------------------------------------------------------------------------
 # A new flop takes the clock leaf of its nearest sibling on the CONTROL
 # register's gate, and the scan enable of the nearest flop whose enable net
-# may be rewired. Both flops enter the chain just ahead of that sibling, so
-# the chain stays on the gate's branch.
+# may be rewired.
 proc nearest {inst candidates} {
   set best ""
   set best_distance 0
@@ -397,27 +491,6 @@ foreach flop $new_flops {
   [$flop findITerm SE] connect $enable
   touch $enable
 }
-
-set first  [lindex $new_flops 0]
-set last   [lindex $new_flops end]
-set heads {}
-foreach sibling [dict get $siblings [$first getName]] {
-  set net [[$sibling findITerm SI] getNet]
-  if {$net ne "NULL" && ![dict exists $frozen [$net getName]] && ![llength [$net getBTerms]]} { lappend heads $sibling }
-}
-if {![llength $heads]} { utl::error FLW 948 "Policy ECO: no sibling whose scan input may be rewired" }
-set head [nearest $first $heads]
-set scan_in [[$head findITerm SI] getNet]
-[$head findITerm SI] disconnect
-[$first findITerm SI] connect $scan_in
-touch $scan_in
-set previous $first
-foreach flop [lrange $new_flops 1 end] {
-  [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
-  set previous $flop
-}
-[$head findITerm SI] connect [[$last findITerm QN] getNet]
-puts "Policy ECO: new flops enter the chain ahead of [$head getName]"
 
 #-------------------------------------------------------------------------------
 # Scan chain list

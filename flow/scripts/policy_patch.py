@@ -345,14 +345,18 @@ class Design:
 # Patch
 #-------------------------------------------------------------------------------
 INVERTER = "INVx1_ASAP7_75t_L"
+BUFFER   = "BUFx2_ASAP7_75t_L"
 
 
 class Patch:
-    def __init__(self, synth, layout, flops, avoid):
+    def __init__(self, synth, layout, flops, avoid, slack, margin):
         self.synth     = synth
         self.layout    = layout
         self.flops     = flops
         self.avoid     = avoid
+        self.slack     = slack
+        self.margin    = margin
+        self.buffered  = {}
         self.edits     = []
         self.mapped    = {}
         self.cells     = []
@@ -364,8 +368,8 @@ class Patch:
             if net not in avoid and RARE <= bin(value).count("1") <= WIDTH - RARE:
                 self.reused.setdefault(value, []).append(net)
 
-    # A layout net with the same pattern, the one driven by logic rather than
-    # by a buffer where there is a choice.
+    # A layout net with the same pattern: one with slack to spare before one
+    # without, then the one driven by logic rather than by a buffer.
     def match(self, value):
         candidates = self.reused.get(value, [])
         if not candidates:
@@ -373,8 +377,11 @@ class Patch:
         def rank(net):
             kind, _ = self.layout.driver[net]
             master = "" if kind == "port" else self.layout.netlist.instances[kind][0]
-            return (master.startswith(("BUF", "HB")), net)
+            return (not self.spare(net), master.startswith(("BUF", "HB")), net)
         return sorted(candidates, key=rank)[0]
+
+    def spare(self, net):
+        return self.slack.get(net, float("inf")) >= self.margin
 
     def resolve(self, net):
         """How a net of the synthesis reaches the layout: a layout net, a new flop or a copied gate."""
@@ -416,6 +423,8 @@ class Patch:
         for item in items:
             if isinstance(item, tuple) and item[0] == "layout":
                 leaves.add(item[1])
+                if not self.spare(item[1]) and item[1] not in self.buffered:
+                    counted.add(("buffer", item[1]))
             else:
                 stack.append(item[1] if isinstance(item, tuple) else item)
         while stack:
@@ -429,6 +438,8 @@ class Patch:
                 return float("inf"), leaves
             if how[0] == "layout":
                 leaves.add(how[1])
+                if not self.spare(how[1]) and how[1] not in self.buffered:
+                    counted.add(("buffer", how[1]))
             if how[0] != "copy" or how[1] in counted:
                 continue
             counted.add(how[1])
@@ -443,7 +454,24 @@ class Patch:
         return self.layout.value(net) if kind == "layout" else self.synth.value(net)
 
     def source(self, item):
-        return item if item[0] == "layout" else self.copy(item[1])
+        return self.isolated(item) if item[0] == "layout" else self.copy(item[1])
+
+    # A layout net with less slack than the margin feeds the new gates through
+    # a buffer of its own, placed at its driver, so that it takes one small
+    # load more rather than the gates and their wire.
+    def isolated(self, source):
+        net = source[1]
+        if self.spare(net):
+            return source
+        if net not in self.buffered:
+            name = f"policy_buffer_{len(self.buffered) + 1}"
+            self.cells.append((name, BUFFER))
+            self.edits.append(("cell", name, BUFFER))
+            output = self.new_net()
+            self.edits.append(("pin", name, "Y", output))
+            self.edits.append(("pin", name, "A", source))
+            self.buffered[net] = output
+        return self.buffered[net]
 
     def new_net(self):
         self.nets += 1
@@ -465,8 +493,8 @@ class Patch:
         if how[0] == "blocked":
             fail(f"{how[1]} has only nets with frozen wires")
         if how[0] == "layout":
-            self.mapped[net] = how
-            return how
+            self.mapped[net] = self.isolated(how)
+            return self.mapped[net]
         if how[0] == "flop":
             self.mapped[net] = self.flop_output(how[1], how[2])
             return self.mapped[net]
@@ -668,7 +696,10 @@ def rectify(patch, endpoint, layout_net, wanted, pairs):
                 found = sources(patch, needed, target_care, downstream_nets, pairs)
                 if found is None:
                     continue
-                option = (found[0] + extra, instance, pin, join, found[1])
+                # A pin on a net without slack to spare takes the new logic
+                # into a tight path, so it comes last.
+                penalty = 0 if patch.spare(layout.inputs[(instance, pin)]) else 10
+                option = (found[0] + extra + penalty, instance, pin, join, found[1])
                 if best is None or option[0] < best[0]:
                     best = option
     return best
@@ -745,6 +776,30 @@ def patched(netlist, patch):
     return result
 
 
+# Slack file
+# A net may have several drivers' lines, and keeps its worst. A line that
+# does not read as a name and a number stops the patch.
+def read_slack(path):
+    slack = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                fail(f"{path}:{number}: expected a net and its slack, found '{line.strip()}'")
+            try:
+                value = float("inf") if fields[1] in ("INF", "inf") else float(fields[1])
+            except ValueError:
+                fail(f"{path}:{number}: slack '{fields[1]}' is no number")
+            name = fields[0].replace("\\", "")
+            slack[name] = min(value, slack.get(name, float("inf")))
+    if not slack:
+        fail(f"{path} holds no slack")
+    print(f"Slack: {len(slack)} nets, {sum(value < float('inf') for value in slack.values())} of them timed")
+    return slack
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copies the changed cones of a synthesis into a layout netlist as edits.")
     parser.add_argument("--layout", required=True, help="Verilog of the routed database")
@@ -754,6 +809,9 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[], metavar="ENDPOINT",
                         help="endpoints that the layout changed on purpose, such as 'port scan_out*'")
     parser.add_argument("--avoid", help="file of layout nets whose wires must stay, one a line")
+    parser.add_argument("--slack", help="file of layout nets and their setup slack in ps, one a line")
+    parser.add_argument("--margin", type=float, default=100.0,
+                        help="slack in ps below which a layout net is not loaded directly")
     parser.add_argument("--out", required=True, help="patch file to write")
     options = parser.parse_args()
 
@@ -815,7 +873,8 @@ def main():
     if options.avoid:
         with open(options.avoid) as handle:
             avoid = {line.strip().replace("\\", "") for line in handle if line.strip()}
-    patch = Patch(synth, layout, new_flops, avoid)
+    slack = read_slack(options.slack) if options.slack else {}
+    patch = Patch(synth, layout, new_flops, avoid, slack, options.margin)
     for instance in new_flops:
         master, pins = synth_netlist.instances[instance]
         siblings = sorted(other for other, (_, other_pins) in synth_netlist.instances.items()
@@ -885,7 +944,8 @@ def main():
     with open(options.out, "w") as handle:
         handle.write("# Edits of the policy ECO, written by policy_patch.py\n")
         handle.write("\n".join(patch.text()) + "\n")
-    print(f"Copied {len(patch.cells)} gates and {len(new_flops)} flops, {patch.nets} new nets")
+    print(f"Added {len(patch.cells)} gates and {len(new_flops)} flops, {patch.nets} new nets, "
+          f"{len(patch.buffered)} buffers on nets with less than {options.margin:g} ps of slack")
     by_master = {}
     for _, master in patch.cells:
         by_master[master] = by_master.get(master, 0) + 1

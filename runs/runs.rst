@@ -40,6 +40,12 @@ R21    e7d7942      engine    sign-off             -59.3     -2,219.0    -3.8   
 R22    0f57f7c+     top       global route         -101.0    -1,794.3    4.5         0         --       --
 R23    ceb2522      engine    sign-off (ECO)       -33.5     -659.9      3.0         --        pass     3,949 um2
 R24    a156fd6      top       sign-off             -73.3     -904.2      -4.2        0         pass     --
+R25    756158b      top       grid analysis        --        --          --          --        --       --
+R26    d028272      top       global route         -33.1     -260.8      -2.2        0         --       --
+R27    2cdd38e+     engine    global route         5.1       --          10.0        >1,000    --       3,840 um2
+R29    f6157d2      engine    detailed route       -15.9     -15.9       3.3         0         6        3,829 um2
+R30    2cdd38e+     engine    global route         5.1       --          10.0        2,464     --       3,709 um2
+R31    2cdd38e+     engine    global route         5.1       --          10.0        0         --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -59,7 +65,9 @@ at the end of its fourteenth round. R21's and R23's figures are those of
 ``signoff`` (slack at SS and FF with its own extraction; DRC is its check).
 R22 ran on the finished engine's views before its ECO, with the tree's repair
 settings of commit ceb2522. R24's figures are those of ``signoff`` on the
-engine of R23, and its overflow that of its global route.
+engine of R23, and its overflow that of its global route. R25 ran no flow
+stage. It analysed the static drop of R24's database with the top grid built
+again by the grid script of commit 756158b.
 
 * R01_engine_place.rst: first placement, action output path at 6 ps.
 * R02_engine_place.rst: stored parity row selected at edge 15.
@@ -85,3 +93,19 @@ engine of R23, and its overflow that of its global route.
 * R22_top_route.rst: top on the finished engine's views; core reset copy for the key input.
 * R23_engine_eco.rst: threshold-voltage ECO on the routed engine; a buffering ECO did not route in time.
 * R24_top_route.rst: top balanced against its boundary registers; LVS shorts along the engines' edge strips.
+* R25_top_ir.rst: VSS offset from bump sites beside the M8 crossings; bump sites over the crossings and a top grid for 2%.
+* R26_top_grt.rst: gather gates in groups, flow SDC limits and register group roots, judged at global routing, on the views of R23's engine.
+* R27_engine_floorplan_f1.rst: engine at its outline goal with the free area in the north-east corner; global route did not converge.
+* R29_engine_floorplan_f2.rst: engine at its outline goal with the free area in the middle of the east side; global route without overflow once the clock nets lost their non-default rule.
+* R30_engine_floorplan_f3.rst: as R29 with a lower placement density; worse overflow.
+* R31_engine_clock_rework.rst: tree, fanout and SRAM taps on R23's floorplan; the clock nets' non-default rule as the cause of single-bin overflow.
+
+R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
+slack is that after the tree on placement parasitics. R27's overflow did not
+converge in 60 rounds, and R30's is that after 15 rounds, both with the
+tree's non-default rule; R31's overflow is that without the rule (671 with
+it). R29's slack and overflow are those of the global route without the
+rule, after the repair of that step, its DRC count the router's after 64
+rounds, and its cell area includes the taps.
+R26's figures are those of its trial T2 at global routing on the views of
+R23's engine, read one corner a session with the functional SDC.

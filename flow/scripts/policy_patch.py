@@ -757,8 +757,26 @@ def patched(netlist, patch):
     result.alias     = dict(netlist.alias)
     result.instances = {name: (master, {pin: list(bits) for pin, bits in pins.items()})
                         for name, (master, pins) in netlist.instances.items()}
+    renamed = {}
     def net_of(source):
-        return f"policy:{source[1]}" if source[0] == "new" else source[1]
+        if source[0] == "new":
+            return f"policy:{source[1]}"
+        return renamed.get(source[1], source[1])
+
+    # A port that names its own net leaves that net to its drivers and loads
+    # under another name, or they would follow the port to its new net.
+    def release(port):
+        old = result.net(port)
+        if old != port:
+            return
+        renamed[port] = f"policy_old:{port}"
+        for _, pins in result.instances.values():
+            for pin, bits in pins.items():
+                pins[pin] = [renamed[port] if bit == port else bit for bit in bits]
+        for target, source in list(result.alias.items()):
+            if source == port:
+                result.alias[target] = renamed[port]
+
     for edit in patch.edits:
         if edit[0] == "cell":
             result.instances[edit[1]] = (edit[2], {})
@@ -769,6 +787,7 @@ def patched(netlist, patch):
             result.instances[edit[1]][1]["CLK"] = list(result.instances[sibling][1]["CLK"])
         elif edit[0] in ("pin", "move"):
             if edit[1] == "port":
+                release(edit[2])
                 result.alias[edit[2]] = net_of(edit[3])
                 result.alias.pop(net_of(edit[3]), None)
                 continue

@@ -168,15 +168,17 @@ flat-timing:
 clock-skew: flat-timing
 	$(PYTHON) scripts/clock_skew.py --out build/flat --reuse
 
-own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-power clock-skew
+own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-power clock-skew \
+            policy-changes scan-engine-policy
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 # Both levels to GDS, then the engine's whole run ahead of the top's, since
-# the top's levels check reads the engine's verdict. Every step runs, and the
-# target fails when any of them failed.
-.PHONY: signoff signoff-engine signoff-top
+# the top's levels check reads the engine's verdict. The policy revision of
+# each level follows its base. Every step runs, and the target fails when any
+# of them failed.
+.PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
 signoff-engine: engine-place engine-eco
 	$(SIGNOFF) run signoff/cls_engine.toml -j $(JOBS) --record
@@ -194,9 +196,18 @@ bumps-check: top-final
 signoff-top: top-place top-final bumps-check
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record
 
+# Policy revision
+signoff-engine-eco: engine-policy
+	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --record
+
+signoff-top-eco: top-policy
+	$(SIGNOFF) run signoff/cls_top_eco.toml -j $(JOBS) --record
+
 signoff: engine-place engine-views top-place top-final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

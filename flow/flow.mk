@@ -236,6 +236,10 @@ POLICY_FROZEN_LAYERS = M5 V5 M6
 # a buffer, so that the policy logic does not slow the base's tight paths.
 POLICY_MARGIN = 100
 
+# The ECO has no hold repair of its own. A new scan connection with less hold
+# slack (ps) than the flow's margin gets buffers in front of its pin.
+POLICY_HOLD_MARGIN = 10
+
 # Each round of the ECO's detailed route stops after a number of iterations,
 # and releases the held nets in its violations for the next round.
 POLICY_ROUTE_ROUNDS     = 3
@@ -250,7 +254,7 @@ ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.
 ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/engine_clock.tcl
 
 $(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
-  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN)))
+  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN) $(POLICY_HOLD_MARGIN)))
 $(eval $(call stage_key,cls_engine,policy_views,$(ENGINE_POLICY_VIEW_FILES),Views,slow fast typ))
 
 $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/policy_synth.done
@@ -266,7 +270,7 @@ $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_eco.tcl \
 	    RUN_LOG_NAME_STEM=policy ECO_SOURCE=$(ENGINE_ECO) POLICY_PATCH=$(ENGINE_POLICY)/policy_patch.txt \
 	    POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt POLICY_CHAINS=$(ENGINE_RESULT)/scan_chains.txt \
-	    POLICY_MARGIN=$(POLICY_MARGIN)) run && \
+	    POLICY_MARGIN=$(POLICY_MARGIN) POLICY_HOLD_MARGIN=$(POLICY_HOLD_MARGIN)) run && \
 	  rm -f $(ENGINE_POLICY)/policy_release.txt && \
 	  for round in $$(seq $(POLICY_ROUTE_ROUNDS)); do \
 	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_route.tcl \

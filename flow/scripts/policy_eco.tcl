@@ -356,6 +356,91 @@ for {set pass 0} {$pass < 20} {incr pass} {
     dict set position [$inst getName] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
   }
 }
+# Clock and scan enable
+# A new flop takes the clock leaf of the sibling on the CONTROL register's
+# gate nearest its mean place, and the scan enable of the nearest flop, each
+# on a net whose wires may change.
+proc nearest {point candidates} {
+  set best ""
+  set best_distance 0
+  foreach other $candidates {
+    set gap [distance $point [center $other]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $other
+      set best_distance $gap
+    }
+  }
+  return $best
+}
+
+set enables {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && ![dict exists $frozen [$net getName]]} { lappend enables $inst }
+}
+if {![llength $enables]} { utl::error FLW 949 "Policy ECO: no scan enable net may be rewired" }
+
+foreach flop $new_flops {
+  set point [dict get $position [$flop getName]]
+  set clocked {}
+  foreach sibling [dict get $siblings [$flop getName]] {
+    set net [[$sibling findITerm CLK] getNet]
+    if {$net ne "NULL" && ![dict exists $frozen [$net getName]]} { lappend clocked $sibling }
+  }
+  if {![llength $clocked]} {
+    utl::error FLW 954 "Policy ECO: every clock leaf of [$flop getName]'s siblings has frozen wires"
+  }
+  set clock [[[nearest $point $clocked] findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $clock
+  touch $clock
+  puts "Policy ECO: [$flop getName] on clock net [$clock getName]"
+
+  set enable [[[nearest $point $enables] findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  touch $enable
+}
+
+# Hold
+# A new flop's scan input, and that of the sibling after it, may hang on a
+# flop's output with no cell between. Where the hold slack at such a pin is
+# under the flow's margin, buffers go in front of it, at its place. The
+# changed nets have no parasitics yet, which reads hold early.
+proc hold_slack {inst pin} {
+  set slack [get_property [get_pins "[$inst getName]/$pin"] slack_min]
+  return [expr {$slack eq "INF" ? 1e9 : $slack}]
+}
+
+set hold_master [$db findMaster BUFx2_ASAP7_75t_L]
+set hold_count 0
+set hold_pins {}
+foreach flop $new_flops { lappend hold_pins [list $flop SI] [list $flop D] }
+lappend hold_pins [list $head SI]
+foreach item $hold_pins {
+  lassign $item inst pin
+  set slack [hold_slack $inst $pin]
+  set before $slack
+  set added 0
+  while {$slack < $::env(POLICY_HOLD_MARGIN) && $added < 4} {
+    set buffer [odb::dbInst_create $block $hold_master policy_hold_[incr hold_count]]
+    set net [odb::dbNet_create $block policy_net_hold_$hold_count]
+    set iterm [$inst findITerm $pin]
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    touch $net
+    lappend new_insts $buffer
+    set place [expr {[dict exists $position [$inst getName]] ? [dict get $position [$inst getName]] : [center $inst]}]
+    dict set position [$buffer getName] $place
+    incr added
+    set slack [hold_slack $inst $pin]
+  }
+  puts [format "Policy ECO: hold at %s/%s %.1f ps, %d buffers, then %.1f ps" [$inst getName] $pin $before $added $slack]
+  if {$slack < 0} { utl::error FLW 955 "Policy ECO: hold at [$inst getName]/$pin stays at $slack ps" }
+}
+
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
   set master [$inst getMaster]
@@ -456,43 +541,6 @@ foreach item $fill {
 puts "Policy ECO: [llength $fill] fill cells, $restored kept, [expr {[llength $fill] - $restored}] replaced by $refilled"
 
 #-------------------------------------------------------------------------------
-# Clock and scan enable
-#-------------------------------------------------------------------------------
-# A new flop takes the clock leaf of its nearest sibling on the CONTROL
-# register's gate, and the scan enable of the nearest flop whose enable net
-# may be rewired.
-proc nearest {inst candidates} {
-  set best ""
-  set best_distance 0
-  foreach other $candidates {
-    set gap [distance [center $inst] [center $other]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $other
-      set best_distance $gap
-    }
-  }
-  return $best
-}
-
-foreach flop $new_flops {
-  set sibling [nearest $flop [dict get $siblings [$flop getName]]]
-  set clock [[$sibling findITerm CLK] getNet]
-  [$flop findITerm CLK] connect $clock
-  touch $clock
-  puts "Policy ECO: [$flop getName] on clock net [$clock getName]"
-
-  set enables {}
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $new_flops $inst] >= 0} continue
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL" && ![dict exists $frozen [$net getName]]} { lappend enables $inst }
-  }
-  set enable [[[nearest $flop $enables] findITerm SE] getNet]
-  [$flop findITerm SE] connect $enable
-  touch $enable
-}
-
-#-------------------------------------------------------------------------------
 # Scan chain list
 #-------------------------------------------------------------------------------
 # Each chain is traced from its scan input through buffers and inverters to
@@ -557,6 +605,9 @@ close $handle
 # and guides are destroyed here.
 global_connect
 
+dict for {name net} $::policy_touched {
+  if {![string match policy_net_* $name]} { check_free $net "the ECO" }
+}
 set changed [dict values $::policy_touched]
 foreach net $changed {
   foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }

@@ -56,6 +56,21 @@ layouts follow the table.
    * - ``scripts/check_floorplan.py``
      - placed engine of R27, whose flop tables crowd the north-east corner
      - ``FAIL  local cell density  worst 84.6% in the 10 um window at (76.0, 227.1) um, limit 75%``
+   * - ``scripts/eco_changes.py``
+     - floorplan database of the engine with 301 cells moved by one site, two resized, one removed and one added
+     - ``ECO CHANGES FAIL: 301 cells moved, at most 300``
+   * - ``scripts/eco_changes.py``
+     - the same with 3 cells moved and a moved-cell limit of 0
+     - ``ECO CHANGES FAIL: 3 cells moved, at most 0``
+   * - ``scripts/eco_changes.py``
+     - the same with one shape of the VSS grid removed
+     - ``ECO CHANGES FAIL: supply net VSS: 15842 shapes in the start, 15841 in the final, 1 differ``
+   * - ``flow/scripts/policy_patch.py``
+     - patch of the policy synthesis against the base synthesis, its last pin move dropped before its own check
+     - ``POLICY PATCH FAIL: 1 endpoints of the patched layout differ from the synthesis, first ['u_command.u_read_tier3.word[13]$_DFF_P_/D']``
+   * - ``flow/scripts/policy_patch.py``
+     - slack file with a line that holds a net name alone
+     - ``POLICY PATCH FAIL: bad_slack.txt:2: expected a net and its slack, found 'net_b'``
    * - ``tb/cls_engine_tb.sv``
      - bench copy that forces the enable of ``u_command.u_tier2.slice[3].u_slice_gate`` high
      - ``BENCH FAIL at 144.80 ns: table 4 index 17 word 3 after load order 3210: read b5b13871, written a1f057af``,

@@ -162,7 +162,7 @@ checks that they are installed.
 | Command | What it does |
 |---|---|
 | `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
-| `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, and the project's own checks |
+| `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, each followed by its policy revision, and the project's own checks |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
@@ -176,6 +176,11 @@ checks that they are installed.
 | `make function-engine-eco`, `make function-top-eco` | Bench, coverage and mutants of the policy revision by `signoff`, the engine's with its four policy faults |
 | `make eco-cells` | Cells of the policy change, from a synthesis of the base and the patched engine |
 | `make policy-cases`, `make policy-cases-check` | Regenerates `tests/policy/` from the reference model, or compares it with a fresh run |
+| `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, finished as flow variant `policy` with its GDS, and its views |
+| `make top-policy` | The base's routed top finished again as flow variant `policy` with the policy engine's views and GDS |
+| `make policy-changes` | Cells that the policy ECO moved, resized, added and removed, each by name, and the supply wires compared with the base; fails above 100 added or 300 moved cells |
+| `make scan-engine-policy` | Scan shift through every chain of the policy engine's final netlist |
+| `make signoff-engine-eco`, `make signoff-top-eco` | `signoff` on each level of the policy revision, which `make signoff` runs after the base's |
 
 Stages rerun only when the content of their inputs changes. `build/` may be a
 link to a cache folder.

@@ -357,6 +357,7 @@ class Patch:
         self.slack     = slack
         self.margin    = margin
         self.buffered  = {}
+        self.inverters = {}
         self.edits     = []
         self.mapped    = {}
         self.cells     = []
@@ -380,6 +381,19 @@ class Patch:
             return (not self.spare(net), master.startswith(("BUF", "HB")), net)
         return sorted(candidates, key=rank)[0]
 
+    # A register or port whose net has frozen wires is read from a free net
+    # of the same pattern, or else through an inverter from a free net of the
+    # complement, such as the output of the inverter that a register's QN
+    # drives.
+    def substitute(self, value, what):
+        found = self.match(value)
+        if found is not None:
+            return ("layout", found)
+        found = self.match(~value & MASK)
+        if found is not None:
+            return ("inverted", found)
+        return ("blocked", what)
+
     def spare(self, net):
         return self.slack.get(net, float("inf")) >= self.margin
 
@@ -394,8 +408,7 @@ class Patch:
         if kind == "port":
             layout_net = self.layout.netlist.net(pin)
             if layout_net in self.avoid:
-                found = self.match(self.synth.value(net))
-                return ("blocked", f"input port {pin}") if found is None else ("layout", found)
+                return self.substitute(self.synth.value(net), f"input port {pin}")
             return ("layout", layout_net)
         if self.synth.is_anchor(kind):
             if kind in self.layout.netlist.instances:
@@ -403,8 +416,7 @@ class Patch:
                 if layout_net is None:
                     fail(f"register {kind} of the layout has no net at {pin}")
                 if layout_net in self.avoid:
-                    found = self.match(self.synth.value(net))
-                    return ("blocked", f"{kind}/{pin}") if found is None else ("layout", found)
+                    return self.substitute(self.synth.value(net), f"{kind}/{pin}")
                 return ("layout", layout_net)
             if kind not in self.flops:
                 fail(f"{kind} is new but is not a changed register")
@@ -436,10 +448,12 @@ class Patch:
             how = self.resolve(current)
             if how[0] == "blocked":
                 return float("inf"), leaves
-            if how[0] == "layout":
+            if how[0] in ("layout", "inverted"):
                 leaves.add(how[1])
                 if not self.spare(how[1]) and how[1] not in self.buffered:
                     counted.add(("buffer", how[1]))
+            if how[0] == "inverted" and how[1] not in self.inverters:
+                counted.add(("inverter", how[1]))
             if how[0] != "copy" or how[1] in counted:
                 continue
             counted.add(how[1])
@@ -494,6 +508,11 @@ class Patch:
             fail(f"{how[1]} has only nets with frozen wires")
         if how[0] == "layout":
             self.mapped[net] = self.isolated(how)
+            return self.mapped[net]
+        if how[0] == "inverted":
+            if how[1] not in self.inverters:
+                self.inverters[how[1]] = self.invert(self.isolated(("layout", how[1])))
+            self.mapped[net] = self.inverters[how[1]]
             return self.mapped[net]
         if how[0] == "flop":
             self.mapped[net] = self.flop_output(how[1], how[2])

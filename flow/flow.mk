@@ -251,7 +251,7 @@ POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]
 ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.key $(SCRIPTS)/frozen_nets.py \
                            $(SCRIPTS)/policy_slack.tcl $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl \
                            $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py
-ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/engine_clock.tcl
+ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/policy_clock.tcl
 
 $(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
   $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN) $(POLICY_HOLD_MARGIN)))
@@ -291,7 +291,7 @@ $(ENGINE_BUILD)/policy_views.done: $(ENGINE_BUILD)/policy_views.key $(ENGINE_BUI
 	    ABSTRACT_SOURCE=6_final CORNERS=$(corner)) do-generate_abstract &&) \
 	  $(FLOW_PYTHON) $(SCRIPTS)/engine_abstract.py $(ENGINE_POLICY)/cls_engine.lef && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy CORNERS=slow \
-	    RUN_SCRIPT=$(SCRIPTS)/engine_clock.tcl RUN_LOG_NAME_STEM=engine_clock) run && \
+	    RUN_SCRIPT=$(SCRIPTS)/policy_clock.tcl RUN_LOG_NAME_STEM=policy_clock) run && \
 	  cp $(ENGINE_POLICY)/6_final.gds $(ENGINE_POLICY)/cls_engine.gds)
 	@touch $@
 

@@ -625,4 +625,7 @@ orfs_write_db $::env(RESULTS_DIR)/policy_placed.odb
 set handle [open $::env(RESULTS_DIR)/policy_nets.txt w]
 foreach net $changed { puts $handle [$net getName] }
 close $handle
+set handle [open $::env(RESULTS_DIR)/policy_cells.txt w]
+foreach inst $new_insts { puts $handle [$inst getName] }
+close $handle
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -237,8 +237,21 @@ class Netlist:
 SALT = "patch"
 
 
+# A pattern is uniform in its first quarter, and ones are rare or common in
+# the others. Decoders of many one-hot selects, such as a read-back
+# multiplexer, pick their default input only when every select is 0, which
+# uniform patterns almost never give.
+QUARTER = WIDTH // 4
+
+
 def pattern(key):
-    return random.Random(f"{SALT} {key}").getrandbits(WIDTH)
+    source = random.Random(f"{SALT} {key}")
+    words = [source.getrandbits(QUARTER) for _ in range(10)]
+    uniform = words[0]
+    sparse = words[1] & words[2] & words[3]
+    dense = words[4] | words[5] | words[6]
+    rare = words[5] & words[6] & words[7] & words[8] & words[9]
+    return uniform | (sparse << QUARTER) | (dense << 2 * QUARTER) | (rare << 3 * QUARTER)
 
 
 class Design:

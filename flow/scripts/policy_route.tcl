@@ -39,6 +39,68 @@ foreach name [concat [dict keys $routed] [dict keys $released]] {
   if {[$block findNet $name] eq "NULL"} { utl::error FLW 960 "Policy route: no net $name" }
 }
 
+# Nets over the new cells
+# A held wire or via on M1 over a new cell would short its pins or inner
+# shapes, and the router checks no held shape against a cell, so such nets
+# are released in the first round. The cells are taken 50 nm wider.
+if {$round == 1} {
+  set margin [expr {[$block getDbUnitsPerMicron] / 20}]
+  set boxes {}
+  foreach name [dict keys [read_names $::env(RESULTS_DIR)/policy_cells.txt]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 962 "Policy route: no cell $name" }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  if {![llength $boxes]} { utl::error FLW 963 "Policy route: no new cell listed" }
+  set crossing {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $routed $name] || [dict exists $released $name]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::new_dbWirePathItr]
+    $paths begin $wire
+    set path [odb::new_dbWirePath]
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      set item [odb::new_dbWirePathShape]
+      while {!$hit && [$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ne "M1"} continue
+        set box [$shape getBox]
+        foreach cell $boxes {
+          lassign $cell x1 y1 x2 y2
+          if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} { lappend crossing $name }
+  }
+  set handle [open $::env(RESULTS_DIR)/policy_release.txt a]
+  foreach name $crossing {
+    if {[dict exists $frozen $name]} {
+      utl::error FLW 964 "Policy route: net $name has M1 shapes over a new cell and frozen wires"
+    }
+    dict set released $name 1
+    puts $handle $name
+    puts "  release $name, over a new cell"
+  }
+  close $handle
+  puts "Policy route: [llength $crossing] held nets with M1 shapes over the new cells released"
+}
+
 # Released nets
 foreach name [dict keys $released] {
   set net [$block findNet $name]

@@ -470,6 +470,121 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Cells over frozen wires
+# A new cell with inner shapes on M2, as a scan flop has, would short a
+# frozen net's M2 wire or via over it, and that wire may not be rerouted. Such
+# a cell moves to the nearest free sites in its rows' reach that no frozen
+# shape on M1 or M2 covers.
+proc master_layers {master} {
+  set layers [dict create]
+  foreach box [$master getObstructions] { dict set layers [[$box getTechLayer] getName] 1 }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { dict set layers [[$box getTechLayer] getName] 1 }
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc overlaps {x1 y1 x2 y2 boxes} {
+  foreach box $boxes {
+    lassign $box a1 b1 a2 b2
+    if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} { return 1 }
+  }
+  return 0
+}
+
+set upper [lmap inst $new_insts { expr {"M2" in [master_layers [$inst getMaster]] ? $inst : [continue]} }]
+if {[llength $upper]} {
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set wx1 1e12
+  set wy1 1e12
+  set wx2 -1e12
+  set wy2 -1e12
+  foreach inst $upper {
+    set box [$inst getBBox]
+    set wx1 [expr {min($wx1, [$box xMin] - $reach)}]
+    set wy1 [expr {min($wy1, [$box yMin] - $reach)}]
+    set wx2 [expr {max($wx2, [$box xMax] + $reach)}]
+    set wy2 [expr {max($wy2, [$box yMax] + $reach)}]
+  }
+  set shapes {}
+  foreach name [dict keys $frozen] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set paths [odb::new_dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::new_dbWirePath]
+    while {[$paths getNextPath $path]} {
+      set item [odb::new_dbWirePathShape]
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        set box [$shape getBox]
+        if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] [list [list $wx1 $wy1 $wx2 $wy2]]]} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] [list [list $wx1 $wy1 $wx2 $wy2]]]} {
+      lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+  }
+  foreach inst $upper {
+    set box [$inst getBBox]
+    if {![overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax] $shapes]} continue
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[overlaps [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax] \
+             [list [list $wx1 $wy1 $wx2 $wy2]]]} {
+        lappend taken [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set other_box [$blockage getBBox]
+      lappend taken [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+    }
+    set candidates {}
+    foreach row $rows {
+      lassign $row rx1 ry1 rx2 ry2 orient site
+      if {$ry2 - $ry1 != $height} continue
+      set first [expr {$rx1 + max(0, ([$box xMin] - $reach - $rx1) / $site) * $site}]
+      for {set x $first} {$x + $width <= min($rx2, [$box xMax] + $reach)} {incr x $site} {
+        lappend candidates [list [expr {abs($x - [$box xMin]) + abs($ry1 - [$box yMin])}] $x $ry1 $orient]
+      }
+    }
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate gap x y orient
+      set x2 [expr {$x + $width}]
+      set y2 [expr {$y + $height}]
+      if {[overlaps $x $y $x2 $y2 $taken] || [overlaps $x $y $x2 $y2 $shapes]} continue
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      set placed 1
+      puts [format "Policy ECO: %s moved %.2f um off frozen wires" [$inst getName] \
+              [expr {double($gap) / [$block getDbUnitsPerMicron]}]]
+      break
+    }
+    if {!$placed} { utl::error FLW 956 "Policy ECO: no free place for [$inst getName] off frozen wires" }
+  }
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 set moved 0

@@ -40,20 +40,31 @@ foreach name [concat [dict keys $routed] [dict keys $released]] {
 }
 
 # Nets over the new cells
-# A held wire or via on M1 over a new cell would short its pins or inner
-# shapes, and the router checks no held shape against a cell, so such nets
-# are released in the first round. The cells are taken 50 nm wider.
+# A held wire or via over a new cell, on a layer of the cell's own shapes,
+# would short its pins or inner shapes, and the router checks no held shape
+# against a cell, so such nets are released in the first round. The scan
+# flops have inner shapes on M2 as well as M1. A shape beside a cell is left,
+# as the kit's cells keep their inner shapes half a spacing from their outline.
+proc master_layers {master} {
+  set layers [dict create]
+  foreach box [$master getObstructions] { dict set layers [[$box getTechLayer] getName] 1 }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { dict set layers [[$box getTechLayer] getName] 1 }
+    }
+  }
+  return [dict keys $layers]
+}
+
 if {$round == 1} {
-  set margin [expr {[$block getDbUnitsPerMicron] / 20}]
-  set boxes {}
+  set cells {}
   foreach name [dict keys [read_names $::env(RESULTS_DIR)/policy_cells.txt]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { utl::error FLW 962 "Policy route: no cell $name" }
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [master_layers [$inst getMaster]]]
   }
-  if {![llength $boxes]} { utl::error FLW 963 "Policy route: no new cell listed" }
+  if {![llength $cells]} { utl::error FLW 963 "Policy route: no new cell listed" }
   set crossing {}
   foreach net [$block getNets] {
     set name [$net getName]
@@ -71,18 +82,19 @@ if {$round == 1} {
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
-          set layer [[$via getBottomLayer] getName]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         } else {
-          set layer [[$shape getTechLayer] getName]
+          set layers [list [[$shape getTechLayer] getName]]
         }
-        if {$layer ne "M1"} continue
+        if {![string match {M[12]} [lindex $layers 0]]} continue
         set box [$shape getBox]
-        foreach cell $boxes {
-          lassign $cell x1 y1 x2 y2
-          if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
-            set hit 1
-            break
+        foreach cell $cells {
+          lassign $cell x1 y1 x2 y2 cell_layers
+          if {!([$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax])} continue
+          foreach layer $layers {
+            if {$layer in $cell_layers} { set hit 1 }
           }
+          if {$hit} break
         }
       }
     }
@@ -91,14 +103,14 @@ if {$round == 1} {
   set handle [open $::env(RESULTS_DIR)/policy_release.txt a]
   foreach name $crossing {
     if {[dict exists $frozen $name]} {
-      utl::error FLW 964 "Policy route: net $name has M1 shapes over a new cell and frozen wires"
+      utl::error FLW 964 "Policy route: net $name has shapes over a new cell and frozen wires"
     }
     dict set released $name 1
     puts $handle $name
     puts "  release $name, over a new cell"
   }
   close $handle
-  puts "Policy route: [llength $crossing] held nets with M1 shapes over the new cells released"
+  puts "Policy route: [llength $crossing] held nets with shapes over the new cells released"
 }
 
 # Released nets

@@ -8,7 +8,10 @@ Rxx Parity policy ECO on the routed engine
 
 The policy revision is built as a functional ECO on the finished engine of
 flow variant ``eco``, and is finished as flow variant ``policy``
-(``make engine-policy``). This record holds what has been run of it so far.
+(``make engine-policy``). The routed base came from the main build of commit
+f2e8d11, copied whole into a build folder of its own, where every stage key up
+to ``eco`` equalled the main build's. The runs below were made on 4 threads
+while the main build used 8.
 
 1 Flow
 ------
@@ -23,13 +26,17 @@ The stage runs the following steps in order.
    simulation of the base netlist and of the synthesis of the patched RTL,
    mends each at its cheapest pin, and checks the patched netlist against the
    synthesis on patterns of another seed. A base net with less than 100 ps of
-   setup slack feeds the new gates through a buffer of its own.
+   setup slack feeds the new gates through a buffer of its own, and a register
+   whose output net is frozen is read through an inverter from a free net of
+   the complement.
 4. ``policy_eco.tcl`` applies the edits, sweeps dead logic, puts the two new
-   flops on a scan chain and on the CONTROL register's clock leaf, buffers
-   new scan connections with less than 10 ps of hold slack, and legalises the
-   new cells with every other cell locked.
+   flops on a scan chain and on the CONTROL register's clock leaves, buffers
+   new scan connections with less than 10 ps of hold slack, legalises the new
+   cells with every other cell locked, and moves a new cell with inner M2
+   shapes off frozen wires.
 5. ``policy_route.tcl`` routes the changed nets alone on M2 to M4, with every
-   other net held, in up to three rounds.
+   other net held, in up to three rounds. Held nets with shapes over a new
+   cell, and held nets in a round's violations, are routed again with them.
 6. ``policy_splice.py`` puts the new wires into the placed database, which
    is then finished with its final report and GDS.
 
@@ -40,30 +47,74 @@ Before the routed base existed, steps 1 to 4 ran on the engine's clock-tree
 database, built from the main build's placement of commit bb1ffc4 with
 ``make engine-cts`` in a scratch folder. Placement-estimated parasitics stood
 in for the extracted ones, and the database had no wires, so no net was
-frozen and steps 5 and 6 did not run. The results are given in the following
-table.
+frozen and steps 5 and 6 did not run. The patch found 4 changed endpoints
+(two result ports and two read-back register inputs) and 2 new flops, and
+added 12 gates. The hold slack at the new scan and data inputs was 19.1 to
+35.8 ps with no parasitics on the changed nets. With the hold margin raised
+to 30 ps in a second rehearsal, three buffers went in front of the pins under
+it, and ``scripts/scan_shift.py`` on that database traced all 5,191 scan flops
+on the four chains and shifted through each without an error.
 
-==========================================  ===================================
-Figure                                      Rehearsal
-==========================================  ===================================
-Changed endpoints                           4 (two result ports, two read-back
-                                            register inputs) and 2 new flops
-Cells added by the patch                    12 gates and 2 flops, one of the
-                                            gates a buffer on a tight net
-Cells removed by the sweep                  1
-Nets to route                               29
-Scan chain 3                                1,297 to 1,299 flops
-Hold at the new scan and data inputs        19.1 to 35.8 ps, no buffer needed
-==========================================  ===================================
+3 Runs on the routed base
+-------------------------
 
-The hold figures are estimates with no parasitics on the changed nets. With
-the hold margin raised to 30 ps in a second rehearsal, three buffers went in
-front of the pins under it and the chain trace still passed.
-``scripts/scan_shift.py`` on that database traced all 5,191 scan flops on the
-four chains and shifted through each without an error.
+The stage ran four times on the routed base. Each of the first three stopped
+at, or was signed off with, a fault of the ECO's scripts, which the next run
+had mended. The runs are listed in the following table.
 
-3 Run on the routed base
-------------------------
+=====  =========  ===============================================================
+Run    Commit     Outcome
+=====  =========  ===============================================================
+1      35de160    The patch stopped. 7,555 signal nets of the base have wires on
+                  M5 to M6, among them the QN net of ``result_data[0]``, which
+                  the policy stage reads and which had no free net of the same
+                  pattern.
+2      9c36a0b    Finished in 1,248 s. Sign-off found 3 shorts in LVS between
+                  held nets and the inner M2 shapes of the new flops, and the
+                  next state of read-back bits ``word[12]`` and ``word[13]``
+                  differing from the synthesis.
+3      362496f    The route stopped, as a frozen net had M2 shapes over a new
+                  flop.
+4      87f3a3d    Finished in 1,502 s. Its figures follow.
+=====  =========  ===============================================================
 
-Not run yet. The routed base of variant ``eco`` is being rebuilt in the main
-build.
+The equivalence failure of run 2 came from the patch's patterns. The
+read-back multiplexer picks the CONTROL register only when every one of about
+30 one-hot word selects is 0, which uniform random patterns never give, so a
+mend of ``word[12]`` passed the patch's own check and was wrong. Run 4's
+patterns have sparse and dense quarters, and its mend of ``word[12]`` joins
+the old source with an OR gate.
+
+Run 4 changed the base as given in the following table, from ``make
+policy-changes``, which lists each cell by name.
+
+==============================  ==================================================
+Item                            Run 4
+==============================  ==================================================
+Cells added                     19 (17 gates and 2 flops), limit 100
+Cells removed                   0
+Cells resized                   1 (an inverter to SLVT, driver of a tight net)
+Cells moved                     0, limit 300
+Fill cells                      30 removed, 33 added
+Supply wires                    15,494 VDD and 15,842 VSS shapes, unchanged
+Gates of the patch              1 buffer on a net under 100 ps of slack, 3
+                                inverters from complement nets, 13 logic gates
+New flops                       moved 2.70 and 3.94 um off frozen M2 wires
+Nets routed                     36 changed, 3 held nets over new cells, 1 held
+                                net in a violation of round 1
+Route                           2 rounds, 527 s and 508 s of detailed routing,
+                                no violation left
+Scan chain 3                    1,297 to 1,299 flops
+==============================  ==================================================
+
+``make scan-engine-policy`` traced all 5,191 scan flops of the final netlist
+on the four chains and shifted through each without an error. The final
+report of the flow gave a worst setup slack of -24.79 ps and a TNS of
+-65.81 ps, against -24.79 ps and -65.73 ps for the base, on the flow's SDC.
+The three held nets released over new cells include the clock leaf
+``clknet_1_0__leaf_u_command.u_tier3.index_clk``, whose wires were routed
+again on M2 to M4.
+
+The policy views hold the same LEF as the base's. Their port-register clock
+latency, from ``policy_clock.tcl``, is 417.4 ps over 272 registers against
+the base's 417.3 ps over 270, the two new ones being the policy flops.

@@ -58,38 +58,43 @@ on the four chains and shifted through each without an error.
 3 Runs on the routed base
 -------------------------
 
-The stage ran four times on the routed base. Each of the first three stopped
+The stage ran five times on the routed base. Each of the first four stopped
 at, or was signed off with, a fault of the ECO's scripts, which the next run
 had mended. The runs are listed in the following table.
 
-=====  =========  ===============================================================
-Run    Commit     Outcome
-=====  =========  ===============================================================
-1      35de160    The patch stopped. 7,555 signal nets of the base have wires on
-                  M5 to M6, among them the QN net of ``result_data[0]``, which
-                  the policy stage reads and which had no free net of the same
-                  pattern.
-2      9c36a0b    Finished in 1,248 s. Sign-off found 3 shorts in LVS between
-                  held nets and the inner M2 shapes of the new flops, and the
-                  next state of read-back bits ``word[12]`` and ``word[13]``
-                  differing from the synthesis.
-3      362496f    The route stopped, as a frozen net had M2 shapes over a new
-                  flop.
-4      87f3a3d    Finished in 1,502 s. Its figures follow.
-=====  =========  ===============================================================
+=====  ===============  =========================================================
+Run    Commit           Outcome
+=====  ===============  =========================================================
+1      35de160          The patch stopped. 7,555 signal nets of the base have
+                        wires on M5 to M6, among them the QN net of
+                        ``result_data[0]``, which the policy stage reads and
+                        which had no free net of the same pattern.
+2      9c36a0b          Finished in 1,248 s. Sign-off found 3 shorts in LVS
+                        between held nets and the inner M2 shapes of the new
+                        flops, and the next state of read-back bits
+                        ``word[12]`` and ``word[13]`` differing from the
+                        synthesis.
+3      362496f          The route stopped, as a frozen net's via stood 13 nm
+                        beside a new gate, within the 50 nm that the check of
+                        held shapes then added around each cell.
+4      362496f, check   Stopped by hand in the route, once the held shapes over
+       without margin   the new cells were found checked on M1 only, while the
+                        scan flops have inner M2 shapes.
+5      87f3a3d          Finished in 1,502 s. Its figures follow.
+=====  ===============  =========================================================
 
 The equivalence failure of run 2 came from the patch's patterns. The
 read-back multiplexer picks the CONTROL register only when every one of about
 30 one-hot word selects is 0, which uniform random patterns never give, so a
-mend of ``word[12]`` passed the patch's own check and was wrong. Run 4's
+mend of ``word[12]`` passed the patch's own check and was wrong. Run 5's
 patterns have sparse and dense quarters, and its mend of ``word[12]`` joins
 the old source with an OR gate.
 
-Run 4 changed the base as given in the following table, from ``make
+Run 5 changed the base as given in the following table, from ``make
 policy-changes``, which lists each cell by name.
 
 ==============================  ==================================================
-Item                            Run 4
+Item                            Run 5
 ==============================  ==================================================
 Cells added                     19 (17 gates and 2 flops), limit 100
 Cells removed                   0
@@ -111,7 +116,7 @@ Scan chain 3                    1,297 to 1,299 flops
 on the four chains and shifted through each without an error. The final
 report of the flow gave a worst setup slack of -24.79 ps and a TNS of
 -65.81 ps, against -24.79 ps and -65.73 ps for the base, on the flow's SDC.
-The three held nets released over new cells include the clock leaf
+The three held nets routed again over new cells include the clock leaf
 ``clknet_1_0__leaf_u_command.u_tier3.index_clk``, whose wires were routed
 again on M2 to M4.
 

@@ -121,9 +121,40 @@ foreach name [dict keys $released] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
+# Patches
+# The router's patches (RECT in a DEF path) are not shapes of the wire's
+# paths, so a held wire would lose them and the new routes would break
+# spacing to them unseen. They are read from a DEF of the copy and held too.
+set start [clock seconds]
+set def $::env(RESULTS_DIR)/policy_route_$round.def
+write_def $def
+set patches [dict create]
+set handle [open $def]
+set in_nets 0
+set name ""
+set layer ""
+while {[gets $handle line] >= 0} {
+  if {!$in_nets} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    continue
+  }
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> name]} continue
+  if {[regexp {(?:ROUTED|FIXED|COVER|NEW) (\S+)} $line -> layer]} {}
+  if {[regexp {\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> x y x1 y1 x2 y2]} {
+    dict lappend patches $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+}
+close $handle
+file delete $def
+set count 0
+dict for {key value} $patches { incr count [llength $value] }
+puts "Policy route: round $round, $count patches on [dict size $patches] nets ([expr {[clock seconds] - $start}] s)"
+
 # Held nets
 set start [clock seconds]
 set held 0
+set tech [[ord::get_db] getTech]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [dict exists $routed $name] || [dict exists $released $name]} continue
@@ -146,6 +177,13 @@ foreach net [$block getNets] {
         odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
     }
+  }
+  set key [string map {\\ ""} $name]
+  foreach patch [expr {[dict exists $patches $name] ? [dict get $patches $name] : \
+                       ([dict exists $patches $key] ? [dict get $patches $key] : {})}] {
+    lassign $patch layer x1 y1 x2 y2
+    odb::dbSBox_create $swire [$tech findLayer $layer] [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+      [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] NONE
   }
   odb::dbWire_destroy $wire
   foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }

@@ -123,3 +123,45 @@ again on M2 to M4.
 The policy views hold the same LEF as the base's. Their port-register clock
 latency, from ``policy_clock.tcl``, is 417.4 ps over 272 registers against
 the base's 417.3 ps over 270, the two new ones being the policy flops.
+
+4 Sign-off of run 5
+-------------------
+
+``signoff run signoff/cls_engine_eco.toml -j 4`` ran on run 5 into an output
+folder of its own, without ``--record``, and ended in ``SIGNOFF FAIL``. Its
+failing checks are given in the following table, with the base's sign-off of
+the same main build for comparison.
+
+===========  ================================================  ==================
+Check        Run 5                                             Base
+===========  ================================================  ==================
+slack        setup -24.8 ps at SS (11 endpoints, from           the same paths and
+             ``u_da_lo`` to ``error_held``), hold -10.2,        figures, open on
+             -16.2 and -23.2 ps at SS, TT and FF (a scan        the pending list
+             path in the protocol flop table)
+clocks       port skew 62.1 ps at SS (8 of 280 port            62.1 ps, 8 of 278,
+             registers), clock-pin slew 60.6 ps at TT           and the same slew
+routing      12 violations between new nets and held nets       pass
+             (corner spacing on M2 and M3, end of line on M4)
+drc          M3.S.6 and M4.S.2, 2 each, at the same places      pass
+equiv        45 of 5,191 registers undecided, among them the    pass
+             result register
+record       no row of ``cls_engine_eco`` in the run table      --
+===========  ================================================  ==================
+
+Placement, grid, LVS, frozen, goals (19 cells added, 0 moved), bench,
+mutants, coverage, the four policy faults, gate simulation, power and static
+drop passed. The timing and clock failures are the base's own and are not
+moved by the ECO. The record check fails because the run was made without
+``--record``.
+
+The routing and DRC violations lie beside the router's patches of held nets,
+which the held copy of run 5 had dropped (section 3). ``policy_route.tcl`` of
+commit 10a5852 holds them as well. Run 6 of that commit, in a second build
+folder, found 52,402 patches on 17,748 held nets, and its first round left 8
+violations against them, whose held nets it released for the second round.
+
+The undecided registers were also undecided in run 2, where equivalence took
+267 s, and took 851 s here. The configuration now gives the sign-off a
+patience of 4. An equivalence run with it (``--only equiv``) had not ended
+when this record was written.

@@ -4,10 +4,6 @@
 include = "signoff/cls_engine.limits.toml"
 design  = "designs/cls_engine_eco.json"
 
-# The synthesis of the patched RTL maps the result registers' cones anew, and
-# equivalence left 45 of them undecided within its default time.
-patience = 4
-
 # The policy revision is a functional ECO on the finished engine of the
 # closure ECO, made as flow variant policy. files.synth is the synthesis of
 # the patched RTL, which equivalence compares with the final netlist.

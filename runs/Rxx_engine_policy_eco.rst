@@ -162,9 +162,9 @@ folder, found 52,402 patches on 17,748 held nets, and its first round left 8
 violations against them, whose held nets it released for the second round.
 
 The undecided registers were also undecided in run 2, where equivalence took
-267 s, and took 851 s here. A second equivalence run with a patience of 4 in
-a copy of the configuration (``--only equiv``) left the same 45 registers
-undecided after 840 s, so the time-out is not their cause, and the patience
+267 s, and took 851 s here. A second equivalence run (``--only equiv``) with the
+patience of 4 that commit 71c5ddd gave the configuration left the same 45
+registers undecided after 840 s, so the time-out is not their cause, and the patience
 was not kept. The patch's own simulation, with sparse and dense patterns,
 finds the next states of these registers unchanged, which is no proof. Their
 cause has not been found.

@@ -158,8 +158,13 @@ moved by the ECO. The record check fails because the run was made without
 The routing and DRC violations lie beside the router's patches of held nets,
 which the held copy of run 5 had dropped (section 3). ``policy_route.tcl`` of
 commit 10a5852 holds them as well. Run 6 of that commit, in a second build
-folder, found 52,402 patches on 17,748 held nets, and its first round left 8
-violations against them, whose held nets it released for the second round.
+folder, found 52,402 patches on 17,748 held nets. Its three rounds of
+detailed routing took 612, 446 and 395 s and left 8, 3 and 1 violations, and
+released 4 held nets between them. The last violation is a metal spacing
+between the new net ``policy_net_19`` and ``_12356_``, whose wires are frozen,
+so the stage stopped (FLW-0961) and run 6 was not signed off. More rounds or
+iterations for that net, or a place for its gates away from the frozen wire,
+were not tried.
 
 The undecided registers were also undecided in run 2, where equivalence took
 267 s, and took 851 s here. A second equivalence run (``--only equiv``) with the

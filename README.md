@@ -131,7 +131,10 @@ The logic lies between the engine's result register and its result port, off
 the action output path, and replaces only the opcode of a result with a parity
 error (Design Specification, sections 3.6 and 11). The top does not change. The
 revision is to be built as a functional ECO on the finished engine, as flow
-variant `policy`; that physical ECO has not been run.
+variant `policy` (`make engine-policy`). That ECO has run on the routed base
+and is not signed off yet: routing and DRC fail beside the held nets' router
+patches, and equivalence leaves 45 registers undecided (run record "Parity
+policy ECO on the routed engine", sections 3 and 4).
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own

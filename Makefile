@@ -63,7 +63,8 @@ early-top: top-synth
 ECO_SRC   = build/eco/src
 ECO_PATCH = eco/policy.patch
 
-.PHONY: eco-src eco-patch eco-check policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells
+.PHONY: eco-src eco-patch eco-check policy-cases policy-cases-check function-engine-eco function-top-eco eco-cells \
+        policy-changes scan-engine-policy
 
 eco-src:
 	rm -rf $(ECO_SRC)
@@ -105,6 +106,15 @@ eco-cells: eco-src
 	  yosys -q -l build/eco/cells/policy.log -c eco/policy_cells.tcl
 	$(PYTHON) eco/policy_cells.py build/eco/cells/base.json build/eco/cells/policy.json
 
+# Cells that the policy ECO moved, resized, added and removed against the
+# routed base, each listed; the target fails above the specification's limits.
+POLICY_START ?= $(ENGINE_ECO)/6_final.odb
+POLICY_FINAL ?= $(ENGINE_POLICY)/6_final.odb
+
+policy-changes:
+	openroad -no_init -no_splash -threads 1 -exit -python scripts/eco_changes.py \
+	  --start $(POLICY_START) --final $(POLICY_FINAL)
+
 function-engine-eco: eco-src
 	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage,faults --out build/signoff/cls_engine_eco.function
 
@@ -122,6 +132,10 @@ reset-check:
 scan-engine:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_engine \
 	  --engine $(ENGINE_ECO)/6_final.v $(ENGINE_RESULT)/scan_chains.txt
+
+scan-engine-policy:
+	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_engine_policy \
+	  --engine $(ENGINE_POLICY)/6_final.v $(ENGINE_POLICY)/scan_chains.txt
 
 scan-top:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_top \
@@ -160,15 +174,17 @@ flat-timing:
 clock-skew: flat-timing
 	$(PYTHON) scripts/clock_skew.py --out build/flat --reuse
 
-own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-power clock-skew
+own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-power clock-skew \
+            policy-changes scan-engine-policy
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
 # Both levels to GDS, then the engine's whole run ahead of the top's, since
-# the top's levels check reads the engine's verdict. Every step runs, and the
-# target fails when any of them failed.
-.PHONY: signoff signoff-engine signoff-top
+# the top's levels check reads the engine's verdict. The policy revision of
+# each level follows its base. Every step runs, and the target fails when any
+# of them failed.
+.PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
 signoff-engine: engine-place engine-eco
 	$(SIGNOFF) run signoff/cls_engine.toml -j $(JOBS) --record
@@ -186,9 +202,18 @@ bumps-check: top-final
 signoff-top: top-place top-final bumps-check
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record
 
+# Policy revision
+signoff-engine-eco: engine-policy
+	$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --record
+
+signoff-top-eco: top-policy
+	$(SIGNOFF) run signoff/cls_top_eco.toml -j $(JOBS) --record
+
 signoff: engine-place engine-views top-place top-final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-engine || status=1; \
+	$(MAKE) --no-print-directory signoff-engine-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

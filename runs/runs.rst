@@ -43,6 +43,7 @@ R24    a156fd6      top       sign-off             -73.3     -904.2      -4.2   
 R25    756158b      top       grid analysis        --        --          --          --        --       --
 R26    d028272      top       global route         -33.1     -260.8      -2.2        0         --       --
 R27    2cdd38e+     engine    global route         5.1       --          10.0        >1,000    --       3,840 um2
+R28    87f3a3d      engine    policy ECO sign-off  -24.8     -65.8       -23.2       --        12       --
 R29    f6157d2      engine    detailed route       -15.9     -15.9       3.3         0         6        3,829 um2
 R30    2cdd38e+     engine    global route         5.1       --          10.0        2,464     --       3,709 um2
 R31    2cdd38e+     engine    global route         5.1       --          10.0        0         --       --
@@ -99,6 +100,7 @@ again by the grid script of commit 756158b.
 * R25_top_ir.rst: VSS offset from bump sites beside the M8 crossings; bump sites over the crossings and a top grid for 2%.
 * R26_top_grt.rst: gather gates in groups, flow SDC limits and register group roots, judged at global routing, on the views of R23's engine.
 * R27_engine_floorplan_f1.rst: engine at its outline goal with the free area in the north-east corner; global route did not converge.
+* R28_engine_policy_eco.rst: the parity policy as a functional ECO on R32's routed engine; 19 cells added, 0 moved, 12 router violations beside held nets at sign-off.
 * R29_engine_floorplan_f2.rst: engine at its outline goal with the free area in the middle of the east side; global route without overflow once the clock nets lost their non-default rule.
 * R30_engine_floorplan_f3.rst: as R29 with a lower placement density; worse overflow.
 * R31_engine_clock_rework.rst: tree, fanout and SRAM taps on R23's floorplan; the clock nets' non-default rule as the cause of single-bin overflow.
@@ -119,3 +121,5 @@ R32's figures are those of sign-off on the ECO variant (setup at SS, hold at
 FF in both modes, TNS as sign-off sums it). R33's slack is read on the
 placed engine's views, which have ideal clocks, and is an estimate.
 R34's figures are R32's global route, which both of its trials started from.
+R28 ran after R32, on its routed engine; its TNS is the flow's final report
+and its DRC count the sign-off routing check's.

@@ -1,9 +1,9 @@
 ..
    ---------------------------------------------------------------------------
-   Rxx_engine_policy_eco.rst  Parity policy ECO on the routed engine
+   R28_engine_policy_eco.rst  Parity policy ECO on the routed engine
    ---------------------------------------------------------------------------
 
-Rxx Parity policy ECO on the routed engine
+R28 Parity policy ECO on the routed engine
 ==========================================
 
 The policy revision is built as a functional ECO on the finished engine of

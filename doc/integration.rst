@@ -227,16 +227,16 @@ present grid and sites has not been analysed.
 Level        Limit   Grid and feed                          Drop        Run
 ===========  ======  =====================================  ==========  ===========
 cls_engine   1%      Engine grid, from its M6 pins          0.46%       R23
+cls_engine   1%      Engine grid at its outline             0.79%       R32
 cls_top      2%      R24's grid and bump sites, VDD         5.7%        R24
 cls_top      2%      R24's grid and bump sites, VSS         10.6%       R24
 cls_top      2%      R25's grid and sites on R24, VDD       1.62%       R25
 cls_top      2%      R25's grid and sites on R24, VSS       1.71%       R25
 ===========  ======  =====================================  ==========  ===========
 
-The sign-off figures of the released top come from the release run.
-
-**Placeholder, release run.** *The released top's static drop is __% on VDD
-and __% on VSS, and the released engine's __% (run __).*
+The release run has not been made, and no top at the engine's outline has
+been signed off, so the top's drop on its present grid and bump sites is not
+measured.
 
 7 Hand-Off Views
 ================
@@ -369,12 +369,15 @@ scan enable excepted. The top's clock tree balances its trunk to the engines
 against the mean, not against the middle of the views' clock-tree paths,
 which the gated tables set. The top of R24 was balanced on 369.8 ps, read on
 the engine of R23, whose outline the committed flow no longer builds. The
-figures of the released engines come from the release run.
+The engines at their outline give the following figures at the slow
+corner. The release run has not been made.
 
-**Placeholder, release run.** *The port registers of the base engine lie
-__ ps behind core_clk on average and __ ps at the latest at the slow corner,
-over __ registers, and those of the policy engine __ ps and __ ps over __
-registers (run __).*
+=========================  ==========  ==========  ==========  ======
+Engine                     Registers   Mean        Latest      Run
+=========================  ==========  ==========  ==========  ======
+Base, flow variant eco     270         417.3 ps    454.2 ps    R32
+Policy, flow variant       272         417.4 ps    --          R28
+=========================  ==========  ==========  ==========  ======
 
 9.2 Port Timing
 ---------------
@@ -401,13 +404,10 @@ the SRAMs by 10%. In the policy revision the output budget of
 ``result_data`` bits 32 and 31 holds the policy stage as well as the
 register's clock-to-output and the wire.
 
-The setup, hold and clock-to-output figures of the engine's ports in the
-views come from the release run.
-
-**Placeholder, release run.** *At the slow corner the engine's input setup
-arcs reach __ ps and its clock-to-output arcs __ ps, ``result_data`` bits 32
-and 31 __ ps in the base and __ ps in the policy revision, and at the fast
-corner its input hold arcs reach __ ps (run __).*
+The setup, hold and clock-to-output arcs of the engine's ports stand in the
+Liberty views of the hand-off. Their operating values at the top are those of
+the top's own timing, and no figure of them is given here, since the release
+run has not been made.
 
 10 Not Checked
 ==============

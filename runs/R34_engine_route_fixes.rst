@@ -65,3 +65,11 @@ changes inside one incremental route, or be made on the routed database as
 an ECO that routes the changed nets alone, as the policy revision's ECO
 does. The port-register leaf must be read on routed or global-route
 parasitics, since placement parasitics put it within bounds.
+
+A third trial limited the moves up the tree, in the clock stage and before
+global routing, to nets whose driver lies within ``CLOCK_LEAF_REACH`` (35 um)
+of the moved cell. The clock stage made the same moves and reached the same
+figures (-1.13 ps setup, 2,082 hold buffers), since word 1's clock gate lies
+within that reach of the delay-chain buffer it was moved to, and the trial was
+stopped there. The lateness of word 1 at sign-off comes from the load of that
+net, not from the distance to its driver.

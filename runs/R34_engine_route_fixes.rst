@@ -71,5 +71,5 @@ global routing, to nets whose driver lies within ``CLOCK_LEAF_REACH`` (35 um)
 of the moved cell. The clock stage made the same moves and reached the same
 figures (-1.13 ps setup, 2,082 hold buffers), since word 1's clock gate lies
 within that reach of the delay-chain buffer it was moved to, and the trial was
-stopped there. The lateness of word 1 at sign-off comes from the load of that
-net, not from the distance to its driver.
+stopped there. The distance to the driver is therefore not what made word 1
+late at sign-off, and its cause was not traced further.

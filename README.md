@@ -18,49 +18,37 @@ strip with the key deal and, at its west end, the key input.
 
 ## Status
 
-The design is not signed off. The whole `signoff` runs of record are R23 for
-the engine and R24 for the top, described below. Since then the engine's flow
-has moved to its outline goal, and both levels' flows have changed, judged at
-placement, clock tree and global routing. `make` from a clean checkout
-therefore builds an engine and a top that no whole `signoff` run has read yet.
+The design is not signed off. The engine at its outline goal was built from
+a clean folder and read by a whole `signoff` run (R32, commits bb1ffc4 to
+9ad3999). It passes 24 checks, LVS, DRC, IR drop, slew, equivalence, the
+bench, mutants and coverage among them, and meets its outline goal at
+22,535 um2 of die with 50.6% of the core outside the macros. Detailed routing
+took 25 minutes on 8 threads and left no violation. Three misses remain:
 
-* The engine is built at its outline goal, 88.506 x 254.61 um (22,534 um2
-  against 22,540), with abutting tiers, 10.81 um channels and the free area
-  in the middle of the east side (R29). Two other floorplans at the goal did
-  not route globally (R27, R30). Much of their overflow came from the clock
-  tree's double-spacing rule, which made global routing read single gated
-  clock nets as 200 tracks. Without it the engine routes globally with no
-  overflow, with -15.9 ps of setup and +3.3 ps of hold after the repair
-  there (R29). Detailed routing on 8 threads then went from 18,065 to 19
-  violations in eight rounds and 51 minutes, where R20 took 5.7 hours, and six of those left
-  are structural, at the seams between the abutting tiers (engine_route_runtime).
-  The engine at the new outline has not been finished or signed off.
-* The engine's tree uses BUFx4f to BUFx8 with no BUFx24, resizes its delay
-  chains, splits far leaves and balances the port registers' branches, and
-  clocks each SRAM ahead of the registers that launch into it. A fanout limit
-  of 32 buffers `key_lane` (R29, R31).
-* The top's gather has one clock gate per 10-bit group and lane beside its
-  registers, the key, result and gather registers hang from balanced roots of
-  their own, and the flow SDC limits slew, capacitance and fanout (R26, on
-  the views of R23's engine).
-* The top's grid and bump sites were rebuilt for 2% of static drop. On R24's
-  database with the new grid the drop is 1.62% on VDD and 1.71% on VSS
-  (R25, an analysis of the project, not a sign-off figure). R24's offset of
-  VSS came from bump sites beside the VSS strap crossings.
-* The parity policy revision passes its bench, mutants and coverage on both
-  levels. Its physical ECO on the routed engine has not landed.
+* setup -24.8 ps at the slow corner on 11 SRAM-read paths into the pair
+  stage's error logic, after the threshold-voltage ECO took the extracted
+  engine from -88.6 ps;
+* hold -23.2 ps at the fast corner at one scan input, which the flow's hold
+  repair left unmended;
+* port-register skew 62.1 ps at the slow corner (the flags table's word 1),
+  and clock-pin slew 0.6 ps over its 60 ps bar at two pins.
 
-R23, the engine of record, passes 24 checks of its whole `signoff` run, DRC,
-LVS, IR drop and equivalence among them, and fails setup at the slow corner
-(-33.5 ps from the `key_lane` input), slew at 38 pins and the clocks check.
-R24, the top of record, passes 23 checks and fails setup (-73.3 ps, engine
-result valid to the east gather's clock gate), hold (-4.2 ps at FF), slew,
-the clocks check, IR drop (10.6% on VSS), LVS (two shorts where top wires ran
-along the engines' edge strips, which the top's floorplan now closes on M6)
-and levels. Flat timing across both levels (-76.6 ps setup, -17.7 ps hold at
-FF), the boundary skew check and the engine's idle power (37.7% of full load)
-fail too. The RTL is frozen (see RTL freeze). Each miss stands in
-`signoff/pending` with its figure and cause.
+TOP_STATUS
+
+The parity policy revision passes its bench, mutants and coverage on both
+levels. Its physical ECO on the routed engine of R32 adds 19 cells, 2 of
+them flops, moves none and keeps the pins, grid and clock tree, and it passes
+LVS, the frozen check, the scan shift and the bench. Its sign-off fails on 12
+router violations beside held nets of the base, their DRC markers, and 45
+registers that equivalence leaves undecided, besides the base's own misses
+(R28). The policy top has not been built.
+
+`make handoff` builds both revisions' hand-off and fails when their pins
+differ. It has not yet run to its end, since it needs the policy top.
+
+The whole `signoff` runs of the earlier outlines are R23 for the engine and
+R24 for the top. Each miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets
 
@@ -72,20 +60,20 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -33.5 ps at SS from the `key_lane` input (48 endpoints), hold met (+3.0 ps) | R23, commit ceb2522 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input | R32, commit 9ad3999 |
 | Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -73.3 ps at SS (engine result valid to the gather's clock gate, 68 endpoints), hold -4.2 ps at FF (3 endpoints); flat timing -76.6 ps setup and -17.7 ps hold | R24 with the engine of R23 |
-| Engine cells | 20,000 estimated | 17,862 synthesized, 22,293 finished | R21, R23 |
+| Engine cells | 20,000 estimated | 17,862 synthesized, 3,843 um2 of cells finished | R32 |
 | Top cells | 12,000 estimated | 8,279 placed, 13,555 finished (191,899 with the engines) | R24 |
-| Engine utilization | 52% outside macros at RTL freeze | 39.4% on the finished engine of record; the committed outline gives 52% at that cell area, and its engine is at 44.8% placed and 48.0% after the tree | R23; R29, commit f6157d2 |
+| Engine utilization | 52% outside macros at RTL freeze | 45.3% placed, 50.6% finished (`make floorplan-final`) | R32 |
 | SLVT share | at most 32% of cells | engine 1.6%, top 5.9%, design 1.9% (`make cell-share`) | R23, R24 |
 | Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R24 |
-| Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 69.9 ps, top 84.8 ps at SS; after the tree on placement parasitics: engine 72.9 ps at SS and 41.2 ps at FF; at global routing: top 25.9 ps at worst | R23, R24; R29; R26 |
-| Clock-pin slew | at most 60 ps at TT | engine 237.8 ps (89 pins), top 195.7 ps (27 pins) | R23, R24 |
-| Static IR drop | top 2%, engine 1% | engine passes `signoff` (0.46%); top 5.7% on VDD and 10.6% on VSS at sign-off, and 1.62% and 1.71% with the rebuilt grid and bump sites on the same database (own analysis, not a sign-off figure) | R23, R24; R25 |
-| Idle power | at most 15% of full load, standard cells | engine 37.7%, top 13.8%, design 29.5% (`make idle-power`) | R23, R24 |
+| Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 62.1 ps at SS (8 registers of the flags table's word 1); top 84.8 ps at SS | R32; R24 |
+| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 195.7 ps (27 pins) | R32; R24 |
+| Static IR drop | top 2%, engine 1% | engine passes `signoff`, 0.79% (R32); top 5.7% on VDD and 10.6% on VSS at sign-off, and 1.62% and 1.71% with the rebuilt grid and bump sites on the same database (own analysis, not a sign-off figure) | R32; R24; R25 |
+| Idle power | at most 15% of full load, standard cells | engine 24.5% (`scripts/idle_power.py`); top 13.8%, design 29.5% | R32; R24 with R23 |
 | Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 15.6 ps before to 2.8 ps after the top's at SS on average, single pairs up to 104.4 ps apart (`scripts/clock_skew.py`) | R24 with R23 |
 | Action output path reserve | 100 ps of setup slack at placement, for the parity policy | -2.7 ps at placement; +5.2 ps at SS on the finished engine; the policy revision puts its logic after the result register instead and needs no reserve | R08, commit 4375144; R23 |
-| Engine die area | at most 22,540 um2 (outline goal) | 24,964 um2 finished; 22,534 um2 in the committed flow, not yet finished | R23; R29 |
+| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2 finished, met | R32 |
 | Top die area | at most 261,600 um2 (outline goal) | 284,021 um2 finished; 260,900 um2 on the engine at its outline, not yet built | R24 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20, with the tier-2 slice gate mutant caught by the engine's own bench of load orders, and 29 of 30 by the top's bench alone, which is what counts at a release | `signoff` function runs of commit c04f93f on both levels |
@@ -133,8 +121,7 @@ error (Design Specification, sections 3.6 and 11). The top does not change. The
 revision is to be built as a functional ECO on the finished engine, as flow
 variant `policy` (`make engine-policy`). That ECO has run on the routed base
 and is not signed off yet: routing and DRC fail beside the held nets' router
-patches, and equivalence leaves 45 registers undecided (run record "Parity
-policy ECO on the routed engine", sections 3 and 4).
+patches, and equivalence leaves 45 registers undecided (R28).
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own

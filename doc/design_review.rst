@@ -244,8 +244,9 @@ findings are listed in the following table.
      - The top's static drop was 5.7% on VDD and 10.6% on VSS, with VSS
        about 20 mV above VDD everywhere.
      - The bump sites lay beside the VSS strap crossings. They are placed
-       over both rails' crossings, and the grid is sized for 2%.
-     - Run R25 (analysis on R24's database)
+       over both rails' crossings, and the grid is sized for 2%. The top at
+       the engine's outline drops 1.10% on VDD and 1.21% on VSS at sign-off.
+     - Runs R25 (analysis on R24's database) and R35
    * - I7
      - high
      - The east gather's clock-gate enable missed setup by 73.3 ps, with
@@ -264,8 +265,8 @@ findings are listed in the following table.
      - Top wires in the 0.3 um strips that the engine's abstract leaves
        open shorted engine pins (LVS).
      - The top's floorplan closes M6 over the strips. Pin access still
-       reaches every engine pin.
-     - Pin access on R24's global route; LVS at the next routed top
+       reaches every engine pin, and LVS passes on the routed top.
+     - Run R35
    * - I10
      - medium
      - 183 pins missed the slew bar at the top and 38 in the engine.

@@ -9,12 +9,12 @@ round-robin to eight copies of the hardened engine `cls_engine` (eleven SRAMs
 each, 88 in all), gathers their results and holds an AHB-Lite slave through
 which software writes and reads back the tables.
 
-<img src="runs/cls_top_route.png" width="480" alt="Finished cls_top of run R24: eight engines in a row between the north and south strips">
+<img src="runs/cls_top_outline_route.png" width="480" alt="Finished cls_top of run R35 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
 
-The picture shows the finished top of run R24 (the flow's final image,
-scaled): the eight engines in one row with their M7 straps, the north strip
-with the AHB-Lite slave, table sequencer and result gather, and the south
-strip with the key deal and, at its west end, the key input.
+The picture shows the finished top of run R35 (the flow's final image,
+scaled): the eight engines in one row between the north and south strips,
+under the M8 and M9 straps of the top's grid that run to the die's edge. The
+finished engine of R32 is in `runs/cls_engine_outline_route.png`.
 
 ## Status
 
@@ -33,7 +33,16 @@ took 25 minutes on 8 threads and left no violation. Three misses remain:
 * port-register skew 62.1 ps at the slow corner (the flags table's word 1),
   and clock-pin slew 0.6 ps over its 60 ps bar at two pins.
 
-TOP_STATUS
+The top was built on that engine's views at its own outline goal, 823.7 x
+316.8 um (260,926 um2 against 261,600), and read by a whole `signoff` run
+(R35, commit ef45762 with the engine of R32). LVS and static IR drop now pass
+(1.10% on VDD and 1.21% on VSS against 2%, with the grid and bump sites of
+R25 and R33), together with equivalence, the bench, mutants and coverage. It
+misses setup by 75.6 ps at SS (the engines' result valids into the gather's
+lane registers, 96 endpoints), hold by 5.8 ps at FF at one scan input, slew at
+6 pins, port-register skew (61.7 ps, the result output's registers early) and
+clock-pin slew (180 ps at TT at 21 pins). Flat timing of both levels (-84.5 ps
+setup, -23.3 ps hold) and the boundary skew check fail as well.
 
 The parity policy revision passes its bench, mutants and coverage on both
 levels. Its physical ECO on the routed engine of R32 adds 19 cells, 2 of
@@ -61,20 +70,20 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
 | Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input | R32, commit 9ad3999 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -73.3 ps at SS (engine result valid to the gather's clock gate, 68 endpoints), hold -4.2 ps at FF (3 endpoints); flat timing -76.6 ps setup and -17.7 ps hold | R24 with the engine of R23 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -75.6 ps at SS (engine result valid to the gather's lane registers, 96 endpoints), hold -5.8 ps at FF (1 scan input); flat timing -84.5 ps setup and -23.3 ps hold | R35 with the engine of R32 |
 | Engine cells | 20,000 estimated | 17,862 synthesized, 3,843 um2 of cells finished | R32 |
-| Top cells | 12,000 estimated | 8,279 placed, 13,555 finished (191,899 with the engines) | R24 |
+| Top cells | 12,000 estimated | 14,801 finished (205,337 with the engines, `make cell-share`) | R35 |
 | Engine utilization | 52% outside macros at RTL freeze | 45.3% placed, 50.6% finished (`make floorplan-final`) | R32 |
-| SLVT share | at most 32% of cells | engine 1.6%, top 5.9%, design 1.9% (`make cell-share`) | R23, R24 |
-| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R23, R24 |
-| Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 62.1 ps at SS (8 registers of the flags table's word 1); top 84.8 ps at SS | R32; R24 |
-| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 195.7 ps (27 pins) | R32; R24 |
-| Static IR drop | top 2%, engine 1% | engine passes `signoff`, 0.79% (R32); top 5.7% on VDD and 10.6% on VSS at sign-off, and 1.62% and 1.71% with the rebuilt grid and bump sites on the same database (own analysis, not a sign-off figure) | R32; R24; R25 |
+| SLVT share | at most 32% of cells | engine 3.6%, top 5.9%, design 3.7% (`make cell-share`) | R32, R35 |
+| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R32, R35 |
+| Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 62.1 ps at SS (8 registers of the flags table's word 1); top 61.7 ps at SS, 54.4 ps at TT, 50.0 ps at FF (the result output's registers) | R32; R35 |
+| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins) | R32; R35 |
+| Static IR drop | top 2%, engine 1% | `signoff`: engine 0.79%, top 1.10% on VDD and 1.21% on VSS at the bump sites | R32; R35 |
 | Idle power | at most 15% of full load, standard cells | engine 24.5% (`scripts/idle_power.py`); top 13.8%, design 29.5% | R32; R24 with R23 |
-| Boundary skew | 30 ps between registers across the boundary | engines' boundary registers 15.6 ps before to 2.8 ps after the top's at SS on average, single pairs up to 104.4 ps apart (`scripts/clock_skew.py`) | R24 with R23 |
+| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 74.4 ps from their mean at SS, single pairs up to 94.7 ps apart (`scripts/clock_skew.py`) | R35 with R32 |
 | Action output path reserve | 100 ps of setup slack at placement, for the parity policy | -2.7 ps at placement; +5.2 ps at SS on the finished engine; the policy revision puts its logic after the result register instead and needs no reserve | R08, commit 4375144; R23 |
 | Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2 finished, met | R32 |
-| Top die area | at most 261,600 um2 (outline goal) | 284,021 um2 finished; 260,900 um2 on the engine at its outline, not yet built | R24 |
+| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2 finished, met | R35 |
 | Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20, with the tier-2 slice gate mutant caught by the engine's own bench of load orders, and 29 of 30 by the top's bench alone, which is what counts at a release | `signoff` function runs of commit c04f93f on both levels |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | CI run of commit ccb9c0b; engine `signoff` of R23 |

@@ -161,6 +161,15 @@ the flops gated. The pending rows for
 slew, the outline, utilization and routing time were removed after this run,
 and the record check needs a run with ``--record``.
 
+Run again with ``--record`` once the open items were brought up to date,
+the engine's verdict is open rather than failed, with the figures written to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cls_engine (not signed off): 26 passed; open: slack, clocks;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The 83.4% local density that the floorplan check reads on the finished
 database lies beside ``u_sa_hi``'s input pins, where the tree's hold buffers
 gather. The limit of 75% holds for the placed engine (72.2% here), and the

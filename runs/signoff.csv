@@ -3,18 +3,18 @@ cls_engine,bench_full_load_from_ns,21662.9
 cls_engine,bench_full_load_to_ns,25047.9
 cls_engine,bench_latency_cycles,19
 cls_engine,bench_lookup_mpps,2380.95
-cls_engine,cell_area_um2,3949.08
-cls_engine,core_area_um2,24765.5
-cls_engine,die_area_um2,24964.1
+cls_engine,cell_area_um2,3842.85
+cls_engine,core_area_um2,22343.3
+cls_engine,die_area_um2,22534.5
 cls_engine,excepted_endpoints,0
 cls_engine,exceptions,3
-cls_engine,hold_slack_ns,0.003033
+cls_engine,hold_slack_ns,-0.023174
 cls_engine,period_ns,0.8
-cls_engine,power_mw,70.5021
-cls_engine,setup_slack_ns,-0.033455
+cls_engine,power_mw,69.9929
+cls_engine,setup_slack_ns,-0.024798
 cls_engine,synth_cells,17862
 cls_engine,timed_endpoints,24019
-cls_engine,wire_length_um,370088
+cls_engine,wire_length_um,408412
 cls_top,bench_full_load_from_ns,21662.9
 cls_top,bench_full_load_to_ns,25047.9
 cls_top,bench_latency_cycles,19

@@ -50,6 +50,7 @@ R31    2cdd38e+     engine    global route         5.1       --          10.0   
 R32    9ad3999      engine    sign-off             -24.8     -115.2      -23.2       0         0        3,843 um2
 R33    ab6ca9c      top       global route         -38.8     -1,691.4    7.1         0         --       1,371 um2
 R34    9ad3999+     engine    global route         -28.4     -718.0      -26.5       0         --       --
+R35    ef45762      top       sign-off             -75.6     -1,677.0    -5.8        0         0        1,961 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -106,6 +107,7 @@ again by the grid script of commit 756158b.
 * R31_engine_clock_rework.rst: tree, fanout and SRAM taps on R23's floorplan; the clock nets' non-default rule as the cause of single-bin overflow.
 * R32_engine_outline_route.rst: engine at its outline from a clean folder to sign-off; tiers 0.192 um apart, routed in 25 minutes with no violation.
 * R33_top_outline_grt.rst: top at the engine's outline to global routing on the placed engine's views; grid to the die's edge and new bump sites.
+* R35_top_outline_signoff.rst: top at the engine's outline finished on R32's views and signed off; LVS and static drop pass, setup -75.6 ps.
 * R34_engine_route_fixes.rst: hold and port-skew fixes after global routing on R32's tree; stopped by EST-0104 and by a whole incremental route for each buffer.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
@@ -123,3 +125,4 @@ placed engine's views, which have ideal clocks, and is an estimate.
 R34's figures are R32's global route, which both of its trials started from.
 R28 ran after R32, on its routed engine; its TNS is the flow's final report
 and its DRC count the sign-off routing check's.
+R35's figures are those of its sign-off run, TNS as sign-off sums it.

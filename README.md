@@ -79,7 +79,7 @@ SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
 | Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 62.1 ps at SS (8 registers of the flags table's word 1); top 61.7 ps at SS, 54.4 ps at TT, 50.0 ps at FF (the result output's registers) | R32; R35 |
 | Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins) | R32; R35 |
 | Static IR drop | top 2%, engine 1% | `signoff`: engine 0.79%, top 1.10% on VDD and 1.21% on VSS at the bump sites | R32; R35 |
-| Idle power | at most 15% of full load, standard cells | engine 24.5% (`scripts/idle_power.py`); top 13.8%, design 29.5% | R32; R24 with R23 |
+| Idle power | at most 15% of full load, standard cells | engine 24.5%, top 16.8%, design 21.4% (`scripts/idle_power.py`) | R32; R35 with R32 |
 | Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 74.4 ps from their mean at SS, single pairs up to 94.7 ps apart (`scripts/clock_skew.py`) | R35 with R32 |
 | Action output path reserve | 100 ps of setup slack at placement, for the parity policy | -2.7 ps at placement; +5.2 ps at SS on the finished engine; the policy revision puts its logic after the result register instead and needs no reserve | R08, commit 4375144; R23 |
 | Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2 finished, met | R32 |

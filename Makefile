@@ -180,10 +180,13 @@ own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-pow
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Both levels to GDS, then the engine's whole run ahead of the top's, since
-# the top's levels check reads the engine's verdict. The policy revision of
-# each level follows its base. Every step runs, and the target fails when any
-# of them failed.
+# Both levels to GDS, then each level's sign-off run, the engine's ahead of
+# the top's, since the top's levels check reads the engine's verdict. The
+# policy revision of each level follows its base. Run with -j3, the engine's
+# sign-off runs and the policy engine is built while the top is laid out, and
+# the top's two revisions are signed off side by side. Each sign-off step
+# keeps its exit status in build/signoff_status and lets the next steps run;
+# the target then fails when any step failed or did not run.
 .PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
 signoff-engine: engine-place engine-eco
@@ -192,12 +195,14 @@ signoff-engine: engine-place engine-eco
 # The top's supply feed points at its bump sites are generated from its final
 # database and committed, and must match the database that is signed off.
 .PHONY: bumps bumps-check
+BUMPS_CHECK = openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_RESULT)/6_final.odb build/cls_top.bumps.toml && \
+              diff build/cls_top.bumps.toml signoff/cls_top.bumps.toml
+
 bumps:
 	openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_RESULT)/6_final.odb signoff/cls_top.bumps.toml
 
 bumps-check: top-final
-	openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_RESULT)/6_final.odb build/cls_top.bumps.toml
-	diff build/cls_top.bumps.toml signoff/cls_top.bumps.toml
+	$(BUMPS_CHECK)
 
 signoff-top: top-place top-final bumps-check
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record
@@ -209,11 +214,36 @@ signoff-engine-eco: engine-policy
 signoff-top-eco: top-policy
 	$(SIGNOFF) run signoff/cls_top_eco.toml -j $(JOBS) --record
 
-signoff: engine-place engine-views top-place top-final
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-engine || status=1; \
-	$(MAKE) --no-print-directory signoff-engine-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
+# signoff_step(name, command): run one step, keep its exit status and succeed
+SIGNOFF_STATUS = $(CLS_BUILD)/signoff_status
+SIGNOFF_STEPS  = cls_engine cls_engine_eco bumps cls_top cls_top_eco own_checks
+signoff_step   = mkdir -p $(SIGNOFF_STATUS) && rm -f $(SIGNOFF_STATUS)/$(1) && \
+                 { $(2); echo $$? > $(SIGNOFF_STATUS)/$(1); }
+
+.PHONY: signoff-step-engine signoff-step-engine-eco signoff-step-top signoff-step-top-eco signoff-step-own \
+        signoff-status-clear
+signoff-status-clear:
+	rm -rf $(SIGNOFF_STATUS)
+
+signoff-step-engine: engine-place engine-eco | signoff-status-clear
+	@$(call signoff_step,cls_engine,$(SIGNOFF) run signoff/cls_engine.toml -j $(JOBS) --record)
+
+signoff-step-engine-eco: engine-policy | signoff-status-clear
+	@$(call signoff_step,cls_engine_eco,$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --record)
+
+signoff-step-top: signoff-step-engine top-place top-final
+	@$(call signoff_step,bumps,$(BUMPS_CHECK))
+	@$(call signoff_step,cls_top,$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record)
+
+signoff-step-top-eco: signoff-step-engine-eco top-policy
+	@$(call signoff_step,cls_top_eco,$(SIGNOFF) run signoff/cls_top_eco.toml -j $(JOBS) --record)
+
+# The own checks read the sign-off runs' outputs and start no flow stage.
+signoff-step-own: signoff-step-engine signoff-step-top signoff-step-engine-eco
+	@$(call signoff_step,own_checks,$(MAKE) --no-print-directory -k own-checks)
+
+signoff: signoff-step-engine signoff-step-engine-eco signoff-step-top signoff-step-top-eco signoff-step-own
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  if test -f $(SIGNOFF_STATUS)/$$step; then rc=$$(cat $(SIGNOFF_STATUS)/$$step); else rc="did not run"; fi; \
+	  echo "signoff step $$step: $$rc"; test "$$rc" = 0 || status=1; \
+	done; exit $$status

@@ -370,6 +370,9 @@ TOP_POLICY_FILES = $(TOP_RESULT)/6_1_fill.odb $(TOP_RESULT)/6_1_fill.sdc $(ENGIN
 
 $(eval $(call stage_key,cls_top,policy,$(TOP_POLICY_FILES),Finishing,$(DONT_USE_FLOW)))
 
+# Its key reads the base's finished database, so it waits for it under make -j.
+$(TOP_BUILD)/policy.key: | $(TOP_BUILD)/final.done
+
 $(TOP_BUILD)/policy.done: $(TOP_BUILD)/policy.key $(ENGINE_BUILD)/policy_views.done
 	@$(call timed,cls_top,policy,\
 	  diff $(ENGINE_RESULT)/cls_engine.lef $(ENGINE_POLICY)/cls_engine.lef && \

@@ -161,7 +161,7 @@ checks that they are installed.
 | Command | What it does |
 |---|---|
 | `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
-| `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, each followed by its policy revision, and the project's own checks |
+| `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, each followed by its policy revision, and the project's own checks. Each step's exit status is kept in `build/signoff_status/` and the target fails when any step failed or did not run. `make -k -j3 FLOW_CORES=8 JOBS=4 signoff` signs off the engine and builds the policy engine while the top is laid out, and signs off the top's two revisions side by side |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |

@@ -147,7 +147,7 @@ scan-top:
 #------------------------------------------------------------------------------
 # Targets that the sign-off command doesn't measure. They read the sign-off
 # runs' outputs and the final databases, and start no flow run.
-.PHONY: own-checks floorplan-final cell-share idle-power flat-timing clock-skew
+.PHONY: own-checks floorplan-final cell-share idle-power flat-timing clock-skew flat-checks
 
 floorplan-final:
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
@@ -171,10 +171,15 @@ idle-power:
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --out build/flat
 
-clock-skew: flat-timing
+clock-skew:
 	$(PYTHON) scripts/clock_skew.py --out build/flat --reuse
 
-own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-power clock-skew \
+# The boundary skew reads flat timing's output, also when flat timing misses.
+flat-checks:
+	@status=0; $(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory clock-skew || status=1; exit $$status
+
+own-checks: reset-check scan-engine scan-top floorplan-final cell-share idle-power flat-checks \
             policy-changes scan-engine-policy
 
 #------------------------------------------------------------------------------

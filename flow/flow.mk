@@ -207,21 +207,28 @@ engine:           engine-place engine-views
 # closure ECO. Its patched RTL (make eco-src) is synthesized as the base's is,
 # in flow variant policy, and the changed cones of that netlist are copied
 # into the routed database of variant eco.
+#
+# The new synthesis groups the wide parity trees anew, which equivalence with
+# the routed base cannot decide, so policy_regroup.py gives each tree of 16
+# leaves or more the grouping of the base's synthesis before 1_synth.v is
+# written.
 ENGINE_POLICY     = $(ENGINE_BUILD)/results/asap7/cls_engine/policy
 ENGINE_POLICY_RTL = $(call design_files,cls_engine_eco)
 
 ENGINE_POLICY_SYNTH_FILES = $(ENGINE_POLICY_RTL) $(CLS_ROOT)/constraints/cls_engine.flow.sdc \
-                            $(SCRIPTS)/synth_keep.tcl
+                            $(SCRIPTS)/synth_keep.tcl $(ENGINE_BUILD)/synth.key \
+                            $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_regroup.py
 
 $(eval $(call stage_key,cls_engine,policy_synth,$(ENGINE_POLICY_SYNTH_FILES),Design Synthesis,$(DONT_USE_SYNTH)))
 
 # The patched copy is written again before its key is read.
 $(ENGINE_BUILD)/policy_synth.key: | eco-src
 
-$(ENGINE_BUILD)/policy_synth.done: $(ENGINE_BUILD)/policy_synth.key
+$(ENGINE_BUILD)/policy_synth.done: $(ENGINE_BUILD)/policy_synth.key $(ENGINE_BUILD)/synth.done
 	@$(call timed,cls_engine,policy_synth,$(call orfs,cls_engine,$(DONT_USE_SYNTH),FLOW_VARIANT=policy \
 	  VERILOG_FILES='$(ENGINE_POLICY_RTL)') do-yosys-canonicalize do-yosys)
-	@cp $(ENGINE_POLICY)/1_2_yosys.v $(ENGINE_POLICY)/1_synth.v
+	@$(FLOW_PYTHON) $(SCRIPTS)/policy_regroup.py --synth $(ENGINE_POLICY)/1_2_yosys.v --base $(ENGINE_RESULT)/1_synth.v \
+	  --liberty $(POLICY_LIBERTY) --hold scan_en=0 --out $(ENGINE_POLICY)/1_synth.v
 	@touch $@
 
 # The ECO reads the routed base of variant eco. policy_patch.py finds the

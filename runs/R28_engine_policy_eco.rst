@@ -173,3 +173,52 @@ registers undecided after 840 s, so the time-out is not their cause, and the pat
 was not kept. The patch's own simulation, with sparse and dense patterns,
 finds the next states of these registers unchanged, which is no proof. Their
 cause has not been found.
+
+5 Cause of the undecided registers
+----------------------------------
+
+The 45 registers are bits 0 to 43 of the result register and bit 128 of the
+tier-3 read-back word. Each reads the action parity error, the XOR of the 128
+bits of the action SRAM and the stored parity bit, a tree of 128 XOR and
+XNOR cells over 129 leaves. Their cones in the final netlist of run 5 hold no
+cell of the patch and are the same, net for net, as in the routed base.
+
+The synthesis of the patched RTL groups that tree anew. Of the 126 XOR
+functions of two or more SRAM bits inside the tree, 26 are in the base (20
+pairs, 5 of four bits and 1 of eight), and its two halves of 64 bits split
+the word otherwise. A new synthesis of the base RTL gives all 126, and one of
+either part of the patch alone (the port stage, or the read-back bits)
+regroups the tree again, keeping 3 and 11 of them. Equivalence cuts only at
+registers and macros, so it compares two groupings of one parity over 129
+inputs, which its SAT engine cannot decide.
+
+The next states do not differ. The following table gives the checks made on
+the sign-off's own question (``equiv/abc.aig``, 45 outputs) and on a miter
+of the 45 cones taken from both netlists.
+
+==========================================  ===================================
+Check                                       Result
+==========================================  ===================================
+BDDs of the sign-off's question             45 outputs constant 0, 2 s
+BDDs of the miter of the 45 cones           constant 0, under 1 s
+Sign-off's ABC script on the miter          open after 600 s
+``sat -prove`` on the cone of one bit       open after 300 s
+Two random groupings of 20 and 24 leaves    20 decided at once, 24 open at
+                                            50,000 conflicts
+Miter with the base's synthesis             decided by ``&fraig`` in 0.05 s
+==========================================  ===================================
+
+``policy_regroup.py``, now a step of ``make engine-policy-synth``, gives each
+XOR tree of the new synthesis with at least 16 leaves the grouping of the tree
+that the base's synthesis has on the same leaves, before ``1_synth.v`` is
+written. The new tree reads each leaf once, as the old one did, so the two
+differ at most by a constant, which the value patterns settle; the script
+also simulates every endpoint against the synthesis. It rebuilt 2 trees, of
+129 and 16 leaves, with 143 cells for 143. ``policy_patch.py`` writes the same
+edits from that netlist as from the old one, so the layout of run 5 stands.
+
+Equivalence alone (``--only equiv``) on run 5 against the new ``1_synth.v``
+proved 5,191 of 5,191 next states, 85 outputs and 1,465 macro inputs in 47 s,
+where the old netlist took 583 s and left the 45 registers undecided. The
+other checks that read the synthesis (``gatesim`` and ``structure``) were not
+run on it, and the main build's policy stages run again from synthesis.

@@ -48,9 +48,11 @@ The parity policy revision passes its bench, mutants and coverage on both
 levels. Its physical ECO on the routed engine of R32 adds 19 cells, 2 of
 them flops, moves none and keeps the pins, grid and clock tree, and it passes
 LVS, the frozen check, the scan shift and the bench. Its sign-off fails on 12
-router violations beside held nets of the base, their DRC markers, and 45
-registers that equivalence leaves undecided, besides the base's own misses
-(R28). The policy top has not been built.
+router violations beside held nets of the base and their DRC markers, besides
+the base's own misses (R28). Equivalence left 45 registers undecided, since the
+new synthesis had grouped the action parity tree anew; with the base's grouping
+restored in that synthesis it passes (R28, section 5). The policy top has not
+been built.
 
 `make handoff` builds both revisions' hand-off and fails when their pins
 differ. It has not yet run to its end, since it needs the policy top.
@@ -130,7 +132,7 @@ error (Design Specification, sections 3.6 and 11). The top does not change. The
 revision is to be built as a functional ECO on the finished engine, as flow
 variant `policy` (`make engine-policy`). That ECO has run on the routed base
 and is not signed off yet: routing and DRC fail beside the held nets' router
-patches, and equivalence leaves 45 registers undecided (R28).
+patches (R28).
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own

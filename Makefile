@@ -21,9 +21,9 @@ include flow/handoff.mk
 # The bench and mutants run beside the engine flow, and each sign-off run has
 # its own output folder.
 .PHONY: test model-check cases cases-check function-top function-engine \
-        early-engine early-top pin-compare-test
+        early-engine early-top pin-compare-test view-sdc-test
 
-test: model-check cases-check eco-check reset-check pin-compare-test function-top early-engine early-top
+test: model-check cases-check eco-check reset-check pin-compare-test view-sdc-test function-top early-engine early-top
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -40,6 +40,9 @@ cases-check:
 # The hand-off's pin check on LEFs that the test writes, in about a second
 pin-compare-test:
 	$(PYTHON) scripts/pin_compare_test.py
+
+view-sdc-test:
+	$(PYTHON) scripts/view_sdc_test.py
 
 function-top:
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_top.function

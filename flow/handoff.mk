@@ -20,20 +20,28 @@ endif
 #-------------------------------------------------------------------------------
 # Each corner's view is written in a session of its own, as the engine's are.
 # With several corners loaded, the fast view gets the slow clock-to-output.
+# write_timing_model counts a clock port's driving cell into every arc, and
+# the top's flow constraints drive every input with a BUFx4: the views are
+# written from the stage 6_views, the finished database and parasitics under
+# constraints without the clock ports' drive (scripts/view_sdc.py).
 # The policy top is timed on the policy engine's views.
-$(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/final.key,Views,$(VIEW_CORNERS)))
-$(eval $(call stage_key,cls_top,policy_views,$(TOP_BUILD)/policy.key,Views,$(VIEW_CORNERS)))
+$(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/final.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
+$(eval $(call stage_key,cls_top,policy_views,$(TOP_BUILD)/policy.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
+
+# view_stage(results): 6_views beside 6_final in one results folder
+view_stage = ln -sfn 6_final.odb $(1)/6_views.odb && ln -sfn 6_final.spef $(1)/6_views.spef && \
+             $(FLOW_PYTHON) $(CLS_ROOT)/scripts/view_sdc.py $(1)/6_final.sdc $(1)/6_views.sdc
 
 $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.key $(TOP_BUILD)/final.done
-	@$(call timed,cls_top,views,\
+	@$(call timed,cls_top,views,$(call view_stage,$(TOP_RESULT)) && \
 	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),\
-	    ABSTRACT_SOURCE=6_final CORNERS=$(corner)) do-generate_abstract &&) true)
+	    ABSTRACT_SOURCE=6_views CORNERS=$(corner)) do-generate_abstract &&) true)
 	@touch $@
 
 $(TOP_BUILD)/policy_views.done: $(TOP_BUILD)/policy_views.key $(TOP_BUILD)/policy.done
-	@$(call timed,cls_top,policy_views,\
+	@$(call timed,cls_top,policy_views,$(call view_stage,$(TOP_POLICY)) && \
 	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy \
-	    ENGINE_VIEW=$(ENGINE_POLICY) ABSTRACT_SOURCE=6_final CORNERS=$(corner)) do-generate_abstract &&) true)
+	    ENGINE_VIEW=$(ENGINE_POLICY) ABSTRACT_SOURCE=6_views CORNERS=$(corner)) do-generate_abstract &&) true)
 	@touch $@
 
 .PHONY: top-views top-policy-views

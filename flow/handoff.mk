@@ -28,9 +28,13 @@ endif
 $(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/final.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
 $(eval $(call stage_key,cls_top,policy_views,$(TOP_BUILD)/policy.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
 
-# view_stage(results): 6_views beside 6_final in one results folder
+# view_stage(results): 6_views beside 6_final in one results folder. The
+# constraints are those that the flow would load with 6_final: 6_final.sdc
+# where finishing wrote one, else 6_1_fill.sdc (the policy top is finished by
+# the final report alone, which writes none).
 view_stage = ln -sfn 6_final.odb $(1)/6_views.odb && ln -sfn 6_final.spef $(1)/6_views.spef && \
-             $(FLOW_PYTHON) $(CLS_ROOT)/scripts/view_sdc.py $(1)/6_final.sdc $(1)/6_views.sdc
+             sdc=$(1)/6_final.sdc && { test -f $$sdc || sdc=$(1)/6_1_fill.sdc; } && \
+             $(FLOW_PYTHON) $(CLS_ROOT)/scripts/view_sdc.py $$sdc $(1)/6_views.sdc
 
 $(TOP_BUILD)/views.done: $(TOP_BUILD)/views.key $(TOP_BUILD)/final.done
 	@$(call timed,cls_top,views,$(call view_stage,$(TOP_RESULT)) && \

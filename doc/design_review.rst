@@ -169,14 +169,16 @@ the project's regular checks and cover their rows from the first landing on
 which they pass. The crossings check (R7) and the locked latency goals (R9)
 are judged by the sign-off command, and the four-state reset simulation (R3)
 is one of the project's sign-off scripts. These wait for the sign-off stage.
-The IR-drop check of S5 needs the routed top and has not been run.
+The IR-drop check of S5 ran on the routed top in R35 and R36 (1.10% on VDD
+and 1.21% on VSS against 2%).
 
 Review of the implementation
 ============================
 
 The runs R20 to R24 were read against the requirements once both levels had
-reached a whole sign-off run. Findings I1 to I11 come from that reading, and
-findings P1 to P4 from a review of the first plan for the engine at its
+reached a whole sign-off run. Findings I1 to I11 come from that reading,
+finding I12 from a reading of the hand-off's view constraints before the
+release run, and findings P1 to P4 from a review of the first plan for the engine at its
 outline goal, made against the requirements before that plan was run. The
 findings are listed in the following table.
 
@@ -277,6 +279,17 @@ findings are listed in the following table.
      - Engine mutant 8 (tier-2 slice gate enable stuck at 1) survived.
      - An engine bench loads the four slices in other orders.
      - Engine mutant run (30 of 30)
+   * - I12
+     - medium
+     - The top's timing views were written under its flow constraints,
+       which drive every input with a BUFx4, and ``write_timing_model``
+       counts a clock port's driving cell into every arc (about 25 ps), so
+       chip integration would read the top's input hold checks that much
+       easier than the top is.
+     - The views are written from a copy of the finished constraints
+       without the clock ports' drive (``scripts/view_sdc.py``), as the
+       engine's flow constraints already leave ``core_clk`` undriven.
+     - ``make view-sdc-test``; hand-off of run R36
    * - P1
      - high
      - With 1 um halos the finished cells would fill 61% of the rows at the

@@ -152,8 +152,8 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 ======================
 
 The outline is given by the SIZE of the block's LEF. On the engine at its
-outline the top's die measures 823.708 x 316.770 um (R33), and no top of that
-outline has been finished. The ports are placed by interface on the edges
+outline the top's die measures 823.708 x 316.770 um (R33), as finished in R35
+and in the release run R36. The ports are placed by interface on the edges
 given in the following table.
 
 =====================================================================================  =====
@@ -217,11 +217,10 @@ the standard-cell power of the workload. The analysis of R25 loaded the grid
 with 585.2 mW in all, 21.2 mW of the top's cells from R24's sign-off and
 70.5 mW for each engine from the engine's own sign-off.
 
-The drop figures measured so far are given in the following table. Only the
-engine's figure and R24's are sign-off figures. R25 analysed R24's database
-with its grid built again with the straps of the present grid, which R33
-then carried to the die's edge on the smaller outline. The drop on the
-present grid and sites has not been analysed.
+The drop figures measured so far are given in the following table. R25
+analysed R24's database with its grid built again with the straps of the
+present grid, which R33 then carried to the die's edge on the smaller
+outline; the other figures come from sign-off runs.
 
 ===========  ======  =====================================  ==========  ===========
 Level        Limit   Grid and feed                          Drop        Run
@@ -232,11 +231,14 @@ cls_top      2%      R24's grid and bump sites, VDD         5.7%        R24
 cls_top      2%      R24's grid and bump sites, VSS         10.6%       R24
 cls_top      2%      R25's grid and sites on R24, VDD       1.62%       R25
 cls_top      2%      R25's grid and sites on R24, VSS       1.71%       R25
+cls_engine   1%      Engine grid at its outline, VDD        0.79%       R36
+cls_engine   1%      Engine grid at its outline, VSS        0.69%       R36
+cls_top      2%      Present grid and bump sites, VDD       1.10%       R35, R36
+cls_top      2%      Present grid and bump sites, VSS       1.21%       R35, R36
 ===========  ======  =====================================  ==========  ===========
 
-The release run has not been made, and no top at the engine's outline has
-been signed off, so the top's drop on its present grid and bump sites is not
-measured.
+The policy revision draws the same supply figures at both levels in R36
+(0.79% in its engine).
 
 7 Hand-Off Views
 ================
@@ -281,7 +283,13 @@ Each Liberty view is written from the final database with its extracted
 parasitics and propagated clocks, in an OpenROAD session of its own. With
 several corners in one session the fast view got the slow corner's
 clock-to-output. The top's views of each revision rest on the engine views of
-the same revision.
+the same revision. ``write_timing_model`` counts a clock port's driving cell
+into every arc, so the views are written under constraints in which the clock
+ports have none: the engine's implementation constraints leave ``core_clk``
+undriven, and the top's views are written from a copy of its finished
+constraints without the drive of ``core_clk`` and ``fabric_clk``
+(``scripts/view_sdc.py``). The mode SDCs of the hand-off keep the BUFx4 drive
+on every input, as sign-off reads them.
 
 The SRAM macros have a typical timing view only, which the views use derated
 (section 9.2), so the views' figures for paths through the SRAMs are
@@ -369,14 +377,13 @@ scan enable excepted. The top's clock tree balances its trunk to the engines
 against the mean, not against the middle of the views' clock-tree paths,
 which the gated tables set. The top of R24 was balanced on 369.8 ps, read on
 the engine of R23, whose outline the committed flow no longer builds. The
-The engines at their outline give the following figures at the slow
-corner. The release run has not been made.
+engines at their outline give the following figures at the slow corner.
 
 =========================  ==========  ==========  ==========  ======
 Engine                     Registers   Mean        Latest      Run
 =========================  ==========  ==========  ==========  ======
-Base, flow variant eco     270         417.3 ps    454.2 ps    R32
-Policy, flow variant       272         417.4 ps    --          R28
+Base, flow variant eco     270         417.3 ps    454.2 ps    R32, R36
+Policy, flow variant       272         417.4 ps    454.3 ps    R36
 =========================  ==========  ==========  ==========  ======
 
 9.2 Port Timing
@@ -406,32 +413,30 @@ register's clock-to-output and the wire.
 
 The setup, hold and clock-to-output arcs of the engine's ports stand in the
 Liberty views of the hand-off. Their operating values at the top are those of
-the top's own timing, and no figure of them is given here, since the release
-run has not been made.
+the top's own timing. In the release run (R36) the top's sign-off, which
+times the engines by these views, misses setup by 75.6 ps at SS on the paths
+from the engines' ``result_valid`` into the gathers' lane registers (76.0 ps
+on the policy engine's views), and flat timing of both netlists by 84.5 ps
+on the same paths.
 
 10 Not Checked
 ==============
 
 The following items were not run or not checked.
 
-* ``make handoff`` has not run to its end. No run of record has finished the
-  engine at its outline goal, the policy ECO has not landed on it, and
-  neither top has been built on it. The pin check has run on the LEFs of its
-  own test, which ``make test`` runs, and on engine LEFs of the committed
-  flow written after placement and after finishing. On each it named a pin
-  moved in a copy and passed an identical copy.
+* ``make handoff`` ran to its end in the release run (R36), and its pin check
+  passed on both levels. The check has been seen to fail on a moved pin in
+  its own test, which ``make test`` runs, and on copies of engine LEFs.
 * Neither level's Liberty views were compared with sign-off's timing of the
   same database, nor the top's views with flat timing of the top and its
-  engines.
-* The top's implementation constraints give its clock ports a driving cell,
-  which the engine's leave out because ``write_timing_model`` counts it into
-  every arc. Whether the top's views carry that delay was not checked.
+  engines. The top's view written with the clock ports' drive was compared
+  with the committed one only, arc by arc (R36, section 7).
 * Paths through the SRAMs rest on their derated typical view and are
   estimates at every corner (section 7).
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
-* The top's drop on the present grid and bump sites comes from the release
-  run (section 6). Current density was not checked, since ASAP7 gives no
-  limits.
-* The physical ECO of the policy revision has not been signed off, nor its
-  top.
+* Current density was not checked, since ASAP7 gives no limits.
+* Neither revision is signed off at either level (README). The policy
+  revision's engine keeps 13 router violations and 4 DRC markers of its ECO,
+  which its top's GDS carries, and sign-off's frozen check could not judge
+  the policy top, whose database equals the base top's.

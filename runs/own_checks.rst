@@ -71,6 +71,13 @@ layouts follow the table.
    * - ``flow/scripts/policy_patch.py``
      - slack file with a line that holds a net name alone
      - ``POLICY PATCH FAIL: bad_slack.txt:2: expected a net and its slack, found 'net_b'``
+   * - ``scripts/view_sdc.py``
+     - SDC as ``write_sdc`` writes it with ``core_clk`` driven on one line with another port
+       (``scripts/view_sdc_test.py``, in ``make test``)
+     - ``view_sdc: FAIL: ...: clock port core_clk driven with other ports``
+   * - ``scripts/view_sdc_test.py``
+     - copy of ``view_sdc.py`` that keeps the clock ports' drive
+     - ``view_sdc_test: good SDC: FAIL (exit 0, 4 drives kept)``
    * - ``tb/cls_engine_tb.sv``
      - bench copy that forces the enable of ``u_command.u_tier2.slice[3].u_slice_gate`` high
      - ``BENCH FAIL at 144.80 ns: table 4 index 17 word 3 after load order 3210: read b5b13871, written a1f057af``,

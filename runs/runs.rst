@@ -51,6 +51,10 @@ R32    9ad3999      engine    sign-off             -24.8     -115.2      -23.2  
 R33    ab6ca9c      top       global route         -38.8     -1,691.4    7.1         0         --       1,371 um2
 R34    9ad3999+     engine    global route         -28.4     -718.0      -26.5       0         --       --
 R35    ef45762      top       sign-off             -75.6     -1,677.0    -5.8        0         0        1,961 um2
+R36    9237e46      engine    sign-off             -24.8     -115.2      -23.2       0         0        3,843 um2
+R36    9237e46      engine    policy sign-off      -24.8     -115.4      -23.2       0         4        3,845 um2
+R36    9237e46      top       sign-off             -75.6     -1,677.0    -5.8        0         0        1,961 um2
+R36    9237e46      top       policy sign-off      -76.0     -1,711.0    -5.8        0         8        1,961 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -109,6 +113,7 @@ again by the grid script of commit 756158b.
 * R33_top_outline_grt.rst: top at the engine's outline to global routing on the placed engine's views; grid to the die's edge and new bump sites.
 * R35_top_outline_signoff.rst: top at the engine's outline finished on R32's views and signed off; LVS and static drop pass, setup -75.6 ps.
 * R34_engine_route_fixes.rst: hold and port-skew fixes after global routing on R32's tree; stopped by EST-0104 and by a whole incremental route for each buffer.
+* R36_release.rst: release run of both revisions of both levels from a clean clone; every figure as R32, R28 and R35, the policy top fails on rows it lacked.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -126,3 +131,5 @@ R34's figures are R32's global route, which both of its trials started from.
 R28 ran after R32, on its routed engine; its TNS is the flow's final report
 and its DRC count the sign-off routing check's.
 R35's figures are those of its sign-off run, TNS as sign-off sums it.
+R36's figures are those of its four sign-off runs, TNS as sign-off sums it
+and DRC the markers of sign-off's DRC check.

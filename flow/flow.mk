@@ -118,7 +118,10 @@ ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRI
                      $(SCRIPTS)/engine_clock_balance.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/clock_leaves.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
-ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl
+ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl $(SCRIPTS)/hold_buffers.tcl
+# Routed hold buffers at the end of the closure ECO (flow/scripts/hold_buffers.tcl),
+# tried after release 1.0 (R37) and off by default: 1 turns them on.
+ENGINE_HOLD_BUFFERS ?= 0
 ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py \
                      $(SCRIPTS)/engine_clock.tcl
 
@@ -129,7 +132,7 @@ $(eval $(call stage_key,cls_engine,check,$(ENGINE_CHECK_FILES),Floorplan Placeme
 $(eval $(call stage_key,cls_engine,cts,$(ENGINE_CTS_FILES),Clocking,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,route,$(ENGINE_ROUTE_FILES),Routing,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,final,$(ENGINE_FINAL_FILES),Finishing,$(DONT_USE_FLOW)))
-$(eval $(call stage_key,cls_engine,eco,$(ENGINE_ECO_FILES),Finishing,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_engine,eco,$(ENGINE_ECO_FILES),Finishing,$(DONT_USE_FLOW) hold buffers $(ENGINE_HOLD_BUFFERS)))
 $(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),Views,slow fast typ $(ENGINE_VIEW_SOURCE)))
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/synth.key
@@ -167,7 +170,7 @@ $(ENGINE_BUILD)/final.done: $(ENGINE_BUILD)/final.key $(ENGINE_BUILD)/route.done
 $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/final.done
 	@$(call timed,cls_engine,eco,\
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/engine_eco.tcl \
-	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(ENGINE_RESULT)) run && \
+	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(ENGINE_RESULT) ENGINE_HOLD_BUFFERS=$(ENGINE_HOLD_BUFFERS)) run && \
 	  cp $(ENGINE_RESULT)/6_final.sdc $(ENGINE_ECO)/6_final.sdc && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
 	@touch $@

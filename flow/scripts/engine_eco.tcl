@@ -159,6 +159,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "ECO setup: $swapped_setup cells to the fast flavor"
 
+# Hold buffers, when the flow asks for them (ENGINE_HOLD_BUFFERS = 1)
+if {[info exists ::env(ENGINE_HOLD_BUFFERS)] && $::env(ENGINE_HOLD_BUFFERS) eq "1"} {
+  source $::env(CLS_ROOT)/flow/scripts/hold_buffers.tcl
+} else {
+  puts "Hold buffers: not asked for (ENGINE_HOLD_BUFFERS = 0)"
+}
+
 puts "ECO end"
 report_worst_slack -max
 report_worst_slack -min

@@ -55,6 +55,7 @@ R36    9237e46      engine    sign-off             -24.8     -115.2      -23.2  
 R36    9237e46      engine    policy sign-off      -24.8     -115.4      -23.2       0         4        3,845 um2
 R36    9237e46      top       sign-off             -75.6     -1,677.0    -5.8        0         0        1,961 um2
 R36    9237e46      top       policy sign-off      -76.0     -1,711.0    -5.8        0         8        1,961 um2
+R37    9237e46+     engine    sign-off trial       -26.5     -128.3      5.8         0         0        3,844 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -114,6 +115,7 @@ again by the grid script of commit 756158b.
 * R35_top_outline_signoff.rst: top at the engine's outline finished on R32's views and signed off; LVS and static drop pass, setup -75.6 ps.
 * R34_engine_route_fixes.rst: hold and port-skew fixes after global routing on R32's tree; stopped by EST-0104 and by a whole incremental route for each buffer.
 * R36_release.rst: release run of both revisions of both levels from a clean clone; every figure as R32, R28 and R35, the policy top fails on rows it lacked.
+* R37_engine_hold_buffers.rst: routed hold buffers on R36's engine after the release; hold met at every corner, off by default.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -133,3 +135,6 @@ and its DRC count the sign-off routing check's.
 R35's figures are those of its sign-off run, TNS as sign-off sums it.
 R36's figures are those of its four sign-off runs, TNS as sign-off sums it
 and DRC the markers of sign-off's DRC check.
+R37 ran on R36's routed engine with the hold-buffer step of commit 3a7c3c5
+sourced unconditionally, before that commit made it optional; its figures
+are those of a sign-off run without ``--record``.

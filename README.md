@@ -9,86 +9,76 @@ round-robin to eight copies of the hardened engine `cls_engine` (eleven SRAMs
 each, 88 in all), gathers their results and holds an AHB-Lite slave through
 which software writes and reads back the tables.
 
-<img src="runs/cls_top_outline_route.png" width="480" alt="Finished cls_top of run R35 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
+<img src="runs/cls_top_release.png" width="480" alt="Finished cls_top of the release run R36 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
 
-The picture shows the finished top of run R35 (the flow's final image,
-scaled): the eight engines in one row between the north and south strips,
-under the M8 and M9 straps of the top's grid that run to the die's edge. The
-finished engine of R32 is in `runs/cls_engine_outline_route.png`.
-
-## Status
-
-The design is not signed off. The engine at its outline goal was built from
-a clean folder and read by a whole `signoff` run (R32, commits bb1ffc4 to
-9ad3999). It passes 24 checks, LVS, DRC, IR drop, slew, equivalence, the
-bench, mutants and coverage among them, and meets its outline goal at
-22,535 um2 of die with 50.6% of the core outside the macros. Detailed routing
-took 25 minutes on 8 threads and left no violation. Three misses remain:
-
-* setup -24.8 ps at the slow corner on 11 SRAM-read paths into the pair
-  stage's error logic, after the threshold-voltage ECO took the extracted
-  engine from -88.6 ps;
-* hold -23.2 ps at the fast corner at one scan input, which the flow's hold
-  repair left unmended;
-* port-register skew 62.1 ps at the slow corner (the flags table's word 1),
-  and clock-pin slew 0.6 ps over its 60 ps bar at two pins.
-
-The top was built on that engine's views at its own outline goal, 823.7 x
-316.8 um (260,926 um2 against 261,600), and read by a whole `signoff` run
-(R35, commit ef45762 with the engine of R32). LVS and static IR drop now pass
-(1.10% on VDD and 1.21% on VSS against 2%, with the grid and bump sites of
-R25 and R33), together with equivalence, the bench, mutants and coverage. It
-misses setup by 75.6 ps at SS (the engines' result valids into the gather's
-lane registers, 96 endpoints), hold by 5.8 ps at FF at one scan input, slew at
-6 pins, port-register skew (61.7 ps, the result output's registers early) and
-clock-pin slew (180 ps at TT at 21 pins). Flat timing of both levels (-84.5 ps
-setup, -23.3 ps hold) and the boundary skew check fail as well.
-
-The parity policy revision passes its bench, mutants and coverage on both
-levels. Its physical ECO on the routed engine of R32 adds 19 cells, 2 of
-them flops, moves none and keeps the pins, grid and clock tree, and it passes
-LVS, the frozen check, the scan shift and the bench. Its sign-off fails on 12
-router violations beside held nets of the base and their DRC markers, besides
-the base's own misses (R28). Equivalence left 45 registers undecided, since the
-new synthesis had grouped the action parity tree anew; with the base's grouping
-restored in that synthesis it passes (R28, section 5). The policy top has not
-been built.
-
-`make handoff` builds both revisions' hand-off and fails when their pins
-differ. It has not yet run to its end, since it needs the policy top.
-
-The whole `signoff` runs of the earlier outlines are R23 for the engine and
-R24 for the top. Each miss stands in `signoff/pending` with its figure and
-cause.
+The picture shows the finished top of the release run R36 (the flow's final
+image, scaled): the eight engines in one row between the north and south
+strips, under the M8 and M9 straps of the top's grid that run to the die's
+edge. The finished engine is in `runs/cls_engine_outline_route.png` (R32,
+whose layout R36 built again with every figure equal).
 
 ## Targets
 
-The targets of the specification are compared with the measured results in
-the following table. Figures that cross an SRAM rest on the kit's typical-only
-SRAM view with a 10% derate and are estimates. Run records are in `runs/`.
+The targets of the specification are compared with the measured results of
+release 1.0 in the following table. Every figure comes from the release run
+R36 (`runs/R36_release.rst`): `make signoff handoff` from a clean clone of
+commit 9237e46, its hand-off rerun at a7f1a8a, which changes only the
+hand-off's makefile. Figures that cross an SRAM rest on the kit's
+typical-only SRAM view with a 10% derate and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (release 1.0, base revision) | Run |
 |---|---|---|---|
-| Key to result latency | 19 cycles, fixed | 19 in every run (min = max) | R07, commit ff60475; bench of commit 526e1f5 |
-| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R07; bench of commit 526e1f5 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input | R32, commit 9ad3999 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -75.6 ps at SS (engine result valid to the gather's lane registers, 96 endpoints), hold -5.8 ps at FF (1 scan input); flat timing -84.5 ps setup and -23.3 ps hold | R35 with the engine of R32 |
-| Engine cells | 20,000 estimated | 17,862 synthesized, 3,843 um2 of cells finished | R32 |
-| Top cells | 12,000 estimated | 14,801 finished (205,337 with the engines, `make cell-share`) | R35 |
-| Engine utilization | 52% outside macros at RTL freeze | 45.3% placed, 50.6% finished (`make floorplan-final`) | R32 |
-| SLVT share | at most 32% of cells | engine 3.6%, top 5.9%, design 3.7% (`make cell-share`) | R32, R35 |
-| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% (`make cell-share`) | R32, R35 |
-| Skew at port registers | within 40 ps of the mean at every corner | sign-off: engine 62.1 ps at SS (8 registers of the flags table's word 1); top 61.7 ps at SS, 54.4 ps at TT, 50.0 ps at FF (the result output's registers) | R32; R35 |
-| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins) | R32; R35 |
-| Static IR drop | top 2%, engine 1% | `signoff`: engine 0.79%, top 1.10% on VDD and 1.21% on VSS at the bump sites | R32; R35 |
-| Idle power | at most 15% of full load, standard cells | engine 24.5%, top 16.8%, design 21.4% (`scripts/idle_power.py`) | R32; R35 with R32 |
-| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 74.4 ps from their mean at SS, single pairs up to 94.7 ps apart (`scripts/clock_skew.py`) | R35 with R32 |
-| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | -2.7 ps at placement; +5.2 ps at SS on the finished engine; the policy revision puts its logic after the result register instead and needs no reserve | R08, commit 4375144; R23 |
-| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2 finished, met | R32 |
-| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2 finished, met | R35 |
-| Engine channels | at most 12 um between engines | 10 um between engines, 12 um between facing SRAMs | R13 floorplan |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20, with the tier-2 slice gate mutant caught by the engine's own bench of load orders, and 29 of 30 by the top's bench alone, which is what counts at a release | `signoff` function runs of commit c04f93f on both levels |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | CI run of commit ccb9c0b; engine `signoff` of R23 |
+| Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R36 |
+| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R36 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input; missed | R36 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -75.6 ps at SS (engine result valid to the gathers' lane registers, 96 endpoints), hold -5.8 ps at FF (1 scan input); flat timing -84.5 ps setup and -23.3 ps hold; missed | R36 |
+| Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R36 |
+| Top cells | 12,000 estimated | 14,801 finished (205,337 with the engines, `make cell-share`) | R36 |
+| Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R36 |
+| SLVT share | at most 32% of cells | engine 3.6%, top 5.9%, design 3.7% | R36 |
+| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% | R36 |
+| Skew at port registers | within 40 ps of the mean at every corner | engine 62.1 ps at SS (8 registers of the flags table's word 1); top 61.7 ps at SS, 54.4 ps at TT, 50.0 ps at FF (the result output's registers); missed | R36 |
+| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins); missed | R36 |
+| Data slew | at most 320 ps | engine met; top 6 pins over at SS, worst 439.9 ps; missed | R36 |
+| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.69% (VSS); top 1.10% and 1.21% at the bump sites; met | R36 |
+| Idle power | at most 15% of full load, standard cells | engine 24.5%, top 16.8%, design 21.4% (`scripts/idle_power.py`); missed | R36 |
+| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 74.4 ps from their mean at SS, single pairs up to 94.7 ps apart (`scripts/clock_skew.py`); missed | R36 |
+| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 |
+| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R36 |
+| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R36 |
+| Engine channels | at most 12 um between engines | 10.42 um between engines, 10.81 um between facing SRAMs | R33, R36 |
+| DRC, LVS | clean | both levels pass | R36 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R36 |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R36 |
+
+## Status at release 1.0
+
+The design is not signed off at either level in either revision. Both
+revisions of both levels are built by `make` from committed files, with
+their databases, GDS, views and pin plans (`make handoff`), and each has
+been read by a whole `signoff` run in R36:
+
+| Revision | Level | `signoff` (R36) | Open items | `--release` |
+|---|---|---|---|---|
+| base | `cls_engine` | OPEN, 26 checks pass | slack (setup -24.8 ps at SS, hold -23.2 ps at FF), clocks (port skew 62.1 ps, clock-pin slew 60.6 ps) | FAIL: slack, clocks |
+| base | `cls_top` | OPEN, 25 checks pass | slack (setup -75.6 ps, hold -5.8 ps), electrical (6 slew pins), clocks (port skew 61.7 ps, clock-pin slew 180 ps), levels (the engine is not signed off) | FAIL: slack, clocks, electrical, levels |
+| policy | `cls_engine` | OPEN, 26 checks pass, frozen and equivalence among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them), and the base's slack and clocks | FAIL: routing, drc, slack, clocks |
+| policy | `cls_top` | FAIL, 24 checks pass | the base top's slack (setup -76.0 ps), electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row); the configuration had no pending rows at the run, and has them now | attempted, not ended when this README was written |
+
+The project's own checks of R36 pass for scan shift through every chain of
+all four netlists, the four-state reset, the floorplan rules with
+utilization and local density, the SLVT and gated-flop shares, and the
+policy ECO's cell count (19 added, 1 resized, none moved). They fail for
+flat timing, boundary skew and idle power. LVS, DRC, static IR drop,
+equivalence, the bench, gate-level simulation, mutants and coverage pass on
+both levels of the base. Each miss stands in `signoff/pending` with its best
+figure and cause, and `runs/R36_release.rst` gives the tool's lines.
+
+After the release, routed hold buffers at the end of the engine's closure ECO
+met hold at every corner on the release's routed engine (R37: +5.8 ps at FF,
+for 1.7 ps of setup at SS). They are off by default (`ENGINE_HOLD_BUFFERS=1`
+turns them on), since neither the policy ECO nor the top has been built on
+that engine.
 
 ## RTL freeze
 
@@ -130,9 +120,12 @@ The logic lies between the engine's result register and its result port, off
 the action output path, and replaces only the opcode of a result with a parity
 error (Design Specification, sections 3.6 and 11). The top does not change. The
 revision is to be built as a functional ECO on the finished engine, as flow
-variant `policy` (`make engine-policy`). That ECO has run on the routed base
-and is not signed off yet: routing and DRC fail beside the held nets' router
-patches (R28).
+variant `policy` (`make engine-policy`). In the release run R36 it added 19
+cells to the routed base, 2 of them flops, resized 1 and moved none; pins,
+grid, clock tree and the wires on M5 to M6 stay as they were (frozen check)
+and equivalence passes. Its sign-off stays open on 13 router violations and
+4 DRC markers of its route and on the base's misses. The policy top is the
+base top's database, finished again with the policy engine's views and GDS.
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own
@@ -162,12 +155,12 @@ checks that they are installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
+| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the hand-off's pin check and view constraints on small inputs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, each followed by its policy revision, and the project's own checks. Each step's exit status is kept in `build/signoff_status/` and the target fails when any step failed or did not run. `make -k -j3 FLOW_CORES=8 JOBS=4 signoff` signs off the engine and builds the policy engine while the top is laid out, and signs off the top's two revisions side by side |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
-| `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS |
+| `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37, not part of release 1.0) |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
 | `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |

@@ -436,8 +436,6 @@ The following items were not run or not checked.
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
 * Current density was not checked, since ASAP7 gives no limits.
-* Scan shift ran through the base top with its engines and through the
-  policy engine alone, not through the policy top with its policy engines.
 * Neither revision is signed off at either level (README). The policy
   revision's engine keeps 13 router violations and 4 DRC markers of its ECO,
   which its top's GDS carries, and sign-off's frozen check could not judge

@@ -190,6 +190,12 @@ the run, the frozen one with a reason starting with ``tool:``.
                                                                    (scripts/clock_skew.py)
    signoff step own_checks: 2
 
+After the run, ``scripts/scan_shift.py`` was also run by hand on the policy
+top with the policy engines (``--engine`` the policy engine's netlist and
+chains, ``--top`` the policy top's netlist with the base top's chains), which
+``make own-checks`` does not run: ``SCAN CHECK PASS``, 34 chains, the
+engines' chain 3 with 1,299 flops, in 738 s.
+
 Every figure equals R35's and R32's. ``make signoff`` ended with exit status
 2, listing the steps: cls_engine 0, cls_engine_eco 0, bumps 0, cls_top 0,
 cls_top_eco 1, own_checks 2. A sign-off step's status is that of the

@@ -66,9 +66,9 @@ been read by a whole `signoff` run in R36:
 | policy | `cls_top` | FAIL, 24 checks pass | the base top's slack (setup -76.0 ps), electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row); the configuration had no pending rows at the run, and has them now | attempted, not ended when this README was written |
 
 The project's own checks of R36 pass for scan shift through every chain of
-the base engine, the base top with its engines and the policy engine (the
-policy top's netlist is the base top's; the two were not shifted together),
-the four-state reset, the floorplan rules with
+the base engine, the base top with its engines and the policy engine, and,
+run by hand after it, through the policy top with its policy engines (34
+chains, 738 s), the four-state reset, the floorplan rules with
 utilization and local density, the SLVT and gated-flop shares, and the
 policy ECO's cell count (19 added, 1 resized, none moved). They fail for
 flat timing, boundary skew and idle power. LVS, DRC, static IR drop,

@@ -234,7 +234,7 @@ Configuration      Result
 cls_engine         SIGNOFF FAIL, 27 passed; failed: slack, clocks
 cls_engine_eco     SIGNOFF FAIL, 27 passed; failed: routing, drc, slack, clocks
 cls_top            SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical, levels
-cls_top_eco        attempt started at 04:43, not ended when this record was written
+cls_top_eco        SIGNOFF FAIL, 25 passed; failed: frozen, drc, slack, clocks, electrical, levels
 =================  =========================================================
 
 Each release attempt failed the items that the recorded run of its

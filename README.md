@@ -63,7 +63,7 @@ been read by a whole `signoff` run in R36:
 | base | `cls_engine` | OPEN, 26 checks pass | slack (setup -24.8 ps at SS, hold -23.2 ps at FF), clocks (port skew 62.1 ps, clock-pin slew 60.6 ps) | FAIL: slack, clocks |
 | base | `cls_top` | OPEN, 25 checks pass | slack (setup -75.6 ps, hold -5.8 ps), electrical (6 slew pins), clocks (port skew 61.7 ps, clock-pin slew 180 ps), levels (the engine is not signed off) | FAIL: slack, clocks, electrical, levels |
 | policy | `cls_engine` | OPEN, 26 checks pass, frozen and equivalence among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them), and the base's slack and clocks | FAIL: routing, drc, slack, clocks |
-| policy | `cls_top` | FAIL, 24 checks pass | the base top's slack (setup -76.0 ps), electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row); the configuration had no pending rows at the run, and has them now | attempted, not ended when this README was written |
+| policy | `cls_top` | FAIL, 24 checks pass | the base top's slack (setup -76.0 ps), electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row); the configuration had no pending rows at the run, and has them now | FAIL: frozen, drc, slack, clocks, electrical, levels |
 
 The project's own checks of R36 pass for scan shift through every chain of
 the base engine, the base top with its engines and the policy engine, and,

@@ -143,7 +143,7 @@ scan-engine-policy:
 scan-top:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_top \
 	  --engine $(ENGINE_ECO)/6_final.v $(ENGINE_RESULT)/scan_chains.txt \
-	  --top $(TOP_RESULT)/6_final.v $(TOP_RESULT)/scan_chains.txt
+	  --top $(TOP_ECO)/6_final.v $(TOP_RESULT)/scan_chains.txt
 
 #------------------------------------------------------------------------------
 # Own checks on the finished levels
@@ -157,10 +157,10 @@ floorplan-final:
 	  --odb $(ENGINE_ECO)/6_final.odb --synth $(ENGINE_RESULT)/1_2_yosys.v --config flow/cls_engine/config.mk --level cls_engine \
 	  --finished
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(TOP_RESULT)/6_final.odb --config flow/cls_top/config.mk --level cls_top --finished
+	  --odb $(TOP_ECO)/6_final.odb --config flow/cls_top/config.mk --level cls_top --finished
 
 cell-share:
-	scripts/cell_share.py --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_RESULT)/6_final.odb
+	scripts/cell_share.py --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_ECO)/6_final.odb
 
 idle-power:
 	mkdir -p build/idle
@@ -203,16 +203,16 @@ signoff-engine: engine-place engine-eco
 # The top's supply feed points at its bump sites are generated from its final
 # database and committed, and must match the database that is signed off.
 .PHONY: bumps bumps-check
-BUMPS_CHECK = openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_RESULT)/6_final.odb build/cls_top.bumps.toml && \
+BUMPS_CHECK = openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_ECO)/6_final.odb build/cls_top.bumps.toml && \
               diff build/cls_top.bumps.toml signoff/cls_top.bumps.toml
 
 bumps:
-	openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_RESULT)/6_final.odb signoff/cls_top.bumps.toml
+	openroad -no_init -no_splash -exit -python scripts/bump_sources.py $(TOP_ECO)/6_final.odb signoff/cls_top.bumps.toml
 
-bumps-check: top-final
+bumps-check: top-eco
 	$(BUMPS_CHECK)
 
-signoff-top: top-place top-final bumps-check
+signoff-top: top-place top-eco bumps-check
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record
 
 # Policy revision
@@ -239,7 +239,7 @@ signoff-step-engine: engine-place engine-eco | signoff-status-clear
 signoff-step-engine-eco: engine-policy | signoff-status-clear
 	@$(call signoff_step,cls_engine_eco,$(SIGNOFF) run signoff/cls_engine_eco.toml -j $(JOBS) --record)
 
-signoff-step-top: signoff-step-engine top-place top-final
+signoff-step-top: signoff-step-engine top-place top-eco
 	@$(call signoff_step,bumps,$(BUMPS_CHECK))
 	@$(call signoff_step,cls_top,$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --record)
 

@@ -369,28 +369,45 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
 	@$(call timed,cls_top,final,$(call orfs,cls_top,$(DONT_USE_FLOW)) do-finish do-gds)
 	@touch $@
 
-# The top of the policy revision is the base's layout, finished again in flow
-# variant policy with the policy engine's views: the final report times it on
-# the policy engine's Liberty and the GDS merges the policy engine's GDS. The
+# The closure ECO swaps flavors on the routed top in a flow variant of its
+# own (top_eco.tcl), which is then finished as the base flow is. Its results
+# are the top's final layout.
+TOP_ECO       = $(TOP_BUILD)/results/asap7/cls_top/eco
+TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/engine_eco.tcl
+
+$(eval $(call stage_key,cls_top,eco,$(TOP_ECO_FILES),Finishing,$(DONT_USE_FLOW)))
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done
+	@$(call timed,cls_top,eco,\
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl \
+	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_RESULT)) run && \
+	  cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
+	@touch $@
+
+# The top of the policy revision is the base's final layout, that of the
+# closure ECO, finished again in flow variant policy with the policy engine's
+# views: the final report times it on the policy engine's Liberty and the GDS
+# merges the policy engine's GDS. The
 # ECO keeps the engine's pins and outline, so its abstract must equal the
 # base's, or the top would need its own ECO. The base's routed top is taken
 # as it stands, keyed on its database, and is not built again here.
 TOP_POLICY       = $(TOP_BUILD)/results/asap7/cls_top/policy
-TOP_POLICY_FILES = $(TOP_RESULT)/6_1_fill.odb $(TOP_RESULT)/6_1_fill.sdc $(ENGINE_BUILD)/policy_views.key
+TOP_POLICY_FILES = $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(ENGINE_BUILD)/policy_views.key
 
 $(eval $(call stage_key,cls_top,policy,$(TOP_POLICY_FILES),Finishing,$(DONT_USE_FLOW)))
 
 # Its key reads the base's finished database, so it waits for it under make -j.
-$(TOP_BUILD)/policy.key: | $(TOP_BUILD)/final.done
+$(TOP_BUILD)/policy.key: | $(TOP_BUILD)/eco.done
 
 $(TOP_BUILD)/policy.done: $(TOP_BUILD)/policy.key $(ENGINE_BUILD)/policy_views.done
 	@$(call timed,cls_top,policy,\
 	  diff $(ENGINE_RESULT)/cls_engine.lef $(ENGINE_POLICY)/cls_engine.lef && \
-	  mkdir -p $(TOP_POLICY) && cp $(TOP_RESULT)/6_1_fill.odb $(TOP_RESULT)/6_1_fill.sdc $(TOP_POLICY)/ && \
+	  mkdir -p $(TOP_POLICY) && cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(TOP_POLICY)/ && \
 	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY)) do-6_report do-gds)
 	@touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top top-policy
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top top-policy
 top-policy:    $(TOP_BUILD)/policy.done
 top-synth:     $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
@@ -398,4 +415,5 @@ top-place:     $(TOP_BUILD)/place.done $(TOP_BUILD)/check.done
 top-cts:       $(TOP_BUILD)/cts.done
 top-route:     $(TOP_BUILD)/route.done
 top-final:     $(TOP_BUILD)/final.done
-top:           top-place top-final
+top-eco:       $(TOP_BUILD)/eco.done
+top:           top-place top-final top-eco

@@ -24,8 +24,9 @@ endif
 # the top's flow constraints drive every input with a BUFx4: the views are
 # written from the stage 6_views, the finished database and parasitics under
 # constraints without the clock ports' drive (scripts/view_sdc.py).
-# The policy top is timed on the policy engine's views.
-$(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/final.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
+# The base top's views come from its closure ECO's variant; the policy top
+# is timed on the policy engine's views.
+$(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/eco.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
 $(eval $(call stage_key,cls_top,policy_views,$(TOP_BUILD)/policy.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
 
 # view_stage(results): 6_views beside 6_final in one results folder. The
@@ -36,9 +37,9 @@ view_stage = ln -sfn 6_final.odb $(1)/6_views.odb && ln -sfn 6_final.spef $(1)/6
              sdc=$(1)/6_final.sdc && { test -f $$sdc || sdc=$(1)/6_1_fill.sdc; } && \
              $(FLOW_PYTHON) $(CLS_ROOT)/scripts/view_sdc.py $$sdc $(1)/6_views.sdc
 
-$(TOP_BUILD)/views.done: $(TOP_BUILD)/views.key $(TOP_BUILD)/final.done
-	@$(call timed,cls_top,views,$(call view_stage,$(TOP_RESULT)) && \
-	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),\
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/views.key $(TOP_BUILD)/eco.done
+	@$(call timed,cls_top,views,$(call view_stage,$(TOP_ECO)) && \
+	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco \
 	    ABSTRACT_SOURCE=6_views CORNERS=$(corner)) do-generate_abstract &&) true)
 	@touch $@
 
@@ -74,7 +75,7 @@ handoff: $(ENGINE_BUILD)/views.done $(ENGINE_BUILD)/policy_views.done \
 	rm -rf $(HANDOFF)
 	$(call handoff_level,base,cls_engine,$(ENGINE_ECO))
 	$(call handoff_level,policy,cls_engine,$(ENGINE_POLICY))
-	$(call handoff_level,base,cls_top,$(TOP_RESULT))
+	$(call handoff_level,base,cls_top,$(TOP_ECO))
 	$(call handoff_level,policy,cls_top,$(TOP_POLICY))
 	@status=0; for level in cls_engine cls_top; do \
 	  $(FLOW_PYTHON) $(CLS_ROOT)/scripts/pin_compare.py --names base policy \

@@ -5,10 +5,13 @@ include = ["signoff/cls_top.limits.toml", "signoff/cls_top.bumps.toml"]
 design  = "designs/cls_top.json"
 patience = 4
 
+# The layout is that of the closure ECO on the routed top (flow variant eco,
+# flow/scripts/top_eco.tcl), whose netlist differs from the base flow's in
+# cell flavors alone.
 [files]
 synth = "build/cls_top/results/asap7/cls_top/base/1_synth.v"
-odb   = "build/cls_top/results/asap7/cls_top/base/6_final.odb"
-gds   = "build/cls_top/results/asap7/cls_top/base/6_final.gds"
+odb   = "build/cls_top/results/asap7/cls_top/eco/6_final.odb"
+gds   = "build/cls_top/results/asap7/cls_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

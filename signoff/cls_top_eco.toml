@@ -15,7 +15,7 @@ gds   = "build/cls_top/results/asap7/cls_top/policy/6_final.gds"
 
 # Nothing of the top changes: the engine keeps its pins and outline.
 [frozen]
-start  = "build/cls_top/results/asap7/cls_top/base/6_final.odb"
+start  = "build/cls_top/results/asap7/cls_top/eco/6_final.odb"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 

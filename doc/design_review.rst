@@ -254,7 +254,12 @@ findings are listed in the following table.
      - The east gather's clock-gate enable missed setup by 73.3 ps, with
        the gate clocked high in the north tree.
      - One gate for each 10-bit group and lane, placed with its registers.
-     - Top bench and mutants, run R26
+       At the engine's outline the engines' result valids then missed into
+       the lane registers behind up to eight hold buffers of the tree step
+       (-75.6 ps, R36); the top's closure ECO (stage ``eco``) swaps those
+       paths to SLVT, which leaves -17.4 ps at the west gather's gate
+       enable, clocked at 563 ps (R38). Open.
+     - Top bench and mutants, runs R26, R36 and R38
    * - I8
      - high
      - The top's port registers spread 84.8 ps, and the key registers,

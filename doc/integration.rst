@@ -255,11 +255,16 @@ table.
 ===========  ==============================================  ==================================================
 Revision     ``cls_engine``                                  ``cls_top``
 ===========  ==============================================  ==================================================
-base         Engine after the closure ECO (flow variant      Finished top (flow variant ``base``)
-             ``eco``)
+base         Engine after the closure ECO (flow variant      Top after its closure ECO (flow variant
+             ``eco``)                                        ``eco``)
 policy       Policy ECO on that engine (flow variant         The base top's layout, finished again on the
              ``policy``)                                     policy engine's views (flow variant ``policy``)
 ===========  ==============================================  ==================================================
+
+The release run R36 handed off the base top of flow variant ``base``,
+before the top had a closure ECO; the ECO's variant ``eco`` swaps cell
+flavors alone, so pins, netlist connections, placement and wires are those
+of ``base``. No whole run of ``make handoff`` has yet been made with it.
 
 Each folder holds the files of the following table, named after its level.
 

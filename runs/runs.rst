@@ -56,6 +56,7 @@ R36    9237e46      engine    policy sign-off      -24.8     -115.4      -23.2  
 R36    9237e46      top       sign-off             -75.6     -1,677.0    -5.8        0         0        1,961 um2
 R36    9237e46      top       policy sign-off      -76.0     -1,711.0    -5.8        0         8        1,961 um2
 R37    9237e46+     engine    sign-off trial       -26.5     -128.3      5.8         0         0        3,844 um2
+R38    1d8127e+     top       timing trial (ECO)   -17.4     --          2.7         0         --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -116,6 +117,7 @@ again by the grid script of commit 756158b.
 * R34_engine_route_fixes.rst: hold and port-skew fixes after global routing on R32's tree; stopped by EST-0104 and by a whole incremental route for each buffer.
 * R36_release.rst: release run of both revisions of both levels from a clean clone; every figure as R32, R28 and R35, the policy top fails on rows it lacked.
 * R37_engine_hold_buffers.rst: routed hold buffers on R36's engine after the release; hold met at every corner, off by default.
+* R38_top_eco_trial.rst: flavor-swap ECO on R36's routed top; setup -75.6 to -17.4 ps, hold met, port skew worse; now the top's stage ``eco``.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -138,3 +140,6 @@ and DRC the markers of sign-off's DRC check.
 R37 ran on R36's routed engine with the hold-buffer step of commit 3a7c3c5
 sourced unconditionally, before that commit made it optional; its figures
 are those of a sign-off run without ``--record``.
+R38 ran on R36's finished top with ``flow/scripts/top_eco.tcl`` as commit
+7bb3f79 holds it (uncommitted at the run); its figures are those of
+``signoff run --only timing``, which reports no TNS, and no DRC was run on it.

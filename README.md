@@ -82,6 +82,19 @@ for 1.7 ps of setup at SS). They are off by default (`ENGINE_HOLD_BUFFERS=1`
 turns them on), since neither the policy ECO nor the top has been built on
 that engine.
 
+Also after the release, a closure ECO of flavor swaps on the routed top
+(`flow/scripts/top_eco.tcl`) brought the top's setup at SS from -75.6 ps to
+-17.4 ps and its hold at FF from -5.8 ps to +2.7 ps on R36's finished top,
+read by `signoff run --only timing` (R38, `runs/R38_top_eco_trial.rst`).
+What misses then is the west gather's clock-gate enable from
+`u_engine0/result_valid` (17 endpoints); two pins stay over the slew bar,
+and port-register skew grew to 85.3 ps, since the slew step swapped the
+result output's two clock gates to SLVT. From commit 7bb3f79 the flow
+builds it as the top's stage `eco` (`make top-eco`), and the top's
+sign-off, policy top, views, hand-off, bump check and own checks read its
+results. No whole `make signoff` has run with that stage yet, so the targets
+table and the status above are R36's, without it.
+
 ## RTL freeze
 
 The RTL is frozen at commit cfb2311. The sign-off runs of both levels (R21 to
@@ -163,6 +176,7 @@ checks that they are installed.
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37, not part of release 1.0) |
+| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/top_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, not part of release 1.0) |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
 | `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |
@@ -173,7 +187,7 @@ checks that they are installed.
 | `make eco-cells` | Cells of the policy change, from a synthesis of the base and the patched engine |
 | `make policy-cases`, `make policy-cases-check` | Regenerates `tests/policy/` from the reference model, or compares it with a fresh run |
 | `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, finished as flow variant `policy` with its GDS, and its views |
-| `make top-policy` | The base's routed top finished again as flow variant `policy` with the policy engine's views and GDS |
+| `make top-policy` | The base's top after its closure ECO finished again as flow variant `policy` with the policy engine's views and GDS |
 | `make policy-changes` | Cells that the policy ECO moved, resized, added and removed, each by name, and the supply wires compared with the base; fails above 100 added or 300 moved cells |
 | `make scan-engine-policy` | Scan shift through every chain of the policy engine's final netlist |
 | `make signoff-engine-eco`, `make signoff-top-eco` | `signoff` on each level of the policy revision, which `make signoff` runs after the base's |

@@ -118,10 +118,18 @@ ENGINE_CTS_FILES   = $(ENGINE_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRI
                      $(SCRIPTS)/engine_clock_balance.tcl
 ENGINE_ROUTE_FILES = $(ENGINE_BUILD)/cts.key $(SCRIPTS)/route_layers.tcl $(SCRIPTS)/clock_leaves.tcl
 ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
-ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl $(SCRIPTS)/hold_buffers.tcl
 # Routed hold buffers at the end of the closure ECO (flow/scripts/hold_buffers.tcl),
 # tried after release 1.0 (R37) and off by default: 1 turns them on.
 ENGINE_HOLD_BUFFERS ?= 0
+# Clock-tree flavor swaps after the closure ECO's own (flow/scripts/clock_flavor.tcl),
+# tried on the routed engine of R39 (R40) and off by default: 1 turns them on.
+# With the flag at 0 every stage key is the same as without the step.
+ENGINE_CLOCK_FLAVOR ?= 0
+ifeq ($(ENGINE_HOLD_BUFFERS)$(ENGINE_CLOCK_FLAVOR),11)
+$(error ENGINE_CLOCK_FLAVOR reads the routed engine's parasitics, which routed hold buffers change: set one of the two)
+endif
+ENGINE_ECO_FILES   = $(ENGINE_BUILD)/final.key $(SCRIPTS)/engine_eco.tcl $(SCRIPTS)/hold_buffers.tcl \
+                     $(if $(filter 1,$(ENGINE_CLOCK_FLAVOR)),$(SCRIPTS)/clock_flavor.tcl)
 ENGINE_VIEW_FILES  = $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE).key $(SCRIPTS)/engine_abstract.py \
                      $(SCRIPTS)/engine_clock.tcl
 
@@ -132,7 +140,7 @@ $(eval $(call stage_key,cls_engine,check,$(ENGINE_CHECK_FILES),Floorplan Placeme
 $(eval $(call stage_key,cls_engine,cts,$(ENGINE_CTS_FILES),Clocking,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,route,$(ENGINE_ROUTE_FILES),Routing,$(DONT_USE_FLOW)))
 $(eval $(call stage_key,cls_engine,final,$(ENGINE_FINAL_FILES),Finishing,$(DONT_USE_FLOW)))
-$(eval $(call stage_key,cls_engine,eco,$(ENGINE_ECO_FILES),Finishing,$(DONT_USE_FLOW) hold buffers $(ENGINE_HOLD_BUFFERS)))
+$(eval $(call stage_key,cls_engine,eco,$(ENGINE_ECO_FILES),Finishing,$(DONT_USE_FLOW) hold buffers $(ENGINE_HOLD_BUFFERS)$(if $(filter 1,$(ENGINE_CLOCK_FLAVOR)), clock flavor)))
 $(eval $(call stage_key,cls_engine,views,$(ENGINE_VIEW_FILES),Views,slow fast typ $(ENGINE_VIEW_SOURCE)))
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/synth.key
@@ -171,6 +179,9 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/final.done
 	@$(call timed,cls_engine,eco,\
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/engine_eco.tcl \
 	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(ENGINE_RESULT) ENGINE_HOLD_BUFFERS=$(ENGINE_HOLD_BUFFERS)) run && \
+	  $(if $(filter 1,$(ENGINE_CLOCK_FLAVOR)),$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco \
+	    RUN_SCRIPT=$(SCRIPTS)/clock_flavor.tcl RUN_LOG_NAME_STEM=clock_flavor CLK_DB=$(ENGINE_ECO)/6_1_fill.odb \
+	    CLK_SPEF=$(ENGINE_RESULT)/6_final.spef CLK_SDC=$(CLS_ROOT)/constraints/cls_engine.func.sdc) run &&) \
 	  cp $(ENGINE_RESULT)/6_final.sdc $(ENGINE_ECO)/6_final.sdc && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
 	@touch $@
@@ -373,14 +384,22 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
 # own (top_eco.tcl), which is then finished as the base flow is. Its results
 # are the top's final layout.
 TOP_ECO       = $(TOP_BUILD)/results/asap7/cls_top/eco
-TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/engine_eco.tcl
+# Clock-tree flavor swaps after the ECO's own (flow/scripts/clock_flavor.tcl),
+# tried on the top of R39 (R41) and off by default: 1 turns them on. With the
+# flag at 0 every stage key is the same as without the step.
+TOP_CLOCK_FLAVOR ?= 0
+TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/engine_eco.tcl \
+                $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(SCRIPTS)/clock_flavor.tcl)
 
-$(eval $(call stage_key,cls_top,eco,$(TOP_ECO_FILES),Finishing,$(DONT_USE_FLOW)))
+$(eval $(call stage_key,cls_top,eco,$(TOP_ECO_FILES),Finishing,$(DONT_USE_FLOW)$(if $(filter 1,$(TOP_CLOCK_FLAVOR)), clock flavor)))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done
 	@$(call timed,cls_top,eco,\
 	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl \
 	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_RESULT)) run && \
+	  $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco \
+	    RUN_SCRIPT=$(SCRIPTS)/clock_flavor.tcl RUN_LOG_NAME_STEM=clock_flavor CLK_DB=$(TOP_ECO)/6_1_fill.odb \
+	    CLK_SPEF=$(TOP_RESULT)/6_final.spef CLK_SDC=$(CLS_ROOT)/constraints/cls_top.func.sdc) run &&) \
 	  cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
 	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
 	@touch $@

@@ -157,7 +157,7 @@ floorplan-final:
 	  --odb $(ENGINE_ECO)/6_final.odb --synth $(ENGINE_RESULT)/1_2_yosys.v --config flow/cls_engine/config.mk --level cls_engine \
 	  --finished
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
-	  --odb $(TOP_ECO)/6_final.odb --config flow/cls_top/config.mk --level cls_top --finished
+	  --odb $(TOP_ECO)/6_final.odb --synth $(TOP_RESULT)/1_2_yosys.v --config flow/cls_top/config.mk --level cls_top --finished
 
 cell-share:
 	scripts/cell_share.py --engine $(ENGINE_ECO)/6_final.odb --top $(TOP_ECO)/6_final.odb

@@ -428,6 +428,20 @@ top_netlist    = netlist_file(options.top[0], work, "top", options.seconds) if o
 top_list       = read_chains(options.top[1]) if options.top else []
 models         = cell_models(work, options.seconds)
 
+# The clock gate's model serves its three flavors, which differ in timing
+# alone: a closure ECO may have swapped a gate to LVT or SLVT.
+for path in list(MODELS):
+    name = os.path.basename(path)[:-2]
+    if not re.match(r"^ICG\w*_ASAP7_75t_R$", name):
+        continue
+    text = open(path).read()
+    for flavour in ("L", "SL"):
+        twin = name[:-1] + flavour
+        twin_path = os.path.join(work, f"{twin}.v")
+        with open(twin_path, "w") as handle:
+            handle.write(re.sub(rf"\bmodule\s+{name}\b", f"module {twin}", text))
+        MODELS.append(twin_path)
+
 directions = {}
 for path in [models] + MODELS:
     port_directions(path, directions)

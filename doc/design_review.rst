@@ -232,8 +232,12 @@ findings are listed in the following table.
        resized, far leaves split, and port branches and leaves centred on
        the mean arrival. Each SRAM is clocked ahead of the registers that
        launch into it. At sign-off the port registers spread 62.1 ps and
-       two clock pins reach 60.6 ps at TT.
-     - Engine runs R31, R32 and R34; open item ``cls_engine:clocks``
+       two clock pins reach 60.6 ps at TT (R36, R39). Clock-tree flavor
+       swaps after the closure ECO (``ENGINE_CLOCK_FLAVOR=1``, off by
+       default) bring them to 35.9 ps and 58.2 ps, and the engine so built
+       signs off (R40).
+     - Engine runs R31, R32, R34, R39 and R40; open item ``cls_engine:clocks``
+       for the default build
    * - I5
      - high
      - The action output path kept 5.2 ps where 100 ps were kept for the
@@ -258,8 +262,10 @@ findings are listed in the following table.
        the lane registers behind up to eight hold buffers of the tree step
        (-75.6 ps, R36); the top's closure ECO (stage ``eco``) swaps those
        paths to SLVT, which leaves -17.4 ps at the west gather's gate
-       enable, clocked at 563 ps (R38). Open.
-     - Top bench and mutants, runs R26, R36 and R38
+       enable, clocked at 563 ps (R38, R39). Clock-tree flavor swaps that
+       make the gates later (``TOP_CLOCK_FLAVOR=1``, tried on R39's top)
+       meet that enable and leave -3.5 ps at the key input (R41). Open.
+     - Top bench and mutants, runs R26, R36, R38, R39 and R41
    * - I8
      - high
      - The top's port registers spread 84.8 ps, and the key registers,

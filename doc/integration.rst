@@ -152,8 +152,8 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 ======================
 
 The outline is given by the SIZE of the block's LEF. On the engine at its
-outline the top's die measures 823.708 x 316.770 um (R33), as finished in R35
-and in the release run R36. The ports are placed by interface on the edges
+outline the top's die measures 823.708 x 316.770 um (R33), as finished in R35,
+R36 and the release run R39. The ports are placed by interface on the edges
 given in the following table.
 
 =====================================================================================  =====
@@ -231,14 +231,14 @@ cls_top      2%      R24's grid and bump sites, VDD         5.7%        R24
 cls_top      2%      R24's grid and bump sites, VSS         10.6%       R24
 cls_top      2%      R25's grid and sites on R24, VDD       1.62%       R25
 cls_top      2%      R25's grid and sites on R24, VSS       1.71%       R25
-cls_engine   1%      Engine grid at its outline, VDD        0.79%       R36
-cls_engine   1%      Engine grid at its outline, VSS        0.69%       R36
-cls_top      2%      Present grid and bump sites, VDD       1.10%       R35, R36
-cls_top      2%      Present grid and bump sites, VSS       1.21%       R35, R36
+cls_engine   1%      Engine grid at its outline, VDD        0.79%       R36, R39
+cls_engine   1%      Engine grid at its outline, VSS        0.69%       R36, R39
+cls_top      2%      Present grid and bump sites, VDD       1.10%       R35, R36, R39
+cls_top      2%      Present grid and bump sites, VSS       1.21%       R35, R36, R39
 ===========  ======  =====================================  ==========  ===========
 
-The policy revision draws the same supply figures at both levels in R36
-(0.79% in its engine).
+The policy revision draws the same supply figures at both levels in R36 and
+R39 (0.79% in its engine).
 
 7 Hand-Off Views
 ================
@@ -261,10 +261,9 @@ policy       Policy ECO on that engine (flow variant         The base top's layo
              ``policy``)                                     policy engine's views (flow variant ``policy``)
 ===========  ==============================================  ==================================================
 
-The release run R36 handed off the base top of flow variant ``base``,
-before the top had a closure ECO; the ECO's variant ``eco`` swaps cell
-flavors alone, so pins, netlist connections, placement and wires are those
-of ``base``. No whole run of ``make handoff`` has yet been made with it.
+The release run R39 handed off the base top of flow variant ``eco``. The
+ECO swaps cell flavors alone, so pins, netlist connections, placement and
+wires are those of ``base``, which R36 handed off.
 
 Each folder holds the files of the following table, named after its level.
 
@@ -387,8 +386,8 @@ engines at their outline give the following figures at the slow corner.
 =========================  ==========  ==========  ==========  ======
 Engine                     Registers   Mean        Latest      Run
 =========================  ==========  ==========  ==========  ======
-Base, flow variant eco     270         417.3 ps    454.2 ps    R32, R36
-Policy, flow variant       272         417.4 ps    454.3 ps    R36
+Base, flow variant eco     270         417.3 ps    454.2 ps    R32, R36, R39
+Policy, flow variant       272         417.4 ps    454.3 ps    R36, R39
 =========================  ==========  ==========  ==========  ======
 
 9.2 Port Timing
@@ -418,18 +417,21 @@ register's clock-to-output and the wire.
 
 The setup, hold and clock-to-output arcs of the engine's ports stand in the
 Liberty views of the hand-off. Their operating values at the top are those of
-the top's own timing. In the release run (R36) the top's sign-off, which
-times the engines by these views, misses setup by 75.6 ps at SS on the paths
-from the engines' ``result_valid`` into the gathers' lane registers (76.0 ps
-on the policy engine's views), and flat timing of both netlists by 84.5 ps
-on the same paths.
+the top's own timing. In the release run (R39) the top's sign-off, which
+times the engines by these views, misses setup by 17.4 ps at SS on the paths
+from ``u_engine0/result_valid`` into the west gather's clock-gate enables,
+and by 26.6 ps on the policy engine's views, into a lane register from
+``u_engine0/result_data[31]``; flat timing of both netlists misses by
+49.3 ps, and by 39.9 ps at the boundary, into the same gate enables. An engine built with
+``ENGINE_CLOCK_FLAVOR=1`` (R40) has other clock latencies at its port
+registers and is not what the hand-off carries.
 
 10 Not Checked
 ==============
 
 The following items were not run or not checked.
 
-* ``make handoff`` ran to its end in the release run (R36), and its pin check
+* ``make handoff`` ran to its end in the release runs R36 and R39, and its pin check
   passed on both levels. The check has been seen to fail on a moved pin in
   its own test, which ``make test`` runs, and on copies of engine LEFs.
 * Neither level's Liberty views were compared with sign-off's timing of the

@@ -133,9 +133,21 @@ hold slack against R39's recorded -24.8 and -23.2 ps), and once with
             wire_length_um=4.0841e+05 power_mw=70.008
    SIGNOFF PASS cls_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The engine built with the flag is signed off by ``signoff``. The committed
+``signoff run signoff/cls_engine.toml -j 3 --release`` in the same work tree:
+
+.. code-block:: text
+
+   SIGNOFF PASS cls_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The engine built with the flag is signed off by ``signoff``, at the release
+bars too. The committed
 rows stay, because the default build (the flag at 0, as in the release run
 R39) still has the misses that they describe.
+
+``scripts/cell_share.py`` run by hand on R40's engine (with R39's top): 873
+of 23,817 cells SLVT, 3.7% (R39: 850, 3.6%), gated flops 99.3%. The other
+own checks (scan shift, idle power, flat timing, boundary skew) were not run
+on R40.
 
 Policy revision
 ---------------

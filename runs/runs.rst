@@ -57,6 +57,13 @@ R36    9237e46      top       sign-off             -75.6     -1,677.0    -5.8   
 R36    9237e46      top       policy sign-off      -76.0     -1,711.0    -5.8        0         8        1,961 um2
 R37    9237e46+     engine    sign-off trial       -26.5     -128.3      5.8         0         0        3,844 um2
 R38    1d8127e+     top       timing trial (ECO)   -17.4     --          2.7         0         --       --
+R39    5bd0a0e      engine    sign-off             -24.8     -115.2      -23.2       0         0        3,843 um2
+R39    5bd0a0e      engine    policy sign-off      -24.8     -115.4      -23.2       0         4        3,845 um2
+R39    5bd0a0e      top       sign-off (ECO)       -17.4     -112.2      2.7         0         0        1,961 um2
+R39    5bd0a0e      top       policy sign-off      -26.6     -172.7      2.7         0         8        1,961 um2
+R40    cf1d0cd      engine    sign-off (clock)     1.5       0.0         1.9         0         0        3,843 um2
+R40    cf1d0cd      engine    policy sign-off      1.5       0.0         1.9         0         4        3,845 um2
+R41    cf1d0cd+     top       timing trial (clock) -3.5      --          6.1         0         --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -118,6 +125,9 @@ again by the grid script of commit 756158b.
 * R36_release.rst: release run of both revisions of both levels from a clean clone; every figure as R32, R28 and R35, the policy top fails on rows it lacked.
 * R37_engine_hold_buffers.rst: routed hold buffers on R36's engine after the release; hold met at every corner, off by default.
 * R38_top_eco_trial.rst: flavor-swap ECO on R36's routed top; setup -75.6 to -17.4 ps, hold met, port skew worse; now the top's stage ``eco``.
+* R39_release.rst: release run with the top's stage ``eco``; the engine as R36, the top as R38, two own checks broken by the new variant and fixed after it.
+* R40_engine_clock_flavor.rst: clock-tree flavor swaps after the engine's closure ECO; setup, hold, port skew and clock-pin slew met, SIGNOFF PASS without the default build's rows.
+* R41_top_clock_flavor_trial.rst: the same step tried on R39's top in three forms; setup -17.4 to -3.5 ps and port skew 85.3 to 56.5 ps, neither closed.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -143,3 +153,9 @@ are those of a sign-off run without ``--record``.
 R38 ran on R36's finished top with ``flow/scripts/top_eco.tcl`` as commit
 7bb3f79 holds it (uncommitted at the run); its figures are those of
 ``signoff run --only timing``, which reports no TNS, and no DRC was run on it.
+R39's figures are those of its four sign-off runs, TNS as sign-off sums it
+and DRC the markers of sign-off's DRC check. R40 ran with
+``ENGINE_CLOCK_FLAVOR=1`` on a copy of R39's engine folder; its figures are
+those of its two recorded sign-off runs. R41's figures are those of its
+trial T1 (the step as commit cf1d0cd holds it, run by hand on R39's top),
+read by ``signoff run --only timing``, which reports no TNS.

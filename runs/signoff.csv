@@ -40,12 +40,12 @@ cls_top,core_area_um2,258403
 cls_top,die_area_um2,260926
 cls_top,excepted_endpoints,736
 cls_top,exceptions,12
-cls_top,hold_slack_ns,-0.005787
+cls_top,hold_slack_ns,0.002745
 cls_top,latency_spread_cycles,0
 cls_top,max_delays_ns,0.8
 cls_top,period_ns,0.8
-cls_top,power_mw,583.576
-cls_top,setup_slack_ns,-0.075625
+cls_top,power_mw,583.601
+cls_top,setup_slack_ns,-0.017391
 cls_top,synth_cells,5409
 cls_top,timed_endpoints,12989
 cls_top,wire_length_um,544967
@@ -58,12 +58,12 @@ cls_top_eco,core_area_um2,258403
 cls_top_eco,die_area_um2,260926
 cls_top_eco,excepted_endpoints,736
 cls_top_eco,exceptions,12
-cls_top_eco,hold_slack_ns,-0.005787
+cls_top_eco,hold_slack_ns,0.002745
 cls_top_eco,latency_spread_cycles,0
 cls_top_eco,max_delays_ns,0.8
 cls_top_eco,period_ns,0.8
-cls_top_eco,power_mw,583.591
-cls_top_eco,setup_slack_ns,-0.075952
+cls_top_eco,power_mw,583.616
+cls_top_eco,setup_slack_ns,-0.026601
 cls_top_eco,synth_cells,5409
 cls_top_eco,timed_endpoints,12989
 cls_top_eco,wire_length_um,544967

@@ -11,89 +11,101 @@ which software writes and reads back the tables.
 
 <img src="runs/cls_top_release.png" width="480" alt="Finished cls_top of the release run R36 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
 
-The picture shows the finished top of the release run R36 (the flow's final
-image, scaled): the eight engines in one row between the north and south
-strips, under the M8 and M9 straps of the top's grid that run to the die's
-edge. The finished engine is in `runs/cls_engine_outline_route.png` (R32,
-whose layout R36 built again with every figure equal).
+The picture shows the finished top of run R36 (the flow's final image,
+scaled): the eight engines in one row between the north and south strips,
+under the M8 and M9 straps of the top's grid that run to the die's edge. The
+release run R39 built the same layout again; its closure ECO swaps cell
+flavors and moves no wire. The finished engine is in
+`runs/cls_engine_outline_route.png` (R32, whose layout R36 and R39 built
+again with every figure equal).
 
 ## Targets
 
 The targets of the specification are compared with the measured results of
 release 1.0 in the following table. Every figure comes from the release run
-R36 (`runs/R36_release.rst`): `make signoff handoff` from a clean clone of
-commit 9237e46, its hand-off rerun at a7f1a8a, which changes only the
-hand-off's makefile. Figures that cross an SRAM rest on the kit's
-typical-only SRAM view with a 10% derate and are estimates.
+R39 (`runs/R39_release.rst`): `make signoff handoff` from a clean clone of
+commit 5bd0a0e, whose stage keys commit cf1d0cd and later keep. The last
+column gives the engine built with the clock-tree flavor step
+(`ENGINE_CLOCK_FLAVOR=1`, run R40 at commit cf1d0cd), which is not the
+default build. Figures that cross an SRAM rest on the kit's typical-only SRAM
+view with a 10% derate and are estimates.
 
-| Target | Specification | Measured (release 1.0, base revision) | Run |
-|---|---|---|---|
-| Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R36 |
-| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R36 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input; missed | R36 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -75.6 ps at SS (engine result valid to the gathers' lane registers, 96 endpoints), hold -5.8 ps at FF (1 scan input); flat timing -84.5 ps setup and -23.3 ps hold; missed | R36 |
-| Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R36 |
-| Top cells | 12,000 estimated | 14,801 finished (205,337 with the engines, `make cell-share`) | R36 |
-| Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R36 |
-| SLVT share | at most 32% of cells | engine 3.6%, top 5.9%, design 3.7% | R36 |
-| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% | R36 |
-| Skew at port registers | within 40 ps of the mean at every corner | engine 62.1 ps at SS (8 registers of the flags table's word 1); top 61.7 ps at SS, 54.4 ps at TT, 50.0 ps at FF (the result output's registers); missed | R36 |
-| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins); missed | R36 |
-| Data slew | at most 320 ps | engine met; top 6 pins over at SS, worst 439.9 ps; missed | R36 |
-| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.69% (VSS); top 1.10% and 1.21% at the bump sites; met | R36 |
-| Idle power | at most 15% of full load, standard cells | engine 24.5%, top 16.8%, design 21.4% (`scripts/idle_power.py`); missed | R36 |
-| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 74.4 ps from their mean at SS, single pairs up to 94.7 ps apart (`scripts/clock_skew.py`); missed | R36 |
-| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 |
-| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R36 |
-| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R36 |
-| Engine channels | at most 12 um between engines | 10.42 um between engines, 10.81 um between facing SRAMs | R33, R36 |
-| DRC, LVS | clean | both levels pass | R36 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R36 |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R36 |
+| Target | Specification | Measured (release 1.0, base revision) | Run | Engine with the clock-tree flavor step (R40) |
+|---|---|---|---|---|
+| Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R39 | 19 |
+| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R39 | 2,380.95 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input; missed | R39 | setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF; met |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -17.4 ps at SS (engine result valid to the west gather's clock-gate enables, 17 endpoints), hold +2.7 ps at FF; flat timing -49.3 ps setup and -23.3 ps hold; missed | R39 | top not built on it |
+| Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R39 | the same |
+| Top cells | 12,000 estimated | 14,801 finished (205,337 with the engines, `make cell-share`) | R39 | -- |
+| Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R39 | the same |
+| SLVT share | at most 32% of cells | engine 3.6%, top 8.1%, design 3.9% | R39 | engine 3.7% (873 of 23,817, `scripts/cell_share.py` by hand) |
+| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% | R39 | the same |
+| Skew at port registers | within 40 ps of the mean at every corner | engine 62.1 ps at SS (8 registers of the flags table's word 1); top 85.3 ps at SS, 67.0 ps at TT, 55.5 ps at FF (the result output's registers); missed | R39 | 35.9 ps at SS, 31.4 ps at TT, 28.9 ps at FF; met |
+| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins); missed | R39 | 58.2 ps; met |
+| Data slew | at most 320 ps | engine met; top 2 pins over at SS, worst 439.9 ps (a scan input); missed | R39 | met |
+| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.69% (VSS); top 1.10% and 1.21% at the bump sites; met | R39 | 0.79% and 0.70%; met |
+| Idle power | at most 15% of full load, standard cells | engine 24.5%, top 16.8%, design 21.5% (`scripts/idle_power.py`); missed | R39 | not measured |
+| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 114.1 ps from their mean at SS, single pairs up to 154.4 ps apart (`scripts/clock_skew.py`); missed | R39 | not measured |
+| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 | -- |
+| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R39 | the same |
+| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R39 | -- |
+| Engine channels | at most 12 um between engines | 10.42 um between engines, 10.81 um between facing SRAMs | R33, R36 | -- |
+| DRC, LVS | clean | both levels pass | R39 | pass |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R39 | pass (`signoff`) |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R39 | pass (`signoff`) |
 
 ## Status at release 1.0
 
-The design is not signed off at either level in either revision. Both
-revisions of both levels are built by `make` from committed files, with
-their databases, GDS, views and pin plans (`make handoff`), and each has
-been read by a whole `signoff` run in R36:
+The design is not signed off at either level in either revision of the
+default build. Both revisions of both levels are built by `make` from
+committed files, with their databases, GDS, views and pin plans (`make
+handoff`), and each has been read by a whole `signoff` run in R39:
 
-| Revision | Level | `signoff` (R36) | Open items | `--release` |
+| Revision | Level | `signoff` (R39) | Open items | `--release` |
 |---|---|---|---|---|
-| base | `cls_engine` | OPEN, 26 checks pass | slack (setup -24.8 ps at SS, hold -23.2 ps at FF), clocks (port skew 62.1 ps, clock-pin slew 60.6 ps) | FAIL: slack, clocks |
-| base | `cls_top` | OPEN, 25 checks pass | slack (setup -75.6 ps, hold -5.8 ps), electrical (6 slew pins), clocks (port skew 61.7 ps, clock-pin slew 180 ps), levels (the engine is not signed off) | FAIL: slack, clocks, electrical, levels |
-| policy | `cls_engine` | OPEN, 26 checks pass, frozen and equivalence among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them), and the base's slack and clocks | FAIL: routing, drc, slack, clocks |
-| policy | `cls_top` | FAIL, 24 checks pass | the base top's slack (setup -76.0 ps), electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row); the configuration had no pending rows at the run, and has them now | FAIL: frozen, drc, slack, clocks, electrical, levels |
+| base | `cls_engine` | OPEN, 26 checks pass | slack (setup -24.8 ps at SS, hold -23.2 ps at FF), clocks (port skew 62.1 ps, clock-pin slew 60.6 ps) | FAIL: slack, clocks (27 pass) |
+| base | `cls_top` | OPEN, 25 checks pass | slack (setup -17.4 ps at SS), electrical (2 slew pins), clocks (port skew 85.3 ps, clock-pin slew 180 ps), levels (the engine is not signed off) | FAIL: slack, clocks, electrical, levels (26 pass) |
+| policy | `cls_engine` | OPEN, 26 checks pass, frozen and equivalence among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them), and the base's slack and clocks | FAIL: routing, drc, slack, clocks (27 pass) |
+| policy | `cls_top` | OPEN, 24 checks pass | setup -26.6 ps at SS on the policy engine's views, the base top's electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row) | not finished when this was written; slack, electrical and clocks had failed |
 
-The project's own checks of R36 pass for scan shift through every chain of
-the base engine, the base top with its engines and the policy engine, and,
-run by hand after it, through the policy top with its policy engines (34
-chains, 738 s), the four-state reset, the floorplan rules with
-utilization and local density, the SLVT and gated-flop shares, and the
-policy ECO's cell count (19 added, 1 resized, none moved). They fail for
-flat timing, boundary skew and idle power. LVS, DRC, static IR drop,
-equivalence, the bench, gate-level simulation, mutants and coverage pass on
-both levels of the base. Each miss stands in `signoff/pending` with its best
-figure and cause, and `runs/R36_release.rst` gives the tool's lines.
+The project's own checks of R39 pass for scan shift through every chain of
+the base engine and the policy engine, the four-state reset, the engine's
+floorplan rules with utilization and local density, the SLVT and gated-flop
+shares, and the policy ECO's cell count (19 added, 1 resized, none moved).
+They fail for flat timing, boundary skew and idle power. Two own checks broke
+on the top's new ECO variant in R39 and were fixed after it (commit 863d4a3):
+the scan shift through the top had no model for the clock gate's SLVT flavor,
+and the top's floorplan check looked for its synthesis netlist beside the
+ECO's database; run by hand on R39's results, both pass (34 chains; 13
+rules). LVS, DRC, static IR drop, equivalence, the bench, gate-level
+simulation, mutants and coverage pass on both levels of the base. Each miss
+stands in `signoff/pending` with its best figure and cause, and
+`runs/R39_release.rst` gives the tool's lines.
 
-After the release, routed hold buffers at the end of the engine's closure ECO
-met hold at every corner on the release's routed engine (R37: +5.8 ps at FF,
-for 1.7 ps of setup at SS). They are off by default (`ENGINE_HOLD_BUFFERS=1`
-turns them on), since neither the policy ECO nor the top has been built on
-that engine.
+### The engine with the clock-tree flavor step
 
-Also after the release, a closure ECO of flavor swaps on the routed top
-(`flow/scripts/top_eco.tcl`) brought the top's setup at SS from -75.6 ps to
--17.4 ps and its hold at FF from -5.8 ps to +2.7 ps on R36's finished top,
-read by `signoff run --only timing` (R38, `runs/R38_top_eco_trial.rst`).
-What misses then is the west gather's clock-gate enable from
-`u_engine0/result_valid` (17 endpoints); two pins stay over the slew bar,
-and port-register skew grew to 85.3 ps, since the slew step swapped the
-result output's two clock gates to SLVT. From commit 7bb3f79 the flow
-builds it as the top's stage `eco` (`make top-eco`), and the top's
-sign-off, policy top, views, hand-off, bump check and own checks read its
-results. No whole `make signoff` has run with that stage yet, so the targets
-table and the status above are R36's, without it.
+`ENGINE_CLOCK_FLAVOR=1` ends the engine's closure ECO with flavor swaps on its
+clock tree (`flow/scripts/clock_flavor.tcl`): 38 flavor swaps of clock
+buffers and clock gates, and no wire moves. Built so from R39's routed engine (R40,
+`runs/R40_engine_clock_flavor.rst`), the engine meets setup (+1.5 ps at SS),
+hold (+0.9 ps at SS, +1.9 ps at FF), port-register skew (35.9 ps) and
+clock-pin slew (58.2 ps), and a whole `signoff` run with `--record` gave
+**SIGNOFF PASS cls_engine** (28 checks), and `--release` too (29 checks),
+once the two rows of `signoff/pending` that describe the default build's
+misses were left out of its work tree. The policy ECO on that engine keeps its own 13 router
+violations and 4 DRC markers. The flag is 0 by default, because the top has
+not been built on that engine: its views change, so the top is laid out
+again from synthesis. `TOP_CLOCK_FLAVOR=1` runs the same step on the top;
+tried on R39's top (R41), it took setup from -17.4 to -3.5 ps and port skew
+from 85.3 to 56.5 ps, and closed neither. Both flags at 1 in one whole run
+of both levels is the next release run.
+
+Earlier, routed hold buffers at the end of the engine's closure ECO met hold
+at every corner on the release's routed engine (R37: +5.8 ps at FF, for 1.7
+ps of setup at SS). They stay off by default (`ENGINE_HOLD_BUFFERS=1` turns
+them on) and cannot be combined with the clock-tree flavor step, which reads
+the routed parasitics that they change.
 
 ## RTL freeze
 
@@ -135,12 +147,13 @@ The logic lies between the engine's result register and its result port, off
 the action output path, and replaces only the opcode of a result with a parity
 error (Design Specification, sections 3.6 and 11). The top does not change. The
 revision is to be built as a functional ECO on the finished engine, as flow
-variant `policy` (`make engine-policy`). In the release run R36 it added 19
+variant `policy` (`make engine-policy`). In the release run R39 it added 19
 cells to the routed base, 2 of them flops, resized 1 and moved none; pins,
 grid, clock tree and the wires on M5 to M6 stay as they were (frozen check)
 and equivalence passes. Its sign-off stays open on 13 router violations and
 4 DRC markers of its route and on the base's misses. The policy top is the
-base top's database, finished again with the policy engine's views and GDS.
+base top's database after its closure ECO, finished again with the policy
+engine's views and GDS.
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own
@@ -175,8 +188,8 @@ checks that they are installed.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
-| `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37, not part of release 1.0) |
-| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/top_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, not part of release 1.0) |
+| `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), with `ENGINE_CLOCK_FLAVOR=1` with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40); neither is part of release 1.0 |
+| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/top_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, R39); with `TOP_CLOCK_FLAVOR=1` it ends with clock-tree flavor swaps (R41, not part of release 1.0) |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
 | `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |

@@ -232,15 +232,14 @@ Configuration      Result
 cls_engine         SIGNOFF FAIL, 27 passed; failed: slack, clocks
 cls_engine_eco     SIGNOFF FAIL, 27 passed; failed: routing, drc, slack, clocks
 cls_top            SIGNOFF FAIL, 26 passed; failed: slack, clocks, electrical, levels
-cls_top_eco        started at 21:29; at the time of this record its timing
-                   checks had failed slack, electrical and clocks and its DRC
-                   check was still running
+cls_top_eco        SIGNOFF FAIL, 25 passed; failed: frozen, drc, slack, clocks,
+                   electrical, levels
 =================  =========================================================
 
-Each finished attempt failed the items that the recorded run of its
-configuration left open; no item open under a pending row passes in a
+Each attempt failed the items that the recorded run of its configuration
+left open; no item open under a pending row passes in a
 release run. The attempts ran after the recorded runs, beside the runs R40
-and R41, from 21:10 (the top's DRC check took 5,606 s).
+and R41, from 21:10 to 23:02 (the tops' DRC checks took 5,606 and 5,568 s).
 
 9 Result
 --------

@@ -67,7 +67,7 @@ handoff`), and each has been read by a whole `signoff` run in R39:
 | base | `cls_engine` | OPEN, 26 checks pass | slack (setup -24.8 ps at SS, hold -23.2 ps at FF), clocks (port skew 62.1 ps, clock-pin slew 60.6 ps) | FAIL: slack, clocks (27 pass) |
 | base | `cls_top` | OPEN, 25 checks pass | slack (setup -17.4 ps at SS), electrical (2 slew pins), clocks (port skew 85.3 ps, clock-pin slew 180 ps), levels (the engine is not signed off) | FAIL: slack, clocks, electrical, levels (26 pass) |
 | policy | `cls_engine` | OPEN, 26 checks pass, frozen and equivalence among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them), and the base's slack and clocks | FAIL: routing, drc, slack, clocks (27 pass) |
-| policy | `cls_top` | OPEN, 24 checks pass | setup -26.6 ps at SS on the policy engine's views, the base top's electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row) | not finished when this was written; slack, electrical and clocks had failed |
+| policy | `cls_top` | OPEN, 24 checks pass | setup -26.6 ps at SS on the policy engine's views, the base top's electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row) | FAIL: frozen, drc, slack, clocks, electrical, levels (25 pass) |
 
 The project's own checks of R39 pass for scan shift through every chain of
 the base engine and the policy engine, the four-state reset, the engine's

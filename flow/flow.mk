@@ -122,9 +122,9 @@ ENGINE_FINAL_FILES = $(ENGINE_BUILD)/route.key
 # tried after release 1.0 (R37) and off by default: 1 turns them on.
 ENGINE_HOLD_BUFFERS ?= 0
 # Clock-tree flavor swaps after the closure ECO's own (flow/scripts/clock_flavor.tcl),
-# tried on the routed engine of R39 (R40) and off by default: 1 turns them on.
-# With the flag at 0 every stage key is the same as without the step.
-ENGINE_CLOCK_FLAVOR ?= 0
+# tried on the routed engine of R39 (R40) and on by default: 0 turns them off,
+# and every stage key is then the same as without the step.
+ENGINE_CLOCK_FLAVOR ?= 1
 ifeq ($(ENGINE_HOLD_BUFFERS)$(ENGINE_CLOCK_FLAVOR),11)
 $(error ENGINE_CLOCK_FLAVOR reads the routed engine's parasitics, which routed hold buffers change: set one of the two)
 endif
@@ -385,9 +385,9 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
 # are the top's final layout.
 TOP_ECO       = $(TOP_BUILD)/results/asap7/cls_top/eco
 # Clock-tree flavor swaps after the ECO's own (flow/scripts/clock_flavor.tcl),
-# tried on the top of R39 (R41) and off by default: 1 turns them on. With the
-# flag at 0 every stage key is the same as without the step.
-TOP_CLOCK_FLAVOR ?= 0
+# tried on the top of R39 (R41) and on by default: 0 turns them off, and every
+# stage key is then the same as without the step.
+TOP_CLOCK_FLAVOR ?= 1
 TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/engine_eco.tcl \
                 $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(SCRIPTS)/clock_flavor.tcl)
 

@@ -262,8 +262,11 @@ POLICY_MARGIN = 100
 POLICY_HOLD_MARGIN = 10
 
 # Each round of the ECO's detailed route stops after a number of iterations,
-# and releases the held nets in its violations for the next round.
-POLICY_ROUTE_ROUNDS     = 3
+# and releases the held nets in its violations for the next round. Each
+# round's route is spliced into the placed database and checked there with
+# every net a plain wire (policy_check.tcl): the held nets in new markers are
+# released too, and the markers' places blocked for the next round.
+POLICY_ROUTE_ROUNDS     = 8
 POLICY_ROUTE_ITERATIONS = 12
 
 POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib* \
@@ -271,7 +274,7 @@ POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]
 
 ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.key $(SCRIPTS)/frozen_nets.py \
                            $(SCRIPTS)/policy_slack.tcl $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl \
-                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py
+                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py $(SCRIPTS)/policy_check.tcl
 ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/policy_clock.tcl
 
 $(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
@@ -292,15 +295,23 @@ $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done
 	    RUN_LOG_NAME_STEM=policy ECO_SOURCE=$(ENGINE_ECO) POLICY_PATCH=$(ENGINE_POLICY)/policy_patch.txt \
 	    POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt POLICY_CHAINS=$(ENGINE_RESULT)/scan_chains.txt \
 	    POLICY_MARGIN=$(POLICY_MARGIN) POLICY_HOLD_MARGIN=$(POLICY_HOLD_MARGIN)) run && \
-	  rm -f $(ENGINE_POLICY)/policy_release.txt && \
+	  rm -f $(addprefix $(ENGINE_POLICY)/,policy_release.txt policy_blockages.txt policy_route_again) && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_check.tcl \
+	    RUN_LOG_NAME_STEM=policy_check_base POLICY_CHECK_DB=$(ENGINE_ECO)/6_final.odb \
+	    POLICY_CHECK_REPORT=$(ENGINE_POLICY)/policy_base_drc.rpt) run && \
 	  for round in $$(seq $(POLICY_ROUTE_ROUNDS)); do \
 	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_route.tcl \
 	      RUN_LOG_NAME_STEM=policy_route_$$round POLICY_ROUND=$$round POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) \
 	      POLICY_ROUTE_ITERATIONS=$(POLICY_ROUTE_ITERATIONS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1; \
+	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_splice.py \
+	      RUN_LOG_NAME_STEM=policy_splice_$$round) run || exit 1; \
+	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_check.tcl \
+	      RUN_LOG_NAME_STEM=policy_check_$$round POLICY_CHECK_DB=$(ENGINE_POLICY)/6_1_fill.odb \
+	      POLICY_CHECK_REPORT=$(ENGINE_POLICY)/policy_check_$$round.rpt \
+	      POLICY_CHECK_BASE=$(ENGINE_POLICY)/policy_base_drc.rpt POLICY_ROUND=$$round \
+	      POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1; \
 	    test -f $(ENGINE_POLICY)/policy_route_again || break; \
 	  done && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_splice.py \
-	    RUN_LOG_NAME_STEM=policy_splice) run && \
 	  cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_POLICY)/6_final.sdc && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy) do-6_report do-gds)
 	@touch $@

@@ -114,6 +114,11 @@ if {$round == 1} {
 }
 
 # Released nets
+# The nets that this round routes are listed for policy_splice.py, since the
+# release list may grow at the round's end.
+set handle [open $::env(RESULTS_DIR)/policy_routed_nets.txt w]
+foreach name [concat [dict keys $routed] [dict keys $released]] { puts $handle $name }
+close $handle
 foreach name [dict keys $released] {
   set net [$block findNet $name]
   foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
@@ -198,6 +203,27 @@ foreach net [$block getNets] {
 puts "Policy route: round $round, $held nets held, [dict size $routed] changed and\
       [dict size $released] released nets to route ([expr {[clock seconds] - $start}] s)"
 
+# Blockages
+# policy_check.tcl keeps the places of the spliced route's violations free of
+# the next rounds' routes, on the violation's layer.
+set blocked 0
+set path $::env(RESULTS_DIR)/policy_blockages.txt
+if {[file exists $path]} {
+  set units [$block getDbUnitsPerMicron]
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[llength $line] != 5} { utl::error FLW 972 "Policy route: unread blockage '$line'" }
+    lassign $line name x1 y1 x2 y2
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { utl::error FLW 973 "Policy route: no layer $name" }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list $x1 $y1 $x2 $y2] \
+      { expr {round($value * $units)} }]
+    incr blocked
+  }
+  close $handle
+}
+puts "Policy route: round $round, $blocked blockages at earlier violations"
+
 # Route
 # The global route, which sees the held nets as blockages, guides the nets
 # around the SRAMs on M2 to M4.
@@ -225,9 +251,11 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+# The routed copy is written in every round, since policy_check.tcl judges
+# each round's splice.
+orfs_write_db $::env(RESULTS_DIR)/policy_routed.odb
 if {!$violations} {
   puts "Policy route: round $round routed without violations"
-  orfs_write_db $::env(RESULTS_DIR)/policy_routed.odb
   exit
 }
 
@@ -237,11 +265,11 @@ puts "Policy route: round $round left $violations violations, [dict size $blocki
 # Last round
 # The route is kept with its violations, so that the revision is finished
 # and sign-off's routing and DRC checks judge them.
-if {$round >= $::env(POLICY_ROUTE_ROUNDS) || ![llength $free]} {
+if {$round >= $::env(POLICY_ROUTE_ROUNDS)} {
   utl::warn FLW 961 "Policy route: $violations violations left after round $round, see $report"
-  orfs_write_db $::env(RESULTS_DIR)/policy_routed.odb
   exit
 }
+if {![llength $free]} exit
 set handle [open $::env(RESULTS_DIR)/policy_release.txt a]
 foreach name $free {
   puts $handle $name

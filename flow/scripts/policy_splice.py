@@ -1,7 +1,8 @@
 #-------------------------------------------------------------------------------
 # policy_splice.py  New wires of the policy ECO into its placed database
 #-------------------------------------------------------------------------------
-# The changed nets and the nets released in routing take their new wires.
+# The changed nets and the nets released in routing take their new wires,
+# as the last round of policy_route.tcl lists them.
 # Both databases come from one file, and the routed copy changed no cell, so
 # layers, vias and pins have the same ids in both, and a wire's data appends
 # unchanged. Each copy is compared with its route shape by shape.
@@ -49,12 +50,14 @@ def main():
     source_db = read("policy_routed.odb")
     target = target_db.getChip().getBlock()
     source = source_db.getChip().getBlock()
-    names = []
-    for list_name in ("policy_nets.txt", "policy_release.txt"):
-        path = os.path.join(RESULTS, list_name)
-        if os.path.exists(path):
-            with open(path) as handle:
-                names += [line.strip() for line in handle if line.strip()]
+    # The nets that the last round of policy_route.tcl routed
+    path = os.path.join(RESULTS, "policy_routed_nets.txt")
+    if not os.path.exists(path):
+        fail("no policy_routed_nets.txt")
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        fail("policy_routed_nets.txt lists no net")
 
     layers = {}
     for name in names:

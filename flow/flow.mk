@@ -262,11 +262,15 @@ POLICY_MARGIN = 100
 POLICY_HOLD_MARGIN = 10
 
 # Each round of the ECO's detailed route stops after a number of iterations,
-# and releases the held nets in its violations for the next round. Each
-# round's route is spliced into the placed database and checked there with
-# every net a plain wire (policy_check.tcl): the held nets in new markers are
-# released too, and the markers' places blocked for the next round.
-POLICY_ROUTE_ROUNDS     = 8
+# and releases the held nets in its violations for the next round. With
+# POLICY_ROUTE_CHECK=1 each round's route is also spliced into the placed
+# database and checked there with every net a plain wire (policy_check.tcl),
+# and the places of the new markers are blocked for the next round, up to 8
+# rounds. It took the 13 corner-spacing violations of the default route to
+# one short at a pin among frozen nets (R43, R44), which fails LVS, so it is
+# off by default.
+POLICY_ROUTE_CHECK     ?= 0
+POLICY_ROUTE_ROUNDS     = $(if $(filter 1,$(POLICY_ROUTE_CHECK)),8,3)
 POLICY_ROUTE_ITERATIONS = 12
 
 POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib* \
@@ -274,11 +278,12 @@ POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]
 
 ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.key $(SCRIPTS)/frozen_nets.py \
                            $(SCRIPTS)/policy_slack.tcl $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl \
-                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py $(SCRIPTS)/policy_check.tcl
+                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py \
+                           $(if $(filter 1,$(POLICY_ROUTE_CHECK)),$(SCRIPTS)/policy_check.tcl)
 ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/policy_clock.tcl
 
 $(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
-  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN) $(POLICY_HOLD_MARGIN)))
+  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN) $(POLICY_HOLD_MARGIN)$(if $(filter 1,$(POLICY_ROUTE_CHECK)), route check)))
 $(eval $(call stage_key,cls_engine,policy_views,$(ENGINE_POLICY_VIEW_FILES),Views,slow fast typ))
 
 $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/policy_synth.done
@@ -296,20 +301,20 @@ $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done
 	    POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt POLICY_CHAINS=$(ENGINE_RESULT)/scan_chains.txt \
 	    POLICY_MARGIN=$(POLICY_MARGIN) POLICY_HOLD_MARGIN=$(POLICY_HOLD_MARGIN)) run && \
 	  rm -f $(addprefix $(ENGINE_POLICY)/,policy_release.txt policy_blockages.txt policy_route_again) && \
-	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_check.tcl \
-	    RUN_LOG_NAME_STEM=policy_check_base POLICY_CHECK_DB=$(ENGINE_ECO)/6_final.odb \
-	    POLICY_CHECK_REPORT=$(ENGINE_POLICY)/policy_base_drc.rpt) run && \
+	  $(if $(filter 1,$(POLICY_ROUTE_CHECK)),$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy \
+	    RUN_SCRIPT=$(SCRIPTS)/policy_check.tcl RUN_LOG_NAME_STEM=policy_check_base \
+	    POLICY_CHECK_DB=$(ENGINE_ECO)/6_final.odb POLICY_CHECK_REPORT=$(ENGINE_POLICY)/policy_base_drc.rpt) run &&) \
 	  for round in $$(seq $(POLICY_ROUTE_ROUNDS)); do \
 	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_route.tcl \
 	      RUN_LOG_NAME_STEM=policy_route_$$round POLICY_ROUND=$$round POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) \
 	      POLICY_ROUTE_ITERATIONS=$(POLICY_ROUTE_ITERATIONS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1; \
 	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_splice.py \
 	      RUN_LOG_NAME_STEM=policy_splice_$$round) run || exit 1; \
-	    $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_check.tcl \
-	      RUN_LOG_NAME_STEM=policy_check_$$round POLICY_CHECK_DB=$(ENGINE_POLICY)/6_1_fill.odb \
-	      POLICY_CHECK_REPORT=$(ENGINE_POLICY)/policy_check_$$round.rpt \
+	    $(if $(filter 1,$(POLICY_ROUTE_CHECK)),$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy \
+	      RUN_SCRIPT=$(SCRIPTS)/policy_check.tcl RUN_LOG_NAME_STEM=policy_check_$$round \
+	      POLICY_CHECK_DB=$(ENGINE_POLICY)/6_1_fill.odb POLICY_CHECK_REPORT=$(ENGINE_POLICY)/policy_check_$$round.rpt \
 	      POLICY_CHECK_BASE=$(ENGINE_POLICY)/policy_base_drc.rpt POLICY_ROUND=$$round \
-	      POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1; \
+	      POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1;) \
 	    test -f $(ENGINE_POLICY)/policy_route_again || break; \
 	  done && \
 	  cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_POLICY)/6_final.sdc && \

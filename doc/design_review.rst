@@ -178,7 +178,7 @@ Review of the implementation
 The runs R20 to R24 were read against the requirements once both levels had
 reached a whole sign-off run. Findings I1 to I11 come from that reading,
 finding I12 from a reading of the hand-off's view constraints before the
-release run, and findings P1 to P4 from a review of the first plan for the engine at its
+release run, finding I13 from the sign-off runs of the policy engine, and findings P1 to P4 from a review of the first plan for the engine at its
 outline goal, made against the requirements before that plan was run. The
 findings are listed in the following table.
 
@@ -233,11 +233,11 @@ findings are listed in the following table.
        the mean arrival. Each SRAM is clocked ahead of the registers that
        launch into it. At sign-off the port registers spread 62.1 ps and
        two clock pins reach 60.6 ps at TT (R36, R39). Clock-tree flavor
-       swaps after the closure ECO (``ENGINE_CLOCK_FLAVOR=1``, off by
-       default) bring them to 35.9 ps and 58.2 ps, and the engine so built
-       signs off (R40).
-     - Engine runs R31, R32, R34, R39 and R40; open item ``cls_engine:clocks``
-       for the default build
+       swaps after the closure ECO (``ENGINE_CLOCK_FLAVOR``, on by default
+       since commit 7bed150) bring them to 35.9 ps and 58.2 ps, and the
+       engine signs off in the release run (R40, R42). Idle power stays at
+       24.7% (``idle_power``).
+     - Engine runs R31, R32, R34, R39, R40 and R42
    * - I5
      - high
      - The action output path kept 5.2 ps where 100 ps were kept for the
@@ -263,9 +263,11 @@ findings are listed in the following table.
        (-75.6 ps, R36); the top's closure ECO (stage ``eco``) swaps those
        paths to SLVT, which leaves -17.4 ps at the west gather's gate
        enable, clocked at 563 ps (R38, R39). Clock-tree flavor swaps that
-       make the gates later (``TOP_CLOCK_FLAVOR=1``, tried on R39's top)
-       meet that enable and leave -3.5 ps at the key input (R41). Open.
-     - Top bench and mutants, runs R26, R36, R38, R39 and R41
+       make the gates later (``TOP_CLOCK_FLAVOR``, on by default since
+       commit 7bed150) meet that enable (R41, R42); the top then misses by
+       9.9 ps at the key inputs into the key input's lane registers (R42),
+       whose leaf buffers the same step made later. Open.
+     - Top bench and mutants, runs R26, R36, R38, R39, R41 and R42
    * - I8
      - high
      - The top's port registers spread 84.8 ps, and the key registers,
@@ -301,6 +303,17 @@ findings are listed in the following table.
        without the clock ports' drive (``scripts/view_sdc.py``), as the
        engine's flow constraints already leave ``core_clk`` undriven.
      - ``make view-sdc-test``; hand-off of run R36
+   * - I13
+     - medium
+     - The policy ECO's route held every other net as special wires, and
+       its router reported 1 violation where the spliced engine had 13
+       corner-spacing violations to held wires (R39, R40, R42).
+     - A check of each round's spliced route with every net a plain wire,
+       blocking the faults' places for the next round
+       (``POLICY_ROUTE_CHECK=1``), left one short at pin C of an AO221
+       whose other inputs are all frozen nets (R44), which fails LVS; it is
+       off by default. Open: the patch must mend that endpoint elsewhere.
+     - Runs R43 and R44; open items ``cls_engine_eco:routing`` and ``drc``
    * - P1
      - high
      - With 1 um halos the finished cells would fill 61% of the rows at the

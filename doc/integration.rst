@@ -153,7 +153,7 @@ scan flop, and every clock gate is transparent while ``scan_en`` is 1.
 
 The outline is given by the SIZE of the block's LEF. On the engine at its
 outline the top's die measures 823.708 x 316.770 um (R33), as finished in R35,
-R36 and the release run R39. The ports are placed by interface on the edges
+R36, R39 and the release run R42. The ports are placed by interface on the edges
 given in the following table.
 
 =====================================================================================  =====
@@ -233,12 +233,14 @@ cls_top      2%      R25's grid and sites on R24, VDD       1.62%       R25
 cls_top      2%      R25's grid and sites on R24, VSS       1.71%       R25
 cls_engine   1%      Engine grid at its outline, VDD        0.79%       R36, R39
 cls_engine   1%      Engine grid at its outline, VSS        0.69%       R36, R39
+cls_engine   1%      The same, with the clock flavor, VSS   0.70%       R42
 cls_top      2%      Present grid and bump sites, VDD       1.10%       R35, R36, R39
 cls_top      2%      Present grid and bump sites, VSS       1.21%       R35, R36, R39
+cls_top      2%      Top of R42, VSS                        1.23%       R42
 ===========  ======  =====================================  ==========  ===========
 
-The policy revision draws the same supply figures at both levels in R36 and
-R39 (0.79% in its engine).
+The policy revision draws the same supply figures at both levels in R36,
+R39 and R42 (0.79% in its engine). The top of R42 drops 1.10% on VDD.
 
 7 Hand-Off Views
 ================
@@ -261,9 +263,10 @@ policy       Policy ECO on that engine (flow variant         The base top's layo
              ``policy``)                                     policy engine's views (flow variant ``policy``)
 ===========  ==============================================  ==================================================
 
-The release run R39 handed off the base top of flow variant ``eco``. The
-ECO swaps cell flavors alone, so pins, netlist connections, placement and
-wires are those of ``base``, which R36 handed off.
+The release run R42 handed off the base top of flow variant ``eco``. Its
+closure ECO and clock-tree flavor step swap cell flavors alone, so pins,
+netlist connections, placement and wires are those of its variant ``base``,
+laid out anew in R42 on the engine's new views.
 
 Each folder holds the files of the following table, named after its level.
 
@@ -386,8 +389,9 @@ engines at their outline give the following figures at the slow corner.
 =========================  ==========  ==========  ==========  ======
 Engine                     Registers   Mean        Latest      Run
 =========================  ==========  ==========  ==========  ======
-Base, flow variant eco     270         417.3 ps    454.2 ps    R32, R36, R39
-Policy, flow variant       272         417.4 ps    454.3 ps    R36, R39
+Base, flow variant eco     270         416.0 ps    448.0 ps    R42
+Policy, flow variant       272         416.1 ps    448.1 ps    R42
+Base, without the flavor   270         417.3 ps    454.2 ps    R32, R36, R39
 =========================  ==========  ==========  ==========  ======
 
 9.2 Port Timing
@@ -417,21 +421,24 @@ register's clock-to-output and the wire.
 
 The setup, hold and clock-to-output arcs of the engine's ports stand in the
 Liberty views of the hand-off. Their operating values at the top are those of
-the top's own timing. In the release run (R39) the top's sign-off, which
-times the engines by these views, misses setup by 17.4 ps at SS on the paths
-from ``u_engine0/result_valid`` into the west gather's clock-gate enables,
-and by 26.6 ps on the policy engine's views, into a lane register from
-``u_engine0/result_data[31]``; flat timing of both netlists misses by
-49.3 ps, and by 39.9 ps at the boundary, into the same gate enables. An engine built with
-``ENGINE_CLOCK_FLAVOR=1`` (R40) has other clock latencies at its port
-registers and is not what the hand-off carries.
+the top's own timing. In the release run (R42) the top's sign-off, which
+times the engines by these views, misses setup by 9.9 ps at SS on the key
+inputs into the key input's lane registers, inside the top, and by 28.6 ps
+on the policy engine's views, into a lane register from
+``u_engine0/result_data[31]``; flat timing of both netlists misses setup by
+26.0 ps at the boundary, from the table sequencer's write data into
+``u_engine7``'s command register and from the engines' key valids into the
+west gather's clock-gate enables, and meets hold (+0.9 ps). The engine of the
+hand-off is built with the clock-tree flavor step (``ENGINE_CLOCK_FLAVOR=1``,
+the default since commit 7bed150), which moved the port registers' mean
+arrival by 1.3 ps against R39.
 
 10 Not Checked
 ==============
 
 The following items were not run or not checked.
 
-* ``make handoff`` ran to its end in the release runs R36 and R39, and its pin check
+* ``make handoff`` ran to its end in the release runs R36, R39 and R42, and its pin check
   passed on both levels. The check has been seen to fail on a moved pin in
   its own test, which ``make test`` runs, and on copies of engine LEFs.
 * Neither level's Liberty views were compared with sign-off's timing of the

@@ -64,6 +64,12 @@ R39    5bd0a0e      top       policy sign-off      -26.6     -172.7      2.7    
 R40    cf1d0cd      engine    sign-off (clock)     1.5       0.0         1.9         0         0        3,843 um2
 R40    cf1d0cd      engine    policy sign-off      1.5       0.0         1.9         0         4        3,845 um2
 R41    cf1d0cd+     top       timing trial (clock) -3.5      --          6.1         0         --       --
+R42    7bed150      engine    sign-off (clock)     1.5       0.0         1.9         0         0        3,843 um2
+R42    7bed150      engine    policy sign-off      1.5       0.0         1.9         0         4        3,845 um2
+R42    7bed150      top       sign-off (clock)     -9.9      -291.4      1.0         0         0        1,990 um2
+R42    7bed150      top       policy sign-off      -28.6     -390.1      --          0         --       1,990 um2
+R43    77fd799+     engine    policy route trial   --        --          --          --        1        --
+R44    77fd799      engine    policy sign-off      1.5       0.0         1.9         0         0        3,845 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -128,6 +134,8 @@ again by the grid script of commit 756158b.
 * R39_release.rst: release run with the top's stage ``eco``; the engine as R36, the top as R38, two own checks broken by the new variant and fixed after it.
 * R40_engine_clock_flavor.rst: clock-tree flavor swaps after the engine's closure ECO; setup, hold, port skew and clock-pin slew met, SIGNOFF PASS without the default build's rows.
 * R41_top_clock_flavor_trial.rst: the same step tried on R39's top in three forms; setup -17.4 to -3.5 ps and port skew 85.3 to 56.5 ps, neither closed.
+* R42_release.rst: release run with the clock-tree flavor step at both levels; the engine signs off (PASS, and ``--release``), the top misses setup by 9.9 ps.
+* R43_R44_policy_route.rst: policy route checked on the spliced database, as a trial (R43) and whole on R42's engine (R44); 13 corner-spacing violations to one short, off by default.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -159,3 +167,11 @@ and DRC the markers of sign-off's DRC check. R40 ran with
 those of its two recorded sign-off runs. R41's figures are those of its
 trial T1 (the step as commit cf1d0cd holds it, run by hand on R39's top),
 read by ``signoff run --only timing``, which reports no TNS.
+R42's figures are those of its four sign-off runs, TNS as sign-off sums it
+and DRC the markers of sign-off's DRC check; the policy top's are those of
+its killed first run (slack and hold printed before the kill) and have no
+DRC count. R43 ran round by round on R40's placed policy ECO; its DRC
+column is the markers that the spliced engine shows and the base does not,
+after its last round. R44 ran the policy stage of 77fd799 on a copy of R42's
+engine folder; its DRC column is sign-off's DRC markers (none), and its
+route has one short, which fails LVS.

@@ -9,103 +9,92 @@ round-robin to eight copies of the hardened engine `cls_engine` (eleven SRAMs
 each, 88 in all), gathers their results and holds an AHB-Lite slave through
 which software writes and reads back the tables.
 
-<img src="runs/cls_top_release.png" width="480" alt="Finished cls_top of the release run R36 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
+<img src="runs/cls_top_release.png" width="480" alt="Finished cls_top of the release run R42 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
 
-The picture shows the finished top of run R36 (the flow's final image,
-scaled): the eight engines in one row between the north and south strips,
-under the M8 and M9 straps of the top's grid that run to the die's edge. The
-release run R39 built the same layout again; its closure ECO swaps cell
-flavors and moves no wire. The finished engine is in
-`runs/cls_engine_outline_route.png` (R32, whose layout R36 and R39 built
-again with every figure equal).
+The picture shows the finished top of the release run R42 (the flow's final
+image, scaled with ImageMagick's `convert`): the eight engines in one row
+between the north and south strips, under the M8 and M9 straps of the top's
+grid that run to the die's edge. The finished engine is in
+`runs/cls_engine_outline_route.png` (R32, whose placement and routing R36,
+R39 and R42 built again; R42's engine differs only in the flavors of cells).
 
 ## Targets
 
 The targets of the specification are compared with the measured results of
 release 1.0 in the following table. Every figure comes from the release run
-R39 (`runs/R39_release.rst`): `make signoff handoff` from a clean clone of
-commit 5bd0a0e, whose stage keys commit cf1d0cd and later keep. The last
-column gives the engine built with the clock-tree flavor step
-(`ENGINE_CLOCK_FLAVOR=1`, run R40 at commit cf1d0cd), which is not the
-default build. Figures that cross an SRAM rest on the kit's typical-only SRAM
-view with a 10% derate and are estimates.
+R42 (`runs/R42_release.rst`): `make signoff handoff` from a clean clone of
+commit 7bed150, the first with the clock-tree flavor step on at both levels.
+Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
+10% derate and are estimates.
 
-| Target | Specification | Measured (release 1.0, base revision) | Run | Engine with the clock-tree flavor step (R40) |
-|---|---|---|---|---|
-| Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R39 | 19 |
-| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R39 | 2,380.95 |
-| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup -24.8 ps at SS on SRAM reads into the pair stage (11 endpoints), hold -23.2 ps at FF at one scan input; missed | R39 | setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF; met |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -17.4 ps at SS (engine result valid to the west gather's clock-gate enables, 17 endpoints), hold +2.7 ps at FF; flat timing -49.3 ps setup and -23.3 ps hold; missed | R39 | top not built on it |
-| Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R39 | the same |
-| Top cells | 12,000 estimated | 14,801 finished (205,337 with the engines, `make cell-share`) | R39 | -- |
-| Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R39 | the same |
-| SLVT share | at most 32% of cells | engine 3.6%, top 8.1%, design 3.9% | R39 | engine 3.7% (873 of 23,817, `scripts/cell_share.py` by hand) |
-| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% | R39 | the same |
-| Skew at port registers | within 40 ps of the mean at every corner | engine 62.1 ps at SS (8 registers of the flags table's word 1); top 85.3 ps at SS, 67.0 ps at TT, 55.5 ps at FF (the result output's registers); missed | R39 | 35.9 ps at SS, 31.4 ps at TT, 28.9 ps at FF; met |
-| Clock-pin slew | at most 60 ps at TT | engine 60.6 ps (2 pins); top 180.0 ps (21 pins); missed | R39 | 58.2 ps; met |
-| Data slew | at most 320 ps | engine met; top 2 pins over at SS, worst 439.9 ps (a scan input); missed | R39 | met |
-| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.69% (VSS); top 1.10% and 1.21% at the bump sites; met | R39 | 0.79% and 0.70%; met |
-| Idle power | at most 15% of full load, standard cells | engine 24.5%, top 16.8%, design 21.5% (`scripts/idle_power.py`); missed | R39 | not measured |
-| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 114.1 ps from their mean at SS, single pairs up to 154.4 ps apart (`scripts/clock_skew.py`); missed | R39 | not measured |
-| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 | -- |
-| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R39 | the same |
-| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R39 | -- |
-| Engine channels | at most 12 um between engines | 10.42 um between engines, 10.81 um between facing SRAMs | R33, R36 | -- |
-| DRC, LVS | clean | both levels pass | R39 | pass |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R39 | pass (`signoff`) |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R39 | pass (`signoff`) |
+| Target | Specification | Measured (release 1.0, base revision) | Run |
+|---|---|---|---|
+| Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R42 |
+| Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R42 |
+| Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF; met | R42 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top: setup -9.9 ps at SS (key inputs into the key input's lane registers, 58 endpoints), hold +1.0 ps at FF; flat timing -26.0 ps setup and +0.9 ps hold; missed | R42 |
+| Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R42 |
+| Top cells | 12,000 estimated | 15,200 finished (205,736 with the engines, `make cell-share`) | R42 |
+| Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R42 |
+| SLVT share | at most 32% of cells | engine 3.7%, top 7.4%, design 3.9% | R42 |
+| Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% | R42 |
+| Skew at port registers | within 40 ps of the mean at every corner | engine 35.9 ps at SS, 31.4 ps at TT, 28.9 ps at FF, met; top 88.4 ps at SS, 58.8 ps at TT, 45.1 ps at FF (2 of 362 registers, one result register late), missed | R42 |
+| Clock-pin slew | at most 60 ps at TT | engine 58.2 ps, met; top 161.4 ps (32 pins), missed | R42 |
+| Data slew | at most 320 ps | engine met; top 3 pins over at SS, worst 498.2 ps (a scan input); missed | R42 |
+| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.70% (VSS); top 1.10% and 1.23% at the bump sites; met | R42 |
+| Idle power | at most 15% of full load, standard cells | engine 24.7%, top 16.7%, design 21.6% (`scripts/idle_power.py`); missed | R42 |
+| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 145.9 ps from their mean at SS, single pairs up to 154.5 ps apart (`scripts/clock_skew.py`); missed | R42 |
+| Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 |
+| Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R42 |
+| Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R42 |
+| Engine channels | at most 12 um between engines | 10.42 um between engines, 10.81 um between facing SRAMs | R33, R36 |
+| DRC, LVS | clean | both levels pass | R42 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R42 |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R42 |
 
 ## Status at release 1.0
 
-The design is not signed off at either level in either revision of the
-default build. Both revisions of both levels are built by `make` from
-committed files, with their databases, GDS, views and pin plans (`make
-handoff`), and each has been read by a whole `signoff` run in R39:
+**The engine `cls_engine` is signed off**: the release run's recorded
+`signoff` run gave SIGNOFF PASS, and `signoff run --release` too (29 checks
+passed). The top is not signed off in either revision, nor the policy
+engine. Both revisions of both levels are built by `make` from committed
+files, with their databases, GDS, views and pin plans (`make handoff`), and
+each has been read by a whole `signoff` run in R42:
 
-| Revision | Level | `signoff` (R39) | Open items | `--release` |
+| Revision | Level | `signoff` (R42) | Open items | `--release` |
 |---|---|---|---|---|
-| base | `cls_engine` | OPEN, 26 checks pass | slack (setup -24.8 ps at SS, hold -23.2 ps at FF), clocks (port skew 62.1 ps, clock-pin slew 60.6 ps) | FAIL: slack, clocks (27 pass) |
-| base | `cls_top` | OPEN, 25 checks pass | slack (setup -17.4 ps at SS), electrical (2 slew pins), clocks (port skew 85.3 ps, clock-pin slew 180 ps), levels (the engine is not signed off) | FAIL: slack, clocks, electrical, levels (26 pass) |
-| policy | `cls_engine` | OPEN, 26 checks pass, frozen and equivalence among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them), and the base's slack and clocks | FAIL: routing, drc, slack, clocks (27 pass) |
-| policy | `cls_top` | OPEN, 24 checks pass | setup -26.6 ps at SS on the policy engine's views, the base top's electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row) | FAIL: frozen, drc, slack, clocks, electrical, levels (25 pass) |
+| base | `cls_engine` | **PASS**, 27 checks pass | none | **PASS** (29 pass) |
+| base | `cls_top` | OPEN, 25 checks pass, levels among them | slack (setup -9.9 ps at SS), electrical (3 slew pins), clocks (port skew 88.4 ps, clock-pin slew 161.4 ps) | see `runs/R42_release.rst` |
+| policy | `cls_engine` | OPEN, 27 checks pass, frozen, equivalence, slack and clocks among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them) | FAIL: routing, drc (29 pass) |
+| policy | `cls_top` | see `runs/R42_release.rst` (its recorded step was killed for memory and run again) | setup on the policy engine's views, the base top's electrical and clocks, the policy engine's DRC markers in its GDS, levels, and frozen, which cannot judge a database equal to the base's (`tool:` row) | not run |
 
-The project's own checks of R39 pass for scan shift through every chain of
-the base engine and the policy engine, the four-state reset, the engine's
-floorplan rules with utilization and local density, the SLVT and gated-flop
-shares, and the policy ECO's cell count (19 added, 1 resized, none moved).
-They fail for flat timing, boundary skew and idle power. Two own checks broke
-on the top's new ECO variant in R39 and were fixed after it (commit 863d4a3):
-the scan shift through the top had no model for the clock gate's SLVT flavor,
-and the top's floorplan check looked for its synthesis netlist beside the
-ECO's database; run by hand on R39's results, both pass (34 chains; 13
-rules). LVS, DRC, static IR drop, equivalence, the bench, gate-level
-simulation, mutants and coverage pass on both levels of the base. Each miss
-stands in `signoff/pending` with its best figure and cause, and
-`runs/R39_release.rst` gives the tool's lines.
+The project's own checks of R42 pass for scan shift through every chain of
+the base engine, the policy engine and the top (34 chains), the four-state
+reset, the floorplan rules of both levels with the engine's utilization and
+local density, the SLVT and gated-flop shares, and the policy ECO's cell
+count (19 added, 1 resized, none moved). They fail for flat timing (setup
+-26.0 ps; hold met), boundary skew and idle power. LVS, DRC, static IR drop,
+equivalence, the bench, gate-level simulation, mutants and coverage pass on
+both levels of the base. Each miss stands in `signoff/pending` with its best
+figure and cause, and `runs/R42_release.rst` gives the tool's lines.
 
-### The engine with the clock-tree flavor step
+### Clock-tree flavor step
 
-`ENGINE_CLOCK_FLAVOR=1` ends the engine's closure ECO with flavor swaps on its
-clock tree (`flow/scripts/clock_flavor.tcl`): 38 flavor swaps of clock
-buffers and clock gates, and no wire moves. Built so from R39's routed engine (R40,
-`runs/R40_engine_clock_flavor.rst`), the engine meets setup (+1.5 ps at SS),
-hold (+0.9 ps at SS, +1.9 ps at FF), port-register skew (35.9 ps) and
-clock-pin slew (58.2 ps), and a whole `signoff` run with `--record` gave
-**SIGNOFF PASS cls_engine** (28 checks), and `--release` too (29 checks),
-once the two rows of `signoff/pending` that describe the default build's
-misses were left out of its work tree. The policy ECO on that engine keeps its own 13 router
-violations and 4 DRC markers. The flag is 0 by default, because the top has
-not been built on that engine: its views change, so the top is laid out
-again from synthesis. `TOP_CLOCK_FLAVOR=1` runs the same step on the top;
-tried on R39's top (R41), it took setup from -17.4 to -3.5 ps and port skew
-from 85.3 to 56.5 ps, and closed neither. Both flags at 1 in one whole run
-of both levels is the next release run.
+Both levels end their closure ECO with flavor swaps on the clock tree
+(`flow/scripts/clock_flavor.tcl`, `ENGINE_CLOCK_FLAVOR` and
+`TOP_CLOCK_FLAVOR`, 1 by default since commit 7bed150): flavor swaps of clock buffers and clock
+gates for slew, port-register balance and useful skew, each kept only if no
+timing figure gets worse, and no wire moves. In R42 the engine took 38 swaps
+(as in the trial R40) and signs off; the top took 41, which met R39's enable
+path into the gathers' gates and brought the port registers over the bar
+from 96 to 2, and left setup at the key inputs (-9.9 ps), whose leaf buffers
+the step made later while sign-off's input budgets follow the port
+registers' mean arrival. Set a flag to 0 to build without the step; the closure ECO's stage key is
+then that of R39.
 
-Earlier, routed hold buffers at the end of the engine's closure ECO met hold
-at every corner on the release's routed engine (R37: +5.8 ps at FF, for 1.7
-ps of setup at SS). They stay off by default (`ENGINE_HOLD_BUFFERS=1` turns
-them on) and cannot be combined with the clock-tree flavor step, which reads
-the routed parasitics that they change.
+Routed hold buffers at the end of the engine's closure ECO (R37,
+`ENGINE_HOLD_BUFFERS=1`, off by default) cannot be combined with the
+clock-tree flavor step, which reads the routed parasitics that they change.
 
 ## RTL freeze
 
@@ -147,13 +136,19 @@ The logic lies between the engine's result register and its result port, off
 the action output path, and replaces only the opcode of a result with a parity
 error (Design Specification, sections 3.6 and 11). The top does not change. The
 revision is to be built as a functional ECO on the finished engine, as flow
-variant `policy` (`make engine-policy`). In the release run R39 it added 19
+variant `policy` (`make engine-policy`). In the release run R42 it added 19
 cells to the routed base, 2 of them flops, resized 1 and moved none; pins,
-grid, clock tree and the wires on M5 to M6 stay as they were (frozen check)
-and equivalence passes. Its sign-off stays open on 13 router violations and
-4 DRC markers of its route and on the base's misses. The policy top is the
-base top's database after its closure ECO, finished again with the policy
-engine's views and GDS.
+grid, clock tree and the wires on M5 to M6 stay as they were (frozen check),
+equivalence passes, and it meets setup (+1.5 ps), hold (+0.9 ps) and the
+clock targets with the base. Its sign-off stays open on 13 corner-spacing
+violations and 4 DRC markers of its route alone. The route holds every other
+net as special wires, against which its router did not report corner
+spacing. `POLICY_ROUTE_CHECK=1` checks each round's spliced route with every
+net a plain wire and blocks the faults' places for the next round: run whole
+(R44, `runs/R43_R44_policy_route.rst`), it left DRC clean and one short at a
+pin among frozen nets, which fails LVS, so it is off by default. The policy
+top is the base top's database after its closure ECO, finished again with
+the policy engine's views and GDS.
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own
@@ -188,8 +183,8 @@ checks that they are installed.
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
-| `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), with `ENGINE_CLOCK_FLAVOR=1` with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40); neither is part of release 1.0 |
-| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/top_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, R39); with `TOP_CLOCK_FLAVOR=1` it ends with clock-tree flavor swaps (R41, not part of release 1.0) |
+| `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), and with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40, R42) unless `ENGINE_CLOCK_FLAVOR=0`; the hold buffers are not part of release 1.0 |
+| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/top_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, R39, R42); it ends with clock-tree flavor swaps (R41, R42) unless `TOP_CLOCK_FLAVOR=0` |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
 | `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |
@@ -199,7 +194,7 @@ checks that they are installed.
 | `make function-engine-eco`, `make function-top-eco` | Bench, coverage and mutants of the policy revision by `signoff`, the engine's with its four policy faults |
 | `make eco-cells` | Cells of the policy change, from a synthesis of the base and the patched engine |
 | `make policy-cases`, `make policy-cases-check` | Regenerates `tests/policy/` from the reference model, or compares it with a fresh run |
-| `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, finished as flow variant `policy` with its GDS, and its views |
+| `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, finished as flow variant `policy` with its GDS, and its views; `POLICY_ROUTE_CHECK=1` routes it with the spliced check of R44 (not part of release 1.0) |
 | `make top-policy` | The base's top after its closure ECO finished again as flow variant `policy` with the policy engine's views and GDS |
 | `make policy-changes` | Cells that the policy ECO moved, resized, added and removed, each by name, and the supply wires compared with the base; fails above 100 added or 300 moved cells |
 | `make scan-engine-policy` | Scan shift through every chain of the policy engine's final netlist |

@@ -145,18 +145,23 @@ but its worst figure rose from 85.3 to 88.4 ps.
 5 Top, policy revision
 ----------------------
 
-The recorded run of the release was killed (see the start of this record). Run again by hand:
-see the README's status table, which gives its verdict when it ended. The
-killed run had printed, before it stopped:
+The recorded run of the release was killed (see the start of this record).
+Run again by hand in the same clone, from 02:56 to 04:23, with the same
+command:
 
 .. code-block:: text
 
    OPEN  frozen       run: frozen.start is the final layout itself
    OPEN  slack        setup/func/SS: -0.02859 ns, u_engine0/result_data[31] to
-                      u_gather_west.g_group[3].lane0_q[1]$_DFF_P_/D; 62 of 6325 endpoints miss
+                      u_gather_west.g_group[3].lane0_q[1]$_DFF_P_/D; 62 of 6325 endpoints miss,
+                      by 0.3901 ns in all; hold/func/FF 0.0010 ns
    OPEN  electrical   the base's 3 slew pins at SS
    OPEN  clocks       the base's port-register skew (88.4 ps) and clock-pin slew (161.4 ps)
-   PASS  lvs, ir, equiv, bench, gatesim, mutants, coverage, power, routing and more
+   OPEN  drc          M2.S.6: 3 markers at (638.87, 198.62) and 2 more, M3.S.6: 5 markers
+   OPEN  levels       cls_engine: build/signoff/cls_engine_eco/report.json says OPEN
+   PASS  lvs, ir, equiv, bench, gatesim, mutants, coverage, power, routing, goals and more
+   SIGNOFF OPEN cls_top_eco (not signed off): 23 passed; open: frozen, drc, slack,
+     clocks, electrical, levels
 
 The frozen check, tried again with signoff 1.6d, stops with the line of its
 ``tool:`` row.
@@ -196,7 +201,8 @@ west gather's gate enables. Boundary skew got worse (114.1 to 145.9 ps from
 the boundary registers' mean).
 
 ``make signoff`` ended with exit status 2 and the steps: cls_engine 0,
-cls_engine_eco 0, bumps 0, cls_top 0, cls_top_eco 137, own_checks 2.
+cls_engine_eco 0, bumps 0, cls_top 0, cls_top_eco 137, own_checks 2. The
+step cls_top_eco, run again by hand, ended with 0 (OPEN).
 
 7 Hand-off
 ----------

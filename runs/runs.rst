@@ -67,7 +67,7 @@ R41    cf1d0cd+     top       timing trial (clock) -3.5      --          6.1    
 R42    7bed150      engine    sign-off (clock)     1.5       0.0         1.9         0         0        3,843 um2
 R42    7bed150      engine    policy sign-off      1.5       0.0         1.9         0         4        3,845 um2
 R42    7bed150      top       sign-off (clock)     -9.9      -291.4      1.0         0         0        1,990 um2
-R42    7bed150      top       policy sign-off      -28.6     -390.1      --          0         --       1,990 um2
+R42    7bed150      top       policy sign-off      -28.6     -390.1      1.0         0         8        1,990 um2
 R43    77fd799+     engine    policy route trial   --        --          --          --        1        --
 R44    77fd799      engine    policy sign-off      1.5       0.0         1.9         0         0        3,845 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
@@ -168,9 +168,9 @@ those of its two recorded sign-off runs. R41's figures are those of its
 trial T1 (the step as commit cf1d0cd holds it, run by hand on R39's top),
 read by ``signoff run --only timing``, which reports no TNS.
 R42's figures are those of its four sign-off runs, TNS as sign-off sums it
-and DRC the markers of sign-off's DRC check; the policy top's are those of
-its killed first run (slack and hold printed before the kill) and have no
-DRC count. R43 ran round by round on R40's placed policy ECO; its DRC
+and DRC the markers of sign-off's DRC check; the policy top's recorded run
+was killed for memory and its figures are those of the same command run
+again by hand. R43 ran round by round on R40's placed policy ECO; its DRC
 column is the markers that the spliced engine shows and the base does not,
 after its last round. R44 ran the policy stage of 77fd799 on a copy of R42's
 engine folder; its DRC column is sign-off's DRC markers (none), and its

@@ -234,16 +234,17 @@ Configuration      Result
 cls_engine         **SIGNOFF PASS**, 29 passed; not applicable: frozen, antenna,
                    rebuilt, levels, faults
 cls_engine_eco     SIGNOFF FAIL, 29 passed; failed: routing, drc
-cls_top            not run in this session
+cls_top            SIGNOFF FAIL, 27 passed (lock, levels and record among them);
+                   failed: slack, clocks, electrical
 cls_top_eco        not run in this session
 =================  =========================================================
 
 A first attempt on ``cls_engine`` with the committed ``runs/signoff.csv`` of
 R39 failed on ``record`` alone (setup and hold 'recorded as' R39's -24.8 and
--23.2 ps); with R42's record it passed. The tops' attempts take about 95
-minutes each and were left for the next session; their recorded runs are
-open on slack, clocks and electrical (and, for the policy top, frozen, drc
-and levels), which a release run fails.
+-23.2 ps); with R42's record it passed. The top's attempt ran from 03:20 to 04:49, beside
+the policy top's second sign-off run. The policy top's attempt (about 95
+minutes) was left for the next session; its recorded run is open on frozen,
+drc, slack, clocks, electrical and levels, which a release run fails.
 
 9 Result
 --------

@@ -64,7 +64,7 @@ each has been read by a whole `signoff` run in R42:
 | Revision | Level | `signoff` (R42) | Open items | `--release` |
 |---|---|---|---|---|
 | base | `cls_engine` | **PASS**, 27 checks pass | none | **PASS** (29 pass) |
-| base | `cls_top` | OPEN, 25 checks pass, levels among them | slack (setup -9.9 ps at SS), electrical (3 slew pins), clocks (port skew 88.4 ps, clock-pin slew 161.4 ps) | see `runs/R42_release.rst` |
+| base | `cls_top` | OPEN, 25 checks pass, levels among them | slack (setup -9.9 ps at SS), electrical (3 slew pins), clocks (port skew 88.4 ps, clock-pin slew 161.4 ps) | FAIL: slack, clocks, electrical (27 pass) |
 | policy | `cls_engine` | OPEN, 27 checks pass, frozen, equivalence, slack and clocks among them | routing (13 corner-spacing violations of the ECO's route), drc (4 markers at them) | FAIL: routing, drc (29 pass) |
 | policy | `cls_top` | OPEN, 23 checks pass (its recorded step was killed for memory and run again by hand, same command) | setup -28.6 ps at SS on the policy engine's views, the base top's electrical and clocks, drc (the policy engine's 8 corner-spacing markers in its GDS), levels (the policy engine is open), and frozen, which cannot judge a database equal to the base's (`tool:` row) | not run |
 

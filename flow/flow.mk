@@ -397,38 +397,45 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
 	@touch $@
 
 # The closure ECO swaps flavors on the routed top in a flow variant of its
-# own (top_eco.tcl), which is then finished as the base flow is. Its results
+# own (flavor_eco.tcl), which is then finished as the base flow is. Its results
 # are the top's final layout.
 TOP_ECO       = $(TOP_BUILD)/results/asap7/cls_top/eco
 # Clock-tree flavor swaps after the ECO's own (flow/scripts/clock_flavor.tcl),
 # tried on the top of R39 (R41) and on by default: 0 turns them off, and every
 # stage key is then the same as without the step.
 TOP_CLOCK_FLAVOR ?= 1
-TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/top_eco.tcl $(SCRIPTS)/engine_eco.tcl \
+TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/flavor_eco.tcl $(SCRIPTS)/engine_eco.tcl \
                 $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(SCRIPTS)/clock_flavor.tcl)
 
-$(eval $(call stage_key,cls_top,eco,$(TOP_ECO_FILES),Finishing,$(DONT_USE_FLOW)$(if $(filter 1,$(TOP_CLOCK_FLAVOR)), clock flavor)))
+$(eval $(call stage_key,cls_top,eco,$(TOP_ECO_FILES),Finishing,$(DONT_USE_FLOW)$(if $(filter 1,$(TOP_CLOCK_FLAVOR)), clock flavor budgets refreshed)))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done
 	@$(call timed,cls_top,eco,\
-	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/top_eco.tcl \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
 	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_RESULT)) run && \
 	  $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco \
 	    RUN_SCRIPT=$(SCRIPTS)/clock_flavor.tcl RUN_LOG_NAME_STEM=clock_flavor CLK_DB=$(TOP_ECO)/6_1_fill.odb \
-	    CLK_SPEF=$(TOP_RESULT)/6_final.spef CLK_SDC=$(CLS_ROOT)/constraints/cls_top.func.sdc) run &&) \
+	    CLK_SPEF=$(TOP_RESULT)/6_final.spef CLK_SDC=$(CLS_ROOT)/constraints/cls_top.func.sdc CLK_SDC_REFRESH=1) run && \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
+	    RUN_LOG_NAME_STEM=eco_after_flavor ECO_SOURCE=$(TOP_RESULT) ECO_DB=$(TOP_ECO)/6_1_fill.odb ECO_KEEP_CLOCK=1) run &&) \
 	  cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
 	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
 	@touch $@
 
 # The top of the policy revision is the base's final layout, that of the
-# closure ECO, finished again in flow variant policy with the policy engine's
-# views: the final report times it on the policy engine's Liberty and the GDS
-# merges the policy engine's GDS. The
-# ECO keeps the engine's pins and outline, so its abstract must equal the
-# base's, or the top would need its own ECO. The base's routed top is taken
-# as it stands, keyed on its database, and is not built again here.
+# closure ECO, with a flavor ECO of its own on the policy engine's views
+# (flavor_eco.tcl with ECO_KEEP_CLOCK = 1: logic cells only, the clock tree as
+# the base's), finished in flow variant policy: the final report times it on
+# the policy engine's Liberty and the GDS merges the policy engine's GDS. The
+# policy engine's result outputs pass the policy logic after the result
+# register, and the base's swaps, chosen on the base engine's views, left
+# -28.6 ps at the gathers' registers on them (R42). The ECO keeps the engine's
+# pins and outline, so its abstract must equal the base's, or the top would
+# need a placement ECO. The base's routed top is taken as it stands, keyed on
+# its database, and is not built again here.
 TOP_POLICY       = $(TOP_BUILD)/results/asap7/cls_top/policy
-TOP_POLICY_FILES = $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(ENGINE_BUILD)/policy_views.key
+TOP_POLICY_FILES = $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(ENGINE_BUILD)/policy_views.key \
+                   $(SCRIPTS)/flavor_eco.tcl
 
 $(eval $(call stage_key,cls_top,policy,$(TOP_POLICY_FILES),Finishing,$(DONT_USE_FLOW)))
 
@@ -437,8 +444,10 @@ $(TOP_BUILD)/policy.key: | $(TOP_BUILD)/eco.done
 
 $(TOP_BUILD)/policy.done: $(TOP_BUILD)/policy.key $(ENGINE_BUILD)/policy_views.done
 	@$(call timed,cls_top,policy,\
-	  diff $(ENGINE_RESULT)/cls_engine.lef $(ENGINE_POLICY)/cls_engine.lef && \
-	  mkdir -p $(TOP_POLICY) && cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(TOP_POLICY)/ && \
+	  diff $(ENGINE_RESULT)/cls_engine.lef $(ENGINE_POLICY)/cls_engine.lef && mkdir -p $(TOP_POLICY) && \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY) \
+	    RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_ECO) ECO_KEEP_CLOCK=1) run && \
+	  cp $(TOP_ECO)/6_final.sdc $(TOP_POLICY)/6_final.sdc && \
 	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY)) do-6_report do-gds)
 	@touch $@
 

@@ -5,18 +5,20 @@ include = ["signoff/cls_top.limits.toml", "signoff/cls_top.bumps.toml"]
 design  = "designs/cls_top_eco.json"
 patience = 4
 
-# The top's logic is that of the base, and its layout is the base's, read with
-# the policy engine's views and written as flow variant policy, with the policy
-# engine's GDS merged.
+# The top's logic is that of the base, and its layout is the base's with a
+# flavor ECO of its logic cells on the policy engine's views, written as flow
+# variant policy, with the policy engine's GDS merged.
 [files]
 synth = "build/cls_top/results/asap7/cls_top/base/1_synth.v"
 odb   = "build/cls_top/results/asap7/cls_top/policy/6_final.odb"
 gds   = "build/cls_top/results/asap7/cls_top/policy/6_final.gds"
 
-# Nothing of the top changes: the engine keeps its pins and outline.
+# The engine keeps its pins and outline, and the top its wires, places and
+# clock tree: only the flavors of logic cells change, which the logic item
+# takes as sizes.
 [frozen]
 start  = "build/cls_top/results/asap7/cls_top/eco/6_final.odb"
-keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 [[mode]]

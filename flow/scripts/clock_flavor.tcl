@@ -1,7 +1,7 @@
 #-------------------------------------------------------------------------------
 # clock_flavor.tcl  Clock-tree flavor swaps after a closure ECO
 #-------------------------------------------------------------------------------
-# Runs on the database that a closure ECO (engine_eco.tcl, top_eco.tcl) has
+# Runs on the database that a closure ECO (engine_eco.tcl, flavor_eco.tcl) has
 # written (CLK_DB), with the routed block's parasitics (CLK_SPEF) and the
 # sign-off's functional constraints (CLK_SDC), and writes it back. It swaps
 # the threshold-voltage flavor of clock buffers and clock gates alone, whose
@@ -21,6 +21,16 @@
 # A swap stays only when no figure of the block gets worse: worst and total
 # negative slack of setup and hold at both corners, and the number of
 # endpoints under the margins (5 ps of setup, 3 ps of hold).
+#
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival, which it finds when it is read, so swaps on the clock paths move
+# the mean without moving the budgets. With CLK_SDC_REFRESH = 1 the SDC and
+# the parasitics are read again after each step and at the end, so that each
+# step, and the figures that it prints, count from the mean as it then is.
+# The top's flavor step of R42 ended at +0.2 ps against a reference register
+# 749.2 ps after the clock port at the slow corner, while sign-off, reading
+# the finished top, counted the key inputs from one at 759.3 ps and found
+# -9.9 ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -36,6 +46,17 @@ set ::clock_tree_built 1
 source [expr {[info exists ::env(CLK_SDC)] ? $::env(CLK_SDC) : $::env(CLS_SDC)}]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+# refresh_budgets: the SDC and the parasitics read again (CLK_SDC_REFRESH)
+set refresh [expr {[info exists ::env(CLK_SDC_REFRESH)] && $::env(CLK_SDC_REFRESH)}]
+proc refresh_budgets {label} {
+  global refresh spef
+  if {!$refresh} return
+  source [expr {[info exists ::env(CLK_SDC)] ? $::env(CLK_SDC) : $::env(CLS_SDC)}]
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  puts "CLK budgets read again ($label): [format {setup %.1f/%.1f/%d hold %.1f/%.1f/%d} {*}[figures]]"
+}
 
 set setup_margin 5.0
 set hold_margin  3.0
@@ -177,6 +198,8 @@ if {"slew" in $steps} {
   }
 }
 
+refresh_budgets "after the slew step"
+
 #-------------------------------------------------------------------------------
 # 2 Port-register arrival
 #-------------------------------------------------------------------------------
@@ -239,6 +262,8 @@ if {"port" in $steps} {
   puts "CLK port registers, mean and spread [port_spread]"
 }
 
+refresh_budgets "after the port step"
+
 #-------------------------------------------------------------------------------
 # 3 Setup by useful skew
 #-------------------------------------------------------------------------------
@@ -288,6 +313,8 @@ if {"setup" in $steps} {
   }
 }
 
+refresh_budgets "after the setup step"
+
 #-------------------------------------------------------------------------------
 # 4 Hold by useful skew
 #-------------------------------------------------------------------------------
@@ -323,6 +350,7 @@ if {"hold" in $steps} {
   }
 }
 
+refresh_budgets "at the end"
 puts "CLK end: [format {setup %.1f/%.1f/%d hold %.1f/%.1f/%d} {*}[figures]], [llength $swaps] swaps"
 puts "CLK port registers, mean and spread [port_spread]"
 report_worst_slack -max

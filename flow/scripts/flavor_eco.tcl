@@ -1,6 +1,9 @@
 #-------------------------------------------------------------------------------
-# top_eco.tcl  Threshold-voltage ECO on the routed top
+# flavor_eco.tcl  Threshold-voltage ECO on a routed block
 #-------------------------------------------------------------------------------
+# The top's closure ECO, the policy top's and the policy engine's after its
+# patch. The engine's own closure ECO is engine_eco.tcl.
+#
 # The top's closure ECO swaps flavors alone, as the engine's does
 # (engine_eco.tcl), so that every wire stays as routed, with the top's
 # engines read through their views.
@@ -24,10 +27,20 @@
 # once more. A clock gate that misses its enable check takes the fast flavor
 # itself, which shortens its setup time.
 
+# Run a second time after the clock-tree flavor step (clock_flavor.tcl), on
+# its database (ECO_DB), whose clock swaps move the mean clock arrival that
+# the port budgets count from: the SDC, read here on that database, then
+# counts from the mean as it is, and the data paths take up what the move
+# left. The routed top's parasitics serve both runs. In the second run the
+# clock tree keeps its flavors (ECO_KEEP_CLOCK = 1): on R42's top its slew
+# step took the result output's lane gate to the fast flavor, which clocked
+# the gate's 50 registers about 50 ps early, 47 port registers over sign-off's
+# 40 ps of skew.
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+read_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$::env(ECO_SOURCE)/6_final.odb"}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extracted parasitics
@@ -41,7 +54,12 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $spef }
 
 set block        [ord::get_db_block]
-set setup_margin 5.0
+# The setup margin (ECO_SETUP_MARGIN, ps) and whether the hold step runs
+# (ECO_HOLD_STEP). The policy engine, whose base meets setup by 1.5 ps and
+# hold by 0.9 ps at sign-off, takes a margin of 3 ps and no hold step, so
+# that only the paths that its patch slowed change.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
+set hold_step    [expr {[info exists ::env(ECO_HOLD_STEP)] ? $::env(ECO_HOLD_STEP) : 1}]
 set hold_margin  3.0
 set slew_limit   310.0
 
@@ -54,11 +72,25 @@ proc eco_flavor {inst flavor} {
   return 1
 }
 
-proc eco_is_logic {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|TIE)} [$master getName]]}]
+# With ECO_KEEP_CLOCK = 1 (the policy revision's top, whose clock tree is
+# frozen against the base's), a cell that drives a clock net keeps its flavor.
+proc eco_on_clock {inst} {
+  if {![info exists ::env(ECO_KEEP_CLOCK)] || !$::env(ECO_KEEP_CLOCK)} { return 0 }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
 }
 
+proc eco_is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|TIE)} [$master getName]] && ![eco_on_clock $inst]}]
+}
+
+# After the setup step's swaps the session's worst setup slack reads
+# -1351.46 ps, while no path that find_timing_paths lists, at either corner,
+# is under 0 ps (R45); the figures below count paths, and the written
+# database, read again, has no such path.
 proc eco_report {label} {
   set setup [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
   set hold  [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
@@ -86,7 +118,7 @@ foreach pin [get_pins -hierarchical -filter "direction==input"] {
 }
 dict for {name driver} $drivers {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [eco_on_clock $inst]} continue
   incr swapped_slew [eco_flavor $inst SL]
 }
 puts "ECO slew: [dict size $drivers] drivers over $slew_limit ps, $swapped_slew to the fast flavor"
@@ -116,7 +148,7 @@ proc eco_setup {setup_margin hold_margin} {
         lappend pins [get_property $point pin]
       }
       set gate [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
-      if {[string match ICG* [[$gate getMaster] getName]] && [eco_flavor $gate SL]} {
+      if {[string match ICG* [[$gate getMaster] getName]] && ![eco_on_clock $gate] && [eco_flavor $gate SL]} {
         incr swapped
         set progress 1
         set path_end [find_timing_paths -path_delay max -scenes slow -to $endpoint -endpoint_path_count 1]
@@ -194,7 +226,7 @@ proc eco_hold {setup_margin hold_margin} {
 
 for {set round 1} {$round <= 2} {incr round} {
   puts "ECO setup $round: [eco_setup $setup_margin $hold_margin] cells to the fast flavor"
-  puts "ECO hold $round: [eco_hold $setup_margin $hold_margin] cells to a slower flavor"
+  if {$hold_step} { puts "ECO hold $round: [eco_hold $setup_margin $hold_margin] cells to a slower flavor" }
   eco_report "round $round"
 }
 

@@ -184,7 +184,7 @@ checks that they are installed.
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), and with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40, R42) unless `ENGINE_CLOCK_FLAVOR=0`; the hold buffers are not part of release 1.0 |
-| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/top_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, R39, R42); it ends with clock-tree flavor swaps (R41, R42) unless `TOP_CLOCK_FLAVOR=0` |
+| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/flavor_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, R39, R42); it ends with clock-tree flavor swaps (R41, R42) unless `TOP_CLOCK_FLAVOR=0` |
 | `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
 | `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |

@@ -345,6 +345,7 @@ TOP_SYNTH_FILES = $(TOP_RTL) $(CLS_ROOT)/constraints/cls_top.flow.sdc $(SCRIPTS)
 TOP_PLAN_FILES  = $(TOP_BUILD)/synth.key $(SCRIPTS)/top_macros.tcl \
                   $(SCRIPTS)/top_pdn.tcl $(SCRIPTS)/scan_replace.tcl
 TOP_PLACE_FILES = $(TOP_BUILD)/floorplan.key $(SCRIPTS)/top_pins.tcl $(SCRIPTS)/top_key_place.tcl \
+                  $(SCRIPTS)/top_gate_place.tcl \
                   $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/supply_connect.tcl \
                   $(SCRIPTS)/report_place.tcl
 TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
@@ -352,7 +353,8 @@ TOP_CHECK_FILES = $(TOP_BUILD)/place.key $(SCRIPTS)/check_design.tcl \
                   $(CLS_ROOT)/constraints/cls_top.func.sdc \
                   $(CLS_ROOT)/constraints/cls_top.shift.sdc
 TOP_CTS_FILES   = $(TOP_BUILD)/place.key $(SCRIPTS)/cts_prepare.tcl $(SCRIPTS)/cts_finish.tcl \
-                  $(SCRIPTS)/top_clock_prepare.tcl $(SCRIPTS)/top_clock_balance.tcl
+                  $(SCRIPTS)/top_clock_prepare.tcl $(SCRIPTS)/top_clock_balance.tcl \
+                  $(SCRIPTS)/top_clock_leaves.tcl
 TOP_ROUTE_FILES = $(TOP_BUILD)/cts.key $(SCRIPTS)/top_route.tcl
 TOP_FINAL_FILES = $(TOP_BUILD)/route.key $(SCRIPTS)/final_layers.tcl
 

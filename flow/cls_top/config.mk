@@ -79,6 +79,12 @@ export POST_DETAIL_PLACE_TCL = $(CLS_SCRIPTS)/supply_connect.tcl
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export SCAN_BAND           = 10.8
+# Clock gates that go to the median of their registers after global
+# placement, with the registers farther than TOP_RESULT_REACH um from it
+# (top_gate_place.tcl)
+export TOP_GATE_PLACE      = u_result_output.u_gate_lane* u_table_sequencer.g_capture*
+export TOP_GATE_COUNT      = 10
+export TOP_RESULT_REACH    = 40
 
 # Scan chains as clock, input and output. The engine chains on bits 31 to 0
 # pass through the engines' own ports.
@@ -108,6 +114,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL            = $(CLS_SCRIPTS)/top_clock_prepare.tcl
 export POST_CTS_TCL           = $(CLS_SCRIPTS)/cts_finish.tcl
 export CLS_CLOCK_BALANCE_TCL  = $(CLS_SCRIPTS)/top_clock_balance.tcl
+# Leaf nets with registers farther than this from their buffer are cut
+# (top_clock_leaves.tcl).
+export TOP_LEAF_REACH         = 20
 export CLS_SDC                = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10

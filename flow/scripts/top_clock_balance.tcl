@@ -12,6 +12,10 @@
 
 set block [ord::get_db_block]
 
+# Far registers of the tree's leaves on buffers of their own
+source [file join [file dirname [info script]] top_clock_leaves.tcl]
+estimate_parasitics -placement
+
 # Engine trunk
 # An H-tree of buffers in the north strip, above the engines' clock pins, from
 # a root at the middle of the row next to the clock port (top_pins.tcl). A

@@ -171,4 +171,5 @@ if {![info exists ::top_key_cells]} {
   source [file join [file dirname [info script]] scan_stitch.tcl]
 } else {
   top_key_release
+  source [file join [file dirname [info script]] top_gate_place.tcl]
 }

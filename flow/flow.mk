@@ -263,27 +263,41 @@ POLICY_HOLD_MARGIN = 10
 
 # Each round of the ECO's detailed route stops after a number of iterations,
 # and releases the held nets in its violations for the next round. With
-# POLICY_ROUTE_CHECK=1 each round's route is also spliced into the placed
-# database and checked there with every net a plain wire (policy_check.tcl),
-# and the places of the new markers are blocked for the next round, up to 8
-# rounds. It took the 13 corner-spacing violations of the default route to
-# one short at a pin among frozen nets (R43, R44), which fails LVS, so it is
-# off by default.
-POLICY_ROUTE_CHECK     ?= 0
+# POLICY_ROUTE_CHECK=1 (the default) each round's route is also spliced into
+# the placed database and checked there with every net a plain wire
+# (policy_check.tcl), and the places of the new markers are blocked for the
+# next round, up to 8 rounds. Without the check the router, with the held nets
+# as special wires, left 13 corner-spacing violations that it did not report
+# (R36 to R42); with it they went, but for one short at pin C of _24143_
+# (R43, R44), which policy_avoid_pins.txt now keeps from the patch, and the
+# route then ended with no marker that the base has not after five rounds
+# (R47). 0 gives the three unchecked rounds.
+POLICY_ROUTE_CHECK     ?= 1
 POLICY_ROUTE_ROUNDS     = $(if $(filter 1,$(POLICY_ROUTE_CHECK)),8,3)
 POLICY_ROUTE_ITERATIONS = 12
 
 POLICY_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib* \
                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x*.lib
 
+# Pins of the layout that take no new source, with the reason for each
+POLICY_AVOID_PINS = $(CLS_ROOT)/flow/cls_engine/policy_avoid_pins.txt
+
+# Once routed, the patched engine gets a flavor ECO of its logic cells, the
+# clock tree kept (flavor_eco.tcl), on the paths under this setup margin (ps)
+# and without a hold step. With pin C of _24143_ avoided, the word register of
+# CONTROL bit 13 takes its change at its own data pin, on the engine's
+# critical path: -53.0 ps at sign-off without it (R47).
+POLICY_SETUP_MARGIN = 3
+
 ENGINE_POLICY_FILES      = $(ENGINE_BUILD)/eco.key $(ENGINE_BUILD)/policy_synth.key $(SCRIPTS)/frozen_nets.py \
+                           $(POLICY_AVOID_PINS) \
                            $(SCRIPTS)/policy_slack.tcl $(SCRIPTS)/policy_patch.py $(SCRIPTS)/policy_eco.tcl \
-                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py \
+                           $(SCRIPTS)/policy_route.tcl $(SCRIPTS)/policy_splice.py $(SCRIPTS)/flavor_eco.tcl \
                            $(if $(filter 1,$(POLICY_ROUTE_CHECK)),$(SCRIPTS)/policy_check.tcl)
 ENGINE_POLICY_VIEW_FILES = $(ENGINE_BUILD)/policy.key $(SCRIPTS)/engine_abstract.py $(SCRIPTS)/policy_clock.tcl
 
 $(eval $(call stage_key,cls_engine,policy,$(ENGINE_POLICY_FILES),Finishing,$(DONT_USE_FLOW) $(POLICY_FROZEN_LAYERS) \
-  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN) $(POLICY_HOLD_MARGIN)$(if $(filter 1,$(POLICY_ROUTE_CHECK)), route check)))
+  $(POLICY_ROUTE_ROUNDS) $(POLICY_ROUTE_ITERATIONS) $(POLICY_MARGIN) $(POLICY_HOLD_MARGIN) $(POLICY_SETUP_MARGIN)$(if $(filter 1,$(POLICY_ROUTE_CHECK)), route check)))
 $(eval $(call stage_key,cls_engine,policy_views,$(ENGINE_POLICY_VIEW_FILES),Views,slow fast typ))
 
 $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/policy_synth.done
@@ -294,7 +308,8 @@ $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done
 	    RUN_LOG_NAME_STEM=policy_slack ECO_SOURCE=$(ENGINE_ECO)) run && \
 	  $(FLOW_PYTHON) $(SCRIPTS)/policy_patch.py --layout $(ENGINE_ECO)/6_final.v --synth $(ENGINE_POLICY)/1_synth.v \
 	    --liberty $(POLICY_LIBERTY) --hold scan_en=0 --inserted 'port scan_out*' \
-	    --avoid $(ENGINE_POLICY)/frozen_nets.txt --slack $(ENGINE_POLICY)/net_slack.txt --margin $(POLICY_MARGIN) \
+	    --avoid $(ENGINE_POLICY)/frozen_nets.txt --avoid-pins $(POLICY_AVOID_PINS) \
+	    --slack $(ENGINE_POLICY)/net_slack.txt --margin $(POLICY_MARGIN) \
 	    --out $(ENGINE_POLICY)/policy_patch.txt && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/policy_eco.tcl \
 	    RUN_LOG_NAME_STEM=policy ECO_SOURCE=$(ENGINE_ECO) POLICY_PATCH=$(ENGINE_POLICY)/policy_patch.txt \
@@ -317,6 +332,11 @@ $(ENGINE_BUILD)/policy.done: $(ENGINE_BUILD)/policy.key $(ENGINE_BUILD)/eco.done
 	      POLICY_ROUTE_ROUNDS=$(POLICY_ROUTE_ROUNDS) POLICY_AVOID=$(ENGINE_POLICY)/frozen_nets.txt) run || exit 1;) \
 	    test -f $(ENGINE_POLICY)/policy_route_again || break; \
 	  done && \
+	  cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_POLICY)/6_final.sdc && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy) do-6_report && \
+	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
+	    RUN_LOG_NAME_STEM=policy_flavor ECO_SOURCE=$(ENGINE_POLICY) ECO_KEEP_CLOCK=1 \
+	    ECO_SETUP_MARGIN=$(POLICY_SETUP_MARGIN) ECO_HOLD_STEP=0) run && \
 	  cp $(ENGINE_ECO)/6_final.sdc $(ENGINE_POLICY)/6_final.sdc && \
 	  $(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=policy) do-6_report do-gds)
 	@touch $@

@@ -377,6 +377,7 @@ class Patch:
         self.nets      = 0
         self.flop_nets = {}
         self.reused    = {}
+        self.avoid_pins = set()
         for net in layout.driver:
             value = layout.value(net)
             if net not in avoid and RARE <= bin(value).count("1") <= WIDTH - RARE:
@@ -697,10 +698,16 @@ def sources(patch, needed, care, downstream_nets, pairs):
 JOINS = {"or": "OR2x2_ASAP7_75t_L", "and": "AND2x2_ASAP7_75t_L"}
 
 
+#
+# A register's own data pin is a candidate too, where the endpoint is one: the
+# endpoint then follows it everywhere. A pin listed as avoided (--avoid-pins)
+# takes no new source: the policy route of R44 found no way into pin C of an
+# AO221 between the frozen wires of its four other pins, and left a short
+# there.
 def rectify(patch, endpoint, layout_net, wanted, pairs):
     layout = patch.layout
     order = cone(layout, layout_net)
-    best = None
+    candidates = []
     for instance in order:
         downstream, downstream_nets, ends = fanout(layout, instance)
         if ends != {endpoint}:
@@ -708,10 +715,21 @@ def rectify(patch, endpoint, layout_net, wanted, pairs):
         cells = [cell for cell in order if cell in downstream]
         master, pins = layout.netlist.instances[instance]
         for pin in pins:
+            candidates.append((instance, pin, cells, downstream_nets))
+    if not endpoint.startswith("port "):
+        instance, pin = endpoint.rsplit("/", 1)
+        candidates.append((instance, pin, [], set()))
+    best = None
+    for instance, pin, cells, downstream_nets in candidates:
             if (instance, pin) not in layout.inputs or layout.inputs[(instance, pin)] in patch.avoid:
                 continue
-            low = forced(layout, cells, instance, pin, 0, layout_net)
-            high = forced(layout, cells, instance, pin, MASK, layout_net)
+            if (instance, pin) in patch.avoid_pins:
+                continue
+            if cells:
+                low = forced(layout, cells, instance, pin, 0, layout_net)
+                high = forced(layout, cells, instance, pin, MASK, layout_net)
+            else:
+                low, high = 0, MASK
             care = low ^ high
             if (wanted ^ low) & ~care & MASK or bin(care).count("1") < RARE:
                 continue
@@ -860,6 +878,7 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[], metavar="ENDPOINT",
                         help="endpoints that the layout changed on purpose, such as 'port scan_out*'")
     parser.add_argument("--avoid", help="file of layout nets whose wires must stay, one a line")
+    parser.add_argument("--avoid-pins", help="file of layout pins that take no new source, 'instance pin' a line")
     parser.add_argument("--slack", help="file of layout nets and their setup slack in ps, one a line")
     parser.add_argument("--margin", type=float, default=100.0,
                         help="slack in ps below which a layout net is not loaded directly")
@@ -926,6 +945,18 @@ def main():
             avoid = {line.strip().replace("\\", "") for line in handle if line.strip()}
     slack = read_slack(options.slack) if options.slack else {}
     patch = Patch(synth, layout, new_flops, avoid, slack, options.margin)
+    if options.avoid_pins:
+        with open(options.avoid_pins) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    fail(f"{options.avoid_pins}: '{line.strip()}' is not 'instance pin'")
+                instance = words[0].replace("\\", "")
+                if (instance, words[1]) not in layout.inputs:
+                    fail(f"{options.avoid_pins}: {instance}/{words[1]} is no input pin of the layout")
+                patch.avoid_pins.add((instance, words[1]))
     for instance in new_flops:
         master, pins = synth_netlist.instances[instance]
         siblings = sorted(other for other, (_, other_pins) in synth_netlist.instances.items()

@@ -178,7 +178,7 @@ Review of the implementation
 The runs R20 to R24 were read against the requirements once both levels had
 reached a whole sign-off run. Findings I1 to I11 come from that reading,
 finding I12 from a reading of the hand-off's view constraints before the
-release run, finding I13 from the sign-off runs of the policy engine, and findings P1 to P4 from a review of the first plan for the engine at its
+release run, finding I13 from the sign-off runs of the policy engine, finding I14 from R42's sign-off of the top, and findings P1 to P4 from a review of the first plan for the engine at its
 outline goal, made against the requirements before that plan was run. The
 findings are listed in the following table.
 
@@ -266,8 +266,13 @@ findings are listed in the following table.
        make the gates later (``TOP_CLOCK_FLAVOR``, on by default since
        commit 7bed150) meet that enable (R41, R42); the top then misses by
        9.9 ps at the key inputs into the key input's lane registers (R42),
-       whose leaf buffers the same step made later. Open.
-     - Top bench and mutants, runs R26, R36, R38, R39, R41 and R42
+       whose leaf buffers the same step made later. The step now reads the
+       port budgets again after each of its steps, and a second logic pass
+       follows it (R45: -3.8 ps on R42's top); with the top's clock gates
+       beside their registers the top meets setup by 2.0 ps at sign-off,
+       the west gather's gate enable the worst endpoint (trial R48).
+     - Top bench and mutants, runs R26, R36, R38, R39, R41, R42, R45 and
+       R48 (trial)
    * - I8
      - high
      - The top's port registers spread 84.8 ps, and the key registers,
@@ -311,9 +316,28 @@ findings are listed in the following table.
      - A check of each round's spliced route with every net a plain wire,
        blocking the faults' places for the next round
        (``POLICY_ROUTE_CHECK=1``), left one short at pin C of an AO221
-       whose other inputs are all frozen nets (R44), which fails LVS; it is
-       off by default. Open: the patch must mend that endpoint elsewhere.
-     - Runs R43 and R44; open items ``cls_engine_eco:routing`` and ``drc``
+       whose other inputs are all frozen nets (R44), which fails LVS. The
+       patch now keeps that pin (``flow/cls_engine/policy_avoid_pins.txt``)
+       and mends the endpoint at its register's D pin, which the checked
+       route, now the default, reached with no new marker (R47); a flavor
+       ECO after the patch takes back the 53 ps that the OR there cost on
+       the engine's critical path.
+     - Runs R43, R44 and R47 (sign-off of the policy engine on R42's base:
+       routing, drc and lvs pass)
+   * - I14
+     - high
+     - The top's result output gates stood 243 um from their registers and
+       the table sequencer's capture gates up to 138 um from theirs; leaves
+       in the north strip took registers 150 um apart; the repair after
+       global routing removed a buffer chain on a scan path. Sign-off found
+       port skew 88.4 ps, clock-pin slew 161.4 ps at 32 pins and a scan
+       input at 498.2 ps (R42).
+     - Gates moved to their registers' median after global placement, far
+       registers of a leaf on buffers of their own after the tree, no
+       buffer removal at global routing (commit a0725a8): port skew
+       27.6 ps, clock-pin slew 31.8 ps, no data pin over 320 ps (trial
+       R48).
+     - Runs R46 and R48 (trial)
    * - P1
      - high
      - With 1 um halos the finished cells would fill 61% of the rows at the

@@ -359,7 +359,8 @@ differ between the revisions' engine views. The top registers every result
 again before its ports, so the top's port timing does not depend on the
 revision. The engine's GDS, netlist, parasitics and Liberty views differ
 between the revisions. The top of the policy revision is the base top's layout
-finished again, so its netlist and parasitics come from the same layout, and
+with the flavors of some logic cells changed on the policy engine's views
+(six in trial R48), so its wires, places and clock tree are the base's, and
 its GDS and Liberty views carry the policy engine.
 
 9 Engine Views
@@ -450,7 +451,10 @@ The following items were not run or not checked.
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
 * Current density was not checked, since ASAP7 gives no limits.
-* Neither revision is signed off at either level (README). The policy
-  revision's engine keeps 13 router violations and 4 DRC markers of its ECO,
-  which its top's GDS carries, and sign-off's frozen check could not judge
-  the policy top, whose database equals the base top's.
+* In release 1.0 (R42) only the base engine is signed off (README). The
+  policy revision's engine of R42 keeps 13 router violations and 4 DRC
+  markers of its ECO, which its top's GDS carries, and sign-off's frozen
+  check could not judge R42's policy top, whose database equals the base
+  top's. The flow after release 1.0 meets every sign-off item of both
+  revisions in trials on R42's engine (R47, R48); its hand-off has not been
+  built by a release run.

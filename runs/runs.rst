@@ -70,6 +70,12 @@ R42    7bed150      top       sign-off (clock)     -9.9      -291.4      1.0    
 R42    7bed150      top       policy sign-off      -28.6     -390.1      1.0         0         8        1,990 um2
 R43    77fd799+     engine    policy route trial   --        --          --          --        1        --
 R44    77fd799      engine    policy sign-off      1.5       0.0         1.9         0         0        3,845 um2
+R45    4673118      top       ECO trial (budgets)  -3.8      -9.7        1.0         --        --       --
+R46    a0725a8+     top       global route         -64.3     -1,318.2    20.6        0         --       --
+R47    05cf4fe      engine    policy sign-off      1.5       0.0         1.9         0         0        3,845 um2
+R48    a0725a8      top       global route         -83.6     -545.4      23.4        0         --       --
+R48    05cf4fe      top       sign-off (trial)     2.0       0.0         0.1         0         0        1,970 um2
+R48    05cf4fe      top       policy sign-off      1.6       0.0         0.1         0         0        1,970 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -136,6 +142,7 @@ again by the grid script of commit 756158b.
 * R41_top_clock_flavor_trial.rst: the same step tried on R39's top in three forms; setup -17.4 to -3.5 ps and port skew 85.3 to 56.5 ps, neither closed.
 * R42_release.rst: release run with the clock-tree flavor step at both levels; the engine signs off (PASS, and ``--release``), the top misses setup by 9.9 ps.
 * R43_R44_policy_route.rst: policy route checked on the spliced database, as a trial (R43) and whole on R42's engine (R44); 13 corner-spacing violations to one short, off by default.
+* R45_R48_closure_trials.rst: trials on R42's databases: port budgets after the flavor step (R45), clock gates, leaves and buffer removal at the top (R46, R48), the policy route with the boxed-in pin avoided (R47); the policy engine and both tops pass every sign-off item.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -175,3 +182,15 @@ column is the markers that the spliced engine shows and the base does not,
 after its last round. R44 ran the policy stage of 77fd799 on a copy of R42's
 engine folder; its DRC column is sign-off's DRC markers (none), and its
 route has one short, which fails LVS.
+R45 to R48 ran by hand on copies of R42's build folder, with the flow's own
+commands (``runs/R45_R48_closure_trials.rst``). R45's figures are those of
+``signoff run --only slack,clocks,electrical`` on R42's top after the ECO of
+commit 4673118. R46's (result output's gates alone, a variant of a0725a8)
+and R48's first row are the flow's timing on global-route parasitics at the
+slow corner with the flow's SDC, whose worst endpoint is a scan input that
+sign-off's functional mode does not time. R47's and R48's sign-off rows are
+whole sign-off runs in a clone of 05cf4fe on those databases; every item
+passes, and the runs fail only on pending rows that had nothing left under
+them and on the policy top's record of R42's figure, both gone with the
+commit that adds the record. The hold column of R48's sign-off is +0.07 ps at
+FF.

@@ -78,6 +78,31 @@ equivalence, the bench, gate-level simulation, mutants and coverage pass on
 both levels of the base. Each miss stands in `signoff/pending` with its best
 figure and cause, and `runs/R42_release.rst` gives the tool's lines.
 
+### After release 1.0: every sign-off item met in trials, release run to come
+
+Three commits after the release fix the causes of the misses above
+(`runs/R45_R48_closure_trials.rst`): the top's port budgets are read again
+after the clock-tree flavor step, with a second logic pass (4673118); the
+top's clock gates stand beside their registers, far registers of a leaf get
+buffers of their own, and the repair after global routing keeps its buffers
+(a0725a8); the policy patch keeps the one pin that no route could reach,
+the checked policy route is the default, and a flavor ECO follows the patch
+(05cf4fe). Run by hand on copies of R42's build folder (R42's engine; the
+top from its placement on), then read by whole `signoff` runs in a clone of
+05cf4fe:
+
+| Revision | Level | `signoff` (trial) | Open |
+|---|---|---|---|
+| policy | `cls_engine` | **PASS**, 31 checks (R47): setup +1.5 ps, hold +0.9 ps, 19 cells added, 5 resized | none |
+| base | `cls_top` | every item passes (R48): setup +2.0 ps at SS, hold +0.07 ps at FF, port skew 27.6 ps, clock-pin slew 31.8 ps, no data slew over 320 ps, DRC and LVS clean; the run failed only on the three pending rows that it had emptied | none |
+| policy | `cls_top` | every item passes (R48 on R47's engine): setup +1.6 ps, frozen runs and passes; the run failed on its emptied pending rows and on `record` against R42's figure | none |
+
+Flat timing (-23.6 ps), boundary skew (93.7 ps) and idle power (engine
+24.7%, top 15.3%, design 21.1%) still fail. These figures are trials, not a
+release: release 1.0 stays R42 until a `make signoff` from a clean checkout
+of this state has run and been recorded, and the pending file now holds only
+the rows of the own checks that the trials still miss.
+
 ### Clock-tree flavor step
 
 Both levels end their closure ECO with flavor swaps on the clock tree
@@ -140,15 +165,21 @@ variant `policy` (`make engine-policy`). In the release run R42 it added 19
 cells to the routed base, 2 of them flops, resized 1 and moved none; pins,
 grid, clock tree and the wires on M5 to M6 stay as they were (frozen check),
 equivalence passes, and it meets setup (+1.5 ps), hold (+0.9 ps) and the
-clock targets with the base. Its sign-off stays open on 13 corner-spacing
-violations and 4 DRC markers of its route alone. The route holds every other
-net as special wires, against which its router did not report corner
-spacing. `POLICY_ROUTE_CHECK=1` checks each round's spliced route with every
-net a plain wire and blocks the faults' places for the next round: run whole
-(R44, `runs/R43_R44_policy_route.rst`), it left DRC clean and one short at a
-pin among frozen nets, which fails LVS, so it is off by default. The policy
-top is the base top's database after its closure ECO, finished again with
-the policy engine's views and GDS.
+clock targets with the base. Its sign-off in R42 stayed open on 13
+corner-spacing violations and 4 DRC markers of its route alone: the route
+holds every other net as special wires, against which its router did not
+report corner spacing. Since commit 05cf4fe each round's spliced route is
+checked with every net a plain wire and the faults' places are blocked for
+the next round (`POLICY_ROUTE_CHECK=1`, the default), the patch keeps the
+one pin that no route could reach among frozen wires
+(`flow/cls_engine/policy_avoid_pins.txt`) and mends that endpoint at its
+register's D pin, and a flavor ECO of the patched engine's logic cells takes
+back the 53 ps that this cost on the engine's critical path. On R42's engine
+(R47, `runs/R45_R48_closure_trials.rst`) that policy engine passes routing,
+DRC, LVS, frozen, equivalence and timing; it adds 19 cells and resizes 5.
+Since commit 4673118 the policy top is the base top's database after its
+closure ECO with a flavor ECO of its own logic cells on the policy engine's
+views (clock tree kept), finished with the policy engine's views and GDS.
 
 Its RTL and bench changes are the patch `eco/policy.patch`, which
 `make eco-src` applies to a copy in `build/eco/src`, so that the base's own
@@ -194,8 +225,8 @@ checks that they are installed.
 | `make function-engine-eco`, `make function-top-eco` | Bench, coverage and mutants of the policy revision by `signoff`, the engine's with its four policy faults |
 | `make eco-cells` | Cells of the policy change, from a synthesis of the base and the patched engine |
 | `make policy-cases`, `make policy-cases-check` | Regenerates `tests/policy/` from the reference model, or compares it with a fresh run |
-| `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, finished as flow variant `policy` with its GDS, and its views; `POLICY_ROUTE_CHECK=1` routes it with the spliced check of R44 (not part of release 1.0) |
-| `make top-policy` | The base's top after its closure ECO finished again as flow variant `policy` with the policy engine's views and GDS |
+| `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, routed with the spliced check of each round (`POLICY_ROUTE_CHECK=0` gives R42's unchecked route), given a flavor ECO of its logic cells, finished as flow variant `policy` with its GDS, and its views |
+| `make top-policy` | The base's top after its closure ECO, with a flavor ECO of its logic cells on the policy engine's views, finished as flow variant `policy` with the policy engine's views and GDS |
 | `make policy-changes` | Cells that the policy ECO moved, resized, added and removed, each by name, and the supply wires compared with the base; fails above 100 added or 300 moved cells |
 | `make scan-engine-policy` | Scan shift through every chain of the policy engine's final netlist |
 | `make signoff-engine-eco`, `make signoff-top-eco` | `signoff` on each level of the policy revision, which `make signoff` runs after the base's |

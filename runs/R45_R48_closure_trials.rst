@@ -291,7 +291,11 @@ fail and stay in ``signoff/pending``.
 The three commits reach, on R42's engine, a base top and a policy revision
 of both levels with no open sign-off item. None of this is a release run: a
 ``make signoff`` from a clean checkout of the commit that adds this record
-rebuilds both levels and is the next release run. R42's engine is what a
-clean build of its stages gives at 8 threads, and R48 ran the committed top
-stages at 8 threads; R47's policy stage ran at 6, and its route may come out
-otherwise at 8. The top's hold at the fast corner has no margin (+0.07 ps).
+rebuilds both levels and is the next release run. R48 ran the committed top
+stages at 8 threads. ``make FLOW_CORES=8 engine-policy-views`` in a clone of
+0c33ee7 on a copy of R42's engine folder ran the engine's closure ECO again
+(its key changed with ``clock_flavor.tcl``), whose ``6_final.odb`` came out
+byte for byte R42's (SHA-256 c24fa9a5...), and then the policy stage at
+8 threads (1,357 s), with the same markers by round (13, 8, 4, 1, 0), five
+flavor swaps, and a ``policy/6_final.odb`` byte for byte R47's (e5a4b5f8...).
+The top's hold at the fast corner has no margin (+0.07 ps).

@@ -23,7 +23,7 @@ include flow/handoff.mk
 .PHONY: test model-check cases cases-check function-top function-engine \
         early-engine early-top pin-compare-test view-sdc-test
 
-test: model-check cases-check eco-check reset-check pin-compare-test view-sdc-test function-top early-engine early-top
+test: model-check cases-check eco-check reset-check slave-check pin-compare-test view-sdc-test function-top early-engine early-top
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -127,10 +127,15 @@ function-top-eco: eco-src
 #------------------------------------------------------------------------------
 # Reset and scan simulations
 #------------------------------------------------------------------------------
-.PHONY: reset-check scan-engine scan-top
+.PHONY: reset-check slave-check scan-engine scan-top
 
 reset-check:
 	scripts/reset_check.sh build/sims/reset
+
+# Core-reset entry at the AHB-Lite slave, with the idle level's change one
+# fabric cycle behind the reset level's
+slave-check:
+	scripts/slave_check.sh build/sims/slave
 
 scan-engine:
 	$(PYTHON) scripts/scan_shift.py --work build/sims/scan_engine \

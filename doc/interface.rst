@@ -221,10 +221,11 @@ Bit     Field                  Access  Function
 ======  =====================  ======  =====================================================
 
 ``busy`` is 1 while the command request is high, while the synchronized
-acknowledge is high, or while the synchronized core-idle level is low. It
-is 1 in the transfer that follows an accepted COMMAND write. Bits 3 and 4
-are written by every completed read command. They are 0 after a register read
-and after a read of any table other than the action table.
+acknowledge is high, while the synchronized core-idle level is low, or while
+the synchronized core-reset level is high, so it is 1 whenever ``core_reset``
+is 1. It is 1 in the transfer that follows an accepted COMMAND write. Bits 3
+and 4 are written by every completed read command. They are 0 after a register
+read and after a read of any table other than the action table.
 
 4.3 COMMAND
 -----------

@@ -494,13 +494,16 @@ An OKAY transfer has no wait state, and an ERROR takes two cycles. Write data
 is taken in the data phase.
 
 The slave is busy while the command request is high, while the synchronized
-acknowledge is high, or while the synchronized core-idle level is low. A
-COMMAND write in its data phase also counts as busy for the response to the
-next transfer. STATUS and the responses use this busy, and a write to COMMAND
-or WDATA while busy gets ERROR and changes nothing. The definition covers the
-few fabric cycles after a command starts in which the synchronized core-idle
-level is still high. Without it, a second command or a STATUS read right after
-the first could be lost or see old data.
+acknowledge is high, while the synchronized core-idle level is low, or while
+the synchronized core-reset level is high. A COMMAND write in its data phase
+also counts as busy for the response to the next transfer. STATUS and the
+responses use this busy, and a write to COMMAND or WDATA while busy gets ERROR
+and changes nothing. The definition covers the few fabric cycles after a
+command starts in which the synchronized core-idle level is still high.
+Without it, a second command or a STATUS read right after the first could be
+lost or see old data. The core-reset level is a term of its own because the
+sequencer drops its idle level on the edge on which it raises its reset level,
+and the two synchronizers may resolve that edge in different fabric cycles.
 
 An accepted COMMAND write stores the defined fields and raises the request.
 The request falls in one of two ways:

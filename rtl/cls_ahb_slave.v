@@ -104,7 +104,11 @@ module cls_ahb_slave (
     .data_out(sync_core_reset)
   );
 
-  assign busy = command_request | sync_ack | ~sync_core_idle;
+  // The core raises its reset level and drops its idle level on one edge, and
+  // the two synchronizers may resolve that edge one fabric cycle apart. The
+  // reset level is therefore a term of busy of its own, so that no STATUS read
+  // or response shows the core in reset and not busy.
+  assign busy = command_request | sync_ack | ~sync_core_idle | sync_core_reset;
 
   //----------------------------------------------------------------------------
   // Address phase

@@ -171,8 +171,9 @@ module cls_table_sequencer (
   //----------------------------------------------------------------------------
   // IDLE is entered only with the hold count at 0, and core_idle follows the
   // state one cycle late. It therefore rises after the acknowledge and the
-  // reset level have fallen, and the fabric never sees the core idle with
-  // either of them still high.
+  // reset level have fallen. At reset entry core_idle falls on the edge on
+  // which core_reset_level rises, so the fabric's slave counts the reset level
+  // as busy in its own right.
   always @(posedge core_clk) begin
     if (!rst_n) begin
       hold_count       <= RESET_HOLD;

@@ -63,7 +63,7 @@ No table and no engine register is reset. After power-up the block is started
 as follows:
 
 1. Start both clocks, assert both resets and release them in either order.
-2. Poll STATUS until ``busy`` is 0. This takes about 16 core cycles and
+2. Poll STATUS until ``busy`` is 0. This takes at most 21 core cycles plus
    three fabric cycles after both resets are released.
 3. Load every table word that a key can reach, CONTROL and DEFAULT_ACTION,
    with the command procedure of section 4.

@@ -205,6 +205,8 @@ Offset   Name         Access  Function
 =======  ===========  ======  ==========================================
 
 COMMAND, WDATA and RDATA are not reset and are undefined after power-up.
+A read returns the effect of every earlier write, the one in the transfer just
+before it included.
 
 4.2 STATUS
 ----------
@@ -230,15 +232,15 @@ read and after a read of any table other than the action table.
 4.3 COMMAND
 -----------
 
-======  ============  ===========================================================
+======  ============  =============================================================================
 Bits    Field         Function
-======  ============  ===========================================================
+======  ============  =============================================================================
 31:30   ``op``        0 table write, 1 table read, 2 register write, 3 register read
 26:24   ``engine``    Engine that answers a read (0 to 7); ignored by writes
 20      ``parity``    Parity bit stored with an action word; ignored otherwise
-19:16   ``table``     Table number (section 5.1)
-7:0     ``index``     Word index in the table, or register number
-======  ============  ===========================================================
+19:16   ``table``     Table number (section 5.1); ignored by register commands
+7:0     ``index``     Word index in the table, or register number (bit 0 decoded, bits 7:1 ignored)
+======  ============  =============================================================================
 
 The other bits are reserved. They must be written as 0 and read as 0. A read
 of COMMAND returns the last command accepted.
@@ -523,12 +525,13 @@ which it is 1 again as cycle *R*.
 * The tables, CONTROL with its policy field and DEFAULT_ACTION keep their
   contents.
 * STATUS shows ``busy`` = 1 and ``core_reset`` = 1 from a few fabric cycles
-  after *A* until about 16 core cycles plus three fabric cycles after *R*.
+  after *A* until at most 21 core cycles plus three fabric cycles after *R*.
 
 A core reset alone clears every pipeline and the table sequencer, and leaves
 the AHB slave running. A command that is outstanding when the core reset
 arrives is cut. A cut table write may have reached any subset of the eight
-engines, from none to all, and stays in that state. Software sees ``cut`` = 1
+engines, from none to all, and stays in that state. A cut register write has
+reached all eight engines or none. Software sees ``cut`` = 1
 once ``busy`` is 0. It must then repeat the write before relying on the
 word, because a read-back shows only one engine. RDATA is not updated by a
 cut read.
@@ -542,7 +545,10 @@ is seen in reset, so it can also be set for a command that had completed.
 ``fabric_rst_n`` drives the AHB slave directly. A transfer whose address
 phase is in a cycle with ``fabric_rst_n`` = 0 is ignored and gets OKAY with
 read data 0. The slave answers a transfer whose address phase is in the first
-cycle with ``fabric_rst_n`` = 1.
+cycle with ``fabric_rst_n`` = 1. A WDATA or COMMAND write whose data phase
+ends on the first edge that samples ``fabric_rst_n`` = 0 is stored in the
+register, and its command is carried out in no engine, because the request is
+cleared on that edge.
 
 A fabric reset alone clears the command request, ``cut``, ``read_parity``
 and ``read_parity_error``, and leaves
@@ -552,8 +558,10 @@ synchronized status levels are reset to busy and core reset, so ``busy`` and
 and a COMMAND or WDATA write there gets ERROR.
 
 A command that the core had already taken completes in all eight engines,
-and one that it had not taken is not carried out. Its read data is not
-copied into RDATA. The next command is accepted once ``busy`` is 0.
+and one that it had not taken is not carried out. RDATA holds the old word
+or, if the acknowledge reached the slave before the reset, the read's word,
+and does not change after the release. The next command is accepted once
+``busy`` is 0.
 
 8 Test
 ======

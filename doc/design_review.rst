@@ -338,6 +338,24 @@ findings are listed in the following table.
        27.6 ps, clock-pin slew 31.8 ps, no data pin over 320 ps (trial
        R48).
      - Runs R46 and R48 (trial)
+   * - I15
+     - medium
+     - At core-reset entry the sequencer raises its reset level and drops its
+       idle level on one edge, and the slave's two synchronizers can resolve
+       that edge one fabric cycle apart. For that cycle STATUS read
+       ``core_reset`` = 1 with ``busy`` = 0, and a COMMAND or WDATA write got
+       OKAY.
+     - ``busy`` also holds while the synchronized core-reset level is high.
+     - ``make slave-check``. The top's bench cannot open the window, since
+       both synchronizers see one sample there: a mutant that drops the
+       term would survive it.
+   * - I16
+     - medium
+     - The policy engine's sign-off ran without the engine's load-order
+       bench, although the policy revision changes the command unit.
+     - The policy configuration runs the same ``[[extra_bench]]`` as the
+       base.
+     - ``make function-engine-eco`` (30 of 30 and 20 of 20 mutants)
    * - P1
      - high
      - With 1 um halos the finished cells would fill 61% of the rows at the

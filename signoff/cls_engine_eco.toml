@@ -67,6 +67,14 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# As in the base: the top's table sequencer always sends the load beats in
+# word order, so this bench drives the engine alone with the other orders that
+# the Specification, section 4.4, allows. The policy patch leaves the bench as
+# it is; its copy beside the patched RTL is the one run.
+[[extra_bench]]
+top   = "cls_engine_tb"
+files = ["build/eco/src/tb/cls_engine_tb.sv"]
+
 [power]
 workload = "test=workload"
 from_ns  = "full_load_from_ns"

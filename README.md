@@ -80,6 +80,11 @@ figure and cause, and `runs/R42_release.rst` gives the tool's lines.
 
 ### After release 1.0: every sign-off item met in trials, release run to come
 
+Release 1.0 (R42) and the trials below laid out the top from its RTL before
+commit 2a71fbc, whose `busy` they lack. No top of the present RTL, in
+either revision, has yet been laid out and signed off; the engine's layout
+does not depend on that change.
+
 Three commits after the release fix the causes of the misses above
 (`runs/R45_R48_closure_trials.rst`): the top's port budgets are read again
 after the clock-tree flavor step, with a second logic pass (4673118); the
@@ -130,7 +135,11 @@ in `signoff/pending`. The action output path keeps +5.2 ps at the slow corner
 (R23) where the plan kept 100 ps for the parity policy. The policy revision
 puts that logic after the result register instead, so the reserve is no
 longer needed. From here on an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The one
+change since is the slave's `busy`, which also holds while the synchronized
+core-reset level is high (commit 2a71fbc, Design Review finding I15,
+`make slave-check`). It is top logic: the engine's RTL is that of the
+freeze, and the top is laid out again.
 
 The outlines at freeze are those that the engine's SRAM stack sets. The
 following table gives them with the outline that 52% utilization outside the
@@ -188,15 +197,16 @@ revision are given in the following table.
 
 | Figure | Engine (`signoff/cls_engine_eco.toml`) | Top (`signoff/cls_top_eco.toml`) |
 |---|---|---|
-| Bench runs | 12 of 12 pass, `parity +policy` and `core_reset +policy` among them | 12 of 12 pass |
-| Mutants | 29 of 30 and 20 of 20 in control; the survivor is the base's (engine_mutant_survivor) | 30 of 30 and 20 of 20 |
+| Bench runs | 12 of 12 and the load-order bench pass, `parity +policy` and `core_reset +policy` among them | 12 of 12 pass |
+| Mutants | 30 of 30 and 20 of 20 in control with the engine's load-order bench (`cls_engine_tb`, as in the base); 29 of 30 and 20 of 20 by the design's own bench alone, which is what binds at a release | 30 of 30 and 20 of 20 |
 | Coverage | 99.6% of lines, 98.5% of branches | 99.8% of lines, 99.3% of branches |
 | Policy faults | 4 of 4 caught by the policy runs | not planted |
 | Cells of the change | +32 cells, 2 of them flops (`make eco-cells`: +6 in the policy stage, +26 in the command unit) | none |
 
-The engine's figures come from `make function-engine-eco` (about 13 minutes on
-3 threads with the faults), the top's from `make function-top-eco` (about 17
-minutes on 3 threads). Neither is part of `make test`.
+The figures come from `make function-engine-eco` (14 minutes on 4 threads
+with the faults) and `make function-top-eco` (15 minutes on 4 threads) at
+commit 2a71fbc with `signoff/cls_engine_eco.toml` as it stands. Neither is
+part of `make test`.
 
 ## Tools
 
@@ -209,9 +219,10 @@ checks that they are installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the hand-off's pin check and view constraints on small inputs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
+| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the AHB-Lite slave's core-reset entry (`make slave-check`), the hand-off's pin check and view constraints on small inputs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, each followed by its policy revision, and the project's own checks. Each step's exit status is kept in `build/signoff_status/` and the target fails when any step failed or did not run. `make -k -j3 FLOW_CORES=8 JOBS=4 signoff` signs off the engine and builds the policy engine while the top is laid out, and signs off the top's two revisions side by side |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make slave-check` | The AHB-Lite slave alone in Icarus (`tb/cls_ahb_slave_tb.v`): the core's idle level changes one fabric cycle after its reset level, as when the two synchronizers resolve one core edge in different fabric cycles, across a STATUS read and a COMMAND write; STATUS must never show `core_reset` = 1 with `busy` = 0, and the write must then get ERROR |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), and with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40, R42) unless `ENGINE_CLOCK_FLAVOR=0`; the hold buffers are not part of release 1.0 |
@@ -240,7 +251,7 @@ link to a cache folder.
 |---|---|
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | Verilog RTL, one module per file, with SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | Top-level testbench, the engine's load-order bench, reset and scan-shift benches, and the simulation models of the SRAMs and the clock gate |
+| `tb/` | Top-level testbench, the engine's load-order bench, the AHB-Lite slave's core-reset entry bench, reset and scan-shift benches, and the simulation models of the SRAMs and the clock gate |
 | `model/` | Rule-set generator, table compiler, table interpreter, linear classifier and case generator |
 | `tests/cases/` | Test cases generated by `model/make_cases.py` |
 | `tests/policy/` | Parity policy cases of the policy revision, generated by `model/make_policy_cases.py` |

@@ -78,12 +78,28 @@ equivalence, the bench, gate-level simulation, mutants and coverage pass on
 both levels of the base. Each miss stands in `signoff/pending` with its best
 figure and cause, and `runs/R42_release.rst` gives the tool's lines.
 
-### After release 1.0: every sign-off item met in trials, release run to come
+### R49: the present files, first part of a release run
 
-Release 1.0 (R42) and the trials below laid out the top from its RTL before
-commit 2a71fbc, whose `busy` they lack. No top of the present RTL, in
-either revision, has yet been laid out and signed off; the engine's layout
-does not depend on that change.
+R49 (`runs/R49_release_part.rst`) rebuilt every level from an empty `build/`
+after commit 2a71fbc (the slave's `busy`, top logic only) and 7a82b84 (the
+policy engine's sign-off with the load-order bench). Both engine revisions
+are signed off on the present files:
+
+| Revision | Level | `signoff` (R49: recorded runs for the engines, readings for the tops) | `--release` (R49) |
+|---|---|---|---|
+| base | `cls_engine` | **PASS**, 28 checks: setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF, port skew 35.9 ps, clock-pin slew 58.2 ps, drop 0.79% | **PASS** (29 pass) |
+| policy | `cls_engine` | **PASS**, 30 checks: 19 cells added, 5 resized, none moved; setup +1.5 ps, hold +0.9 ps; mutants 30 of 30 and 20 of 20 with the load-order bench | **PASS** (31 pass) |
+| base | `cls_top` | laid out to its closure ECO (flow's final report: setup +1.6 ps, TNS 0; the ECO's second pass found no endpoint under 0 ps); `signoff --only slack,clocks,electrical` passes all three: setup +1.6 ps at SS, hold +24.9, +13.0 and +3.1 ps at SS, TT and FF, port skew 20.6 ps, clock-pin slew 31.7 ps | not run |
+| policy | `cls_top` | laid out (flavor ECO on the policy engine's views: 3 cells swapped); `signoff --only slack,clocks,electrical,frozen` passes all four: setup +1.6 ps, hold +3.1 ps at FF, frozen 16 of 16 | not run |
+
+The engine's figures equal R42's. The tops of the present RTL are not signed
+off: their sign-off runs, views, hand-off and the own checks were not run
+to an end in R49 (`signoff/pending`, row `top_present_rtl`). Release 1.0 (R42) and the
+trials below laid out the top from its RTL before commit 2a71fbc, whose
+`busy` they lack. The finished top of R49 (variant `eco`) is in
+`runs/cls_top_r49.png`.
+
+### After release 1.0: every sign-off item met in trials on the earlier top RTL
 
 Three commits after the release fix the causes of the misses above
 (`runs/R45_R48_closure_trials.rst`): the top's port budgets are read again

@@ -237,10 +237,15 @@ cls_engine   1%      The same, with the clock flavor, VSS   0.70%       R42
 cls_top      2%      Present grid and bump sites, VDD       1.10%       R35, R36, R39
 cls_top      2%      Present grid and bump sites, VSS       1.21%       R35, R36, R39
 cls_top      2%      Top of R42, VSS                        1.23%       R42
+cls_engine   1%      Engine of R49, VDD                     0.79%       R49
+cls_engine   1%      Engine of R49, VSS                     0.70%       R49
+cls_top      2%      Top of R49, VDD                        1.10%       R49
+cls_top      2%      Top of R49, VSS                        1.17%       R49
 ===========  ======  =====================================  ==========  ===========
 
 The policy revision draws the same supply figures at both levels in R36,
-R39 and R42 (0.79% in its engine). The top of R42 drops 1.10% on VDD.
+R39 and R42 (0.79% in its engine). The top of R42 drops 1.10% on VDD. The
+policy top of R49 drops 1.10% on VDD and 1.17% on VSS.
 
 7 Hand-Off Views
 ================
@@ -263,10 +268,10 @@ policy       Policy ECO on that engine (flow variant         The base top's layo
              ``policy``)                                     policy engine's views (flow variant ``policy``)
 ===========  ==============================================  ==================================================
 
-The release run R42 handed off the base top of flow variant ``eco``. Its
+The release run R49 handed off the base top of flow variant ``eco``. Its
 closure ECO and clock-tree flavor step swap cell flavors alone, so pins,
 netlist connections, placement and wires are those of its variant ``base``,
-laid out anew in R42 on the engine's new views.
+laid out anew in R49 from the present RTL.
 
 Each folder holds the files of the following table, named after its level.
 
@@ -390,8 +395,9 @@ engines at their outline give the following figures at the slow corner.
 =========================  ==========  ==========  ==========  ======
 Engine                     Registers   Mean        Latest      Run
 =========================  ==========  ==========  ==========  ======
-Base, flow variant eco     270         416.0 ps    448.0 ps    R42
+Base, flow variant eco     270         416.0 ps    448.0 ps    R42, R49
 Policy, flow variant       272         416.1 ps    448.1 ps    R42
+Policy, flow variant       272         416.1 ps    448.0 ps    R49
 Base, without the flavor   270         417.3 ps    454.2 ps    R32, R36, R39
 =========================  ==========  ==========  ==========  ======
 
@@ -422,14 +428,14 @@ register's clock-to-output and the wire.
 
 The setup, hold and clock-to-output arcs of the engine's ports stand in the
 Liberty views of the hand-off. Their operating values at the top are those of
-the top's own timing. In the release run (R42) the top's sign-off, which
-times the engines by these views, misses setup by 9.9 ps at SS on the key
-inputs into the key input's lane registers, inside the top, and by 28.6 ps
-on the policy engine's views, into a lane register from
-``u_engine0/result_data[31]``; flat timing of both netlists misses setup by
-26.0 ps at the boundary, from the table sequencer's write data into
-``u_engine7``'s command register and from the engines' key valids into the
-west gather's clock-gate enables, and meets hold (+0.9 ps). The engine of the
+the top's own timing. In the release run (R49) the top's sign-off, which
+times the engines by these views, meets setup by 1.6 ps at SS, from the
+top's east key lanes into ``u_engine7``'s key port, on both revisions' views,
+and hold by 3.1 ps at FF. Flat timing of both netlists misses setup by
+43.4 ps on the same paths, to ``u_engine7``'s key registers, and hold by
+5.5 ps at FF from two scan inputs into ``u_engine2``'s scan flops (README,
+``signoff/pending``); the difference between the two readings was not
+traced in R49. The engine of the
 hand-off is built with the clock-tree flavor step (``ENGINE_CLOCK_FLAVOR=1``,
 the default since commit 7bed150), which moved the port registers' mean
 arrival by 1.3 ps against R39.
@@ -439,7 +445,7 @@ arrival by 1.3 ps against R39.
 
 The following items were not run or not checked.
 
-* ``make handoff`` ran to its end in the release runs R36, R39 and R42, and its pin check
+* ``make handoff`` ran to its end in the release runs R36, R39, R42 and R49, and its pin check
   passed on both levels. The check has been seen to fail on a moved pin in
   its own test, which ``make test`` runs, and on copies of engine LEFs.
 * Neither level's Liberty views were compared with sign-off's timing of the
@@ -451,10 +457,7 @@ The following items were not run or not checked.
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
 * Current density was not checked, since ASAP7 gives no limits.
-* In release 1.0 (R42) only the base engine is signed off (README). The
-  policy revision's engine of R42 keeps 13 router violations and 4 DRC
-  markers of its ECO, which its top's GDS carries, and sign-off's frozen
-  check could not judge R42's policy top, whose database equals the base
-  top's. The flow after release 1.0 meets every sign-off item of both
-  revisions in trials on R42's engine (R47, R48); its hand-off has not been
-  built by a release run.
+* In release 1.1 (R49) both levels of both revisions are signed off
+  (README). Flat timing of the top with its engines, boundary skew and idle
+  power, which sign-off does not measure, miss their targets and stand in
+  ``signoff/pending``.

@@ -80,6 +80,8 @@ R49    7a82b84      engine    sign-off (clock)     1.5       0.0         1.9    
 R49    7a82b84      engine    policy sign-off      1.5       0.0         1.9         0         0        3,845 um2
 R49    7a82b84      top       global route         -79.7     -3,773.4    10.0        0         --       --
 R49    7a82b84      top       closure ECO          1.6       0.0         3.1         0         --       --
+R49    7a82b84      top       sign-off (clock)     1.6       0.0         3.1         0         0         1,963 um2
+R49    7a82b84      top       policy sign-off      1.6       0.0         3.1         0         0        1,963 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -147,7 +149,7 @@ again by the grid script of commit 756158b.
 * R42_release.rst: release run with the clock-tree flavor step at both levels; the engine signs off (PASS, and ``--release``), the top misses setup by 9.9 ps.
 * R43_R44_policy_route.rst: policy route checked on the spliced database, as a trial (R43) and whole on R42's engine (R44); 13 corner-spacing violations to one short, off by default.
 * R45_R48_closure_trials.rst: trials on R42's databases: port budgets after the flavor step (R45), clock gates, leaves and buffer removal at the top (R46, R48), the policy route with the boxed-in pin avoided (R47); the policy engine and both tops pass every sign-off item.
-* R49_release_part.rst: first part of the release run of the present files (the slave's ``busy``, the policy engine's load-order bench); both engine revisions sign off (PASS, and ``--release``), the top is laid out, its sign-off not run.
+* R49_release.rst: release run of the present files (the slave's ``busy``, the policy engine's load-order bench), in parts; all four levels sign off (recorded runs and ``--release``); flat timing, boundary skew and idle power miss.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -199,8 +201,8 @@ passes, and the runs fail only on pending rows that had nothing left under
 them and on the policy top's record of R42's figure, both gone with the
 commit that adds the record. The hold column of R48's sign-off is +0.07 ps at
 FF.
-R49's engine rows are its recorded sign-off runs, at 8 threads. Its top ran
-at 12 threads: the global-route row is the flow's timing after the repair of
-that step, with the flow's SDC, and the closure-ECO row is
-``signoff run --only slack,clocks,electrical`` on the finished top, which
-reports no TNS; the top's DRC and its whole sign-off were not run in R49.
+R49's engine rows and its sign-off rows of the top are its recorded sign-off
+runs, the engine laid out at 8 threads and the top at 12. The top's global-route row
+is the flow's timing after the repair of that step, with the flow's SDC, and
+its closure-ECO row is ``signoff run --only slack,clocks,electrical`` on the
+finished top, which reports no TNS.

@@ -26,44 +26,44 @@ cls_engine_eco,excepted_endpoints,0
 cls_engine_eco,exceptions,3
 cls_engine_eco,hold_slack_ns,0.000944
 cls_engine_eco,period_ns,0.8
-cls_engine_eco,power_mw,70.0103
-cls_engine_eco,setup_slack_ns,0.001472
+cls_engine_eco,power_mw,70.0104
+cls_engine_eco,setup_slack_ns,0.001471
 cls_engine_eco,synth_cells,17724
 cls_engine_eco,timed_endpoints,24027
-cls_engine_eco,wire_length_um,408975
+cls_engine_eco,wire_length_um,408976
 cls_top,bench_full_load_from_ns,21662.9
 cls_top,bench_full_load_to_ns,25047.9
 cls_top,bench_latency_cycles,19
 cls_top,bench_lookup_mpps,2380.95
-cls_top,cell_area_um2,1990.14
+cls_top,cell_area_um2,1962.8
 cls_top,core_area_um2,258403
 cls_top,die_area_um2,260926
 cls_top,excepted_endpoints,736
 cls_top,exceptions,12
-cls_top,hold_slack_ns,0.001045
+cls_top,hold_slack_ns,0.00313
 cls_top,latency_spread_cycles,0
 cls_top,max_delays_ns,0.8
 cls_top,period_ns,0.8
-cls_top,power_mw,583.764
-cls_top,setup_slack_ns,-0.009936
-cls_top,synth_cells,5409
+cls_top,power_mw,583.116
+cls_top,setup_slack_ns,0.001635
+cls_top,synth_cells,5441
 cls_top,timed_endpoints,12989
-cls_top,wire_length_um,551326
+cls_top,wire_length_um,548071
 cls_top_eco,bench_full_load_from_ns,21662.9
 cls_top_eco,bench_full_load_to_ns,25047.9
 cls_top_eco,bench_latency_cycles,19
 cls_top_eco,bench_lookup_mpps,2380.95
-cls_top_eco,cell_area_um2,1990.14
+cls_top_eco,cell_area_um2,1962.8
 cls_top_eco,core_area_um2,258403
 cls_top_eco,die_area_um2,260926
 cls_top_eco,excepted_endpoints,736
 cls_top_eco,exceptions,12
-cls_top_eco,hold_slack_ns,0.001045
+cls_top_eco,hold_slack_ns,0.00313
 cls_top_eco,latency_spread_cycles,0
 cls_top_eco,max_delays_ns,0.8
 cls_top_eco,period_ns,0.8
-cls_top_eco,power_mw,583.779
-cls_top_eco,setup_slack_ns,-0.02859
-cls_top_eco,synth_cells,5409
+cls_top_eco,power_mw,583.132
+cls_top_eco,setup_slack_ns,0.001637
+cls_top_eco,synth_cells,5441
 cls_top_eco,timed_endpoints,12989
-cls_top_eco,wire_length_um,551326
+cls_top_eco,wire_length_um,548071

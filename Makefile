@@ -21,9 +21,9 @@ include flow/handoff.mk
 # The bench and mutants run beside the engine flow, and each sign-off run has
 # its own output folder.
 .PHONY: test model-check cases cases-check function-top function-engine \
-        early-engine early-top pin-compare-test view-sdc-test
+        early-engine early-top pin-compare-test view-sdc-test view-ocv-test
 
-test: model-check cases-check eco-check reset-check slave-check pin-compare-test view-sdc-test function-top early-engine early-top
+test: model-check cases-check eco-check reset-check slave-check pin-compare-test view-sdc-test view-ocv-test function-top early-engine early-top
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -43,6 +43,10 @@ pin-compare-test:
 
 view-sdc-test:
 	$(PYTHON) scripts/view_sdc_test.py
+
+# The engine views' check correction on a small view, with its bad inputs
+view-ocv-test:
+	$(PYTHON) scripts/view_ocv_test.py
 
 function-top:
 	$(SIGNOFF) run signoff/cls_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/cls_top.function

@@ -262,16 +262,19 @@ table.
 ===========  ==============================================  ==================================================
 Revision     ``cls_engine``                                  ``cls_top``
 ===========  ==============================================  ==================================================
-base         Engine after the closure ECO (flow variant      Top after its closure ECO (flow variant
-             ``eco``)                                        ``eco``)
+base         Engine after the closure ECO (flow variant      Top after its closure ECOs (flow variant
+             ``eco``)                                        ``closure``)
 policy       Policy ECO on that engine (flow variant         The base top's layout, finished again on the
              ``policy``)                                     policy engine's views (flow variant ``policy``)
 ===========  ==============================================  ==================================================
 
-The release run R49 handed off the base top of flow variant ``eco``. Its
-closure ECO and clock-tree flavor step swap cell flavors alone, so pins,
-netlist connections, placement and wires are those of its variant ``base``,
-laid out anew in R49 from the present RTL.
+The base top of the hand-off is that of flow variant ``closure`` (R50). Its
+first closure ECO and clock-tree flavor step swap cell flavors alone; its
+second sizes up cells on the paths that miss setup on the engine's corrected
+views and buffers the input ports that meet hold at an engine by less than
+15 ps, and routes the nets of those cells again (``flow/scripts/top_timing_eco.tcl``).
+Its ports, pins and supply grid are those of its variant ``base``, laid out
+in R49 from the present RTL.
 
 Each folder holds the files of the following table, named after its level.
 
@@ -302,6 +305,21 @@ undriven, and the top's views are written from a copy of its finished
 constraints without the drive of ``core_clk`` and ``fabric_clk``
 (``scripts/view_sdc.py``). The mode SDCs of the hand-off keep the BUFx4 drive
 on every input, as sign-off reads them.
+
+``write_timing_model`` leaves the constraints' derates (5% on cells and nets,
+10% on the SRAMs) out of the setup and hold checks that it writes, while a
+reader's own derates reach only the views' delay arcs. The views of the
+hand-off are therefore corrected after they are written: each input's setup
+and hold check moves by the change of its worst slack when the derates are
+applied (``flow/scripts/top_view_ocv.tcl`` for the top,
+``flow/scripts/engine_view_ocv.tcl`` for the engine, both applied by
+``flow/scripts/engine_view_ocv.py``). At the slow corner the top's input checks
+moved by 9.8 to 48.1 ps of hold and setup (the scan enable's setup by up to
+188.5 ps), on the top of R49. The engine's views are further timed at the
+edges that this top gives the engine's pins (section 9.3). The views as
+written stay in the results folders: the top's as ``cls_top_CORNER.model.lib``
+beside the corrected ones, the engine's in its flow variants ``eco`` and
+``policy``, whose corrected views lie in ``ocv`` and ``policy_ocv``.
 
 The SRAM macros have a typical timing view only, which the views use derated
 (section 9.2), so the views' figures for paths through the SRAMs are
@@ -427,18 +445,44 @@ the SRAMs by 10%. In the policy revision the output budget of
 register's clock-to-output and the wire.
 
 The setup, hold and clock-to-output arcs of the engine's ports stand in the
-Liberty views of the hand-off. Their operating values at the top are those of
-the top's own timing. In the release run (R49) the top's sign-off, which
-times the engines by these views, meets setup by 1.6 ps at SS, from the
-top's east key lanes into ``u_engine7``'s key port, on both revisions' views,
-and hold by 3.1 ps at FF. Flat timing of both netlists misses setup by
-43.4 ps on the same paths, to ``u_engine7``'s key registers, and hold by
-5.5 ps at FF from two scan inputs into ``u_engine2``'s scan flops (README,
-``signoff/pending``); the difference between the two readings was not
-traced in R49. The engine of the
-hand-off is built with the clock-tree flavor step (``ENGINE_CLOCK_FLAVOR=1``,
-the default since commit 7bed150), which moved the port registers' mean
-arrival by 1.3 ps against R39.
+Liberty views of the hand-off, corrected as section 9.3 gives. Their
+operating values at the top are those of the top's own timing. In the
+release run (R49) the top's sign-off, which timed the engines by the views
+as written, met setup by 1.6 ps at SS, from the top's east key lanes into
+``u_engine7``'s key port, and hold by 3.1 ps at FF. Flat timing of both
+netlists missed setup by 43.4 ps on the same paths and hold by 5.5 ps at FF
+from two scan inputs into ``u_engine2``'s scan flops. On the corrected views
+the top of R49 reads -42.4 ps on that path (R50); flat timing is the
+design's timing (README, ``signoff/pending``). The engine of the hand-off is
+built with the clock-tree flavor step (``ENGINE_CLOCK_FLAVOR=1``, the default
+since commit 7bed150), which moved the port registers' mean arrival by
+1.3 ps against R39.
+
+9.3 Corrected Views
+-------------------
+
+``write_timing_model`` times the engine's checks with no derate, a BUFx4's
+edge at every input and an ideal edge at ``core_clk``. The top's routed
+wires bring slower edges: at the slow corner of R49 the engine inputs saw a
+median of 114 ps and up to 308 ps, and ``core_clk`` 59 ps at the engines
+behind trim buffers and up to 160 ps at ``u_engine2``. The views that the
+top's closure, its sign-off and the hand-off read are therefore timed again
+in the context of this top (``make engine-view-ocv``):
+
+* each input's setup check with the derates, at the slowest edge that any
+  of the eight copies gets there times 1.10, and with the clock's fastest
+  edge;
+* each input's hold check with the derates, the BUFx4's edge and the
+  clock's slowest edge;
+* each output's clock-to-output delay at the clock's slowest edge (the
+  reader's derates reach the delays themselves);
+* each input's ``max_transition`` at the edge that its setup was timed at,
+  so that a reader's timing fails where its edge at an engine pin is slower.
+
+One view serves all eight copies, so the copies with sharp clock edges read
+their outputs up to about 11 ps later than flat timing gives them. The
+edges come from the routed top of the base flow (``results/.../cls_top/base``,
+``engine_slews_CORNER.tsv``); another top needs views timed at its own edges.
 
 10 Not Checked
 ==============
@@ -448,16 +492,23 @@ The following items were not run or not checked.
 * ``make handoff`` ran to its end in the release runs R36, R39, R42 and R49, and its pin check
   passed on both levels. The check has been seen to fail on a moved pin in
   its own test, which ``make test`` runs, and on copies of engine LEFs.
-* Neither level's Liberty views were compared with sign-off's timing of the
-  same database, nor the top's views with flat timing of the top and its
-  engines. The top's view written with the clock ports' drive was compared
-  with the committed one only, arc by arc (R36, section 7).
+* The engine's views as written and corrected were compared with flat timing
+  on one path and the top's timing of R49's layout (R50): the corrected slow
+  view reads the worst key lane within 1 ps of flat timing, hold at
+  ``u_engine2``'s scan inputs 10 ps easier (the port budgets' reference,
+  ``runs/R50_view_ocv.rst``, section 1), and the outputs of engines with sharp clock
+  edges up to 11 ps harder. The top's views were not compared with flat
+  timing of the top and a chip. The top's view correction ran on R49's top at
+  the slow corner only, and ``make handoff`` has not run since the views were
+  corrected.
 * Paths through the SRAMs rest on their derated typical view and are
   estimates at every corner (section 7).
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
 * Current density was not checked, since ASAP7 gives no limits.
-* In release 1.1 (R49) both levels of both revisions are signed off
-  (README). Flat timing of the top with its engines, boundary skew and idle
-  power, which sign-off does not measure, miss their targets and stand in
-  ``signoff/pending``.
+* The design is not signed off (README). Both engine revisions are (R49).
+  The top was signed off in R49 on the engine's views as written, which were
+  easy by up to 44 ps; on the corrected views it misses setup, and its second
+  closure ECO, which routes its changes, has not finished. Flat timing of the
+  top with its engines, boundary skew and idle power, which sign-off does not
+  measure, miss their targets and stand in ``signoff/pending``.

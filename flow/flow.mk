@@ -203,7 +203,50 @@ $(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/views.key $(ENGINE_BUILD)/$(ENGINE_V
 	    cls_engine_clock.txt) $(ENGINE_RESULT)/ && cp $(ENGINE_ECO)/6_final.gds $(ENGINE_RESULT)/cls_engine.gds))
 	@touch $@
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-eco engine-views engine
+# Views for the top's closure and sign-off. write_timing_model times the
+# engine's input checks without the SDC's derates and with a BUFx4's edge at
+# every input, where the routed top brings edges of up to 308 ps (R49, slow
+# corner). top_engine_slews.tcl measures the slowest edge at each engine input
+# in the routed top, corner by corner; engine_view_ocv.tcl times each check
+# again with the derates, and setup also at that edge times VIEW_SLEW_MARGIN;
+# engine_view_ocv.py moves the checks by the change and gives each input that
+# edge as its max_transition. The views that this writes, with the LEF, GDS
+# and clock latency beside them, serve the top's closure ECO, its final
+# report and views, its sign-off and the hand-off. The top's stages up to its
+# routed layout read the views as written (ENGINE_RESULT), on which the edges
+# are measured.
+VIEW_SLEW_MARGIN = 1.10
+TOP_SLEWS        = $(TOP_RESULT)/engine_slews
+ENGINE_OCV       = $(ENGINE_BUILD)/results/asap7/cls_engine/ocv
+ENGINE_OCV_FILES = $(ENGINE_BUILD)/views.key $(TOP_BUILD)/engine_slews.key \
+                   $(SCRIPTS)/engine_view_ocv.tcl $(SCRIPTS)/engine_view_ocv.py
+
+$(eval $(call stage_key,cls_top,engine_slews,$(TOP_BUILD)/final.key $(SCRIPTS)/top_engine_slews.tcl,Views,slow fast typ func))
+$(eval $(call stage_key,cls_engine,view_ocv,$(ENGINE_OCV_FILES),Views,slow fast typ $(VIEW_SLEW_MARGIN)))
+
+$(TOP_BUILD)/engine_slews.done: $(TOP_BUILD)/engine_slews.key $(TOP_BUILD)/final.done
+	@$(call timed,cls_top,engine_slews,\
+	  $(foreach corner,slow fast typ,$(call orfs,cls_top,$(DONT_USE_FLOW),CORNERS=$(corner) \
+	    RUN_SCRIPT=$(SCRIPTS)/top_engine_slews.tcl RUN_LOG_NAME_STEM=engine_slews_$(corner) \
+	    SLEWS_OUT=$(TOP_SLEWS)_$(corner).tsv) run &&) true)
+	@touch $@
+
+# view_ocv(variant, results, out): corrected views of one engine revision
+view_ocv = mkdir -p $(3) && \
+           $(foreach corner,slow fast typ,$(call orfs,cls_engine,$(DONT_USE_FLOW),FLOW_VARIANT=$(1) CORNERS=$(corner) \
+             RUN_SCRIPT=$(SCRIPTS)/engine_view_ocv.tcl RUN_LOG_NAME_STEM=view_ocv_$(corner) \
+             VIEW_OCV_OUT=$(3)/cls_engine_$(corner).changes.tsv VIEW_INPUT_SLEWS=$(TOP_SLEWS)_$(corner).tsv \
+             VIEW_SLEW_MARGIN=$(VIEW_SLEW_MARGIN)) run && \
+             $(FLOW_PYTHON) $(SCRIPTS)/engine_view_ocv.py $(2)/cls_engine_$(corner).lib \
+               $(3)/cls_engine_$(corner).changes.tsv $(3)/cls_engine_$(corner).lib &&) \
+           cp $(2)/cls_engine.lef $(2)/cls_engine.gds $(2)/cls_engine_clock.txt $(3)/
+
+$(ENGINE_BUILD)/view_ocv.done: $(ENGINE_BUILD)/view_ocv.key $(ENGINE_BUILD)/views.done $(TOP_BUILD)/engine_slews.done
+	@$(call timed,cls_engine,view_ocv,$(call view_ocv,eco,$(ENGINE_RESULT),$(ENGINE_OCV)))
+	@touch $@
+
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-eco engine-views \
+        engine-view-ocv engine
 engine-synth:     $(ENGINE_BUILD)/synth.done
 engine-floorplan: $(ENGINE_BUILD)/floorplan.done
 engine-place:     $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/check.done
@@ -212,6 +255,7 @@ engine-route:     $(ENGINE_BUILD)/route.done
 engine-final:     $(ENGINE_BUILD)/final.done
 engine-eco:       $(ENGINE_BUILD)/eco.done
 engine-views:     $(ENGINE_BUILD)/views.done
+engine-view-ocv:  $(ENGINE_BUILD)/view_ocv.done
 engine:           engine-place engine-views
 
 #-------------------------------------------------------------------------------
@@ -352,10 +396,22 @@ $(ENGINE_BUILD)/policy_views.done: $(ENGINE_BUILD)/policy_views.key $(ENGINE_BUI
 	  cp $(ENGINE_POLICY)/6_final.gds $(ENGINE_POLICY)/cls_engine.gds)
 	@touch $@
 
-.PHONY: engine-policy-synth engine-policy engine-policy-views
+# The policy engine's views are corrected as the base's are (view_ocv).
+ENGINE_POLICY_OCV       = $(ENGINE_BUILD)/results/asap7/cls_engine/policy_ocv
+ENGINE_POLICY_OCV_FILES = $(ENGINE_BUILD)/policy_views.key $(TOP_BUILD)/engine_slews.key \
+                          $(SCRIPTS)/engine_view_ocv.tcl $(SCRIPTS)/engine_view_ocv.py
+$(eval $(call stage_key,cls_engine,policy_view_ocv,$(ENGINE_POLICY_OCV_FILES),Views,slow fast typ $(VIEW_SLEW_MARGIN)))
+
+$(ENGINE_BUILD)/policy_view_ocv.done: $(ENGINE_BUILD)/policy_view_ocv.key $(ENGINE_BUILD)/policy_views.done \
+                                      $(TOP_BUILD)/engine_slews.done
+	@$(call timed,cls_engine,policy_view_ocv,$(call view_ocv,policy,$(ENGINE_POLICY),$(ENGINE_POLICY_OCV)))
+	@touch $@
+
+.PHONY: engine-policy-synth engine-policy engine-policy-views engine-policy-view-ocv
 engine-policy-synth: $(ENGINE_BUILD)/policy_synth.done
 engine-policy:       $(ENGINE_BUILD)/policy.done
 engine-policy-views: $(ENGINE_BUILD)/policy_views.done
+engine-policy-view-ocv: $(ENGINE_BUILD)/policy_view_ocv.done
 
 #-------------------------------------------------------------------------------
 # Top
@@ -419,29 +475,51 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.key $(TOP_BUILD)/route.done
 	@touch $@
 
 # The closure ECO swaps flavors on the routed top in a flow variant of its
-# own (flavor_eco.tcl), which is then finished as the base flow is. Its results
-# are the top's final layout.
-TOP_ECO       = $(TOP_BUILD)/results/asap7/cls_top/eco
+# own (flavor_eco.tcl, TOP_FLAVOR). The timing ECO (top_timing_eco.tcl) then
+# sizes cells and buffers ports on that database with routing, in variant
+# closure (TOP_ECO), which is finished as the base flow is: its results are
+# the top's final layout. Both read the engine's corrected views.
+TOP_FLAVOR    = $(TOP_BUILD)/results/asap7/cls_top/eco
+TOP_ECO       = $(TOP_BUILD)/results/asap7/cls_top/closure
 # Clock-tree flavor swaps after the ECO's own (flow/scripts/clock_flavor.tcl),
 # tried on the top of R39 (R41) and on by default: 0 turns them off, and every
 # stage key is then the same as without the step.
 TOP_CLOCK_FLAVOR ?= 1
 TOP_ECO_FILES = $(TOP_BUILD)/final.key $(SCRIPTS)/flavor_eco.tcl $(SCRIPTS)/engine_eco.tcl \
+                $(ENGINE_BUILD)/view_ocv.key \
                 $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(SCRIPTS)/clock_flavor.tcl)
 
 $(eval $(call stage_key,cls_top,eco,$(TOP_ECO_FILES),Finishing,$(DONT_USE_FLOW)$(if $(filter 1,$(TOP_CLOCK_FLAVOR)), clock flavor budgets refreshed)))
 
-$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done $(ENGINE_BUILD)/view_ocv.done
 	@$(call timed,cls_top,eco,\
-	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco ENGINE_VIEW=$(ENGINE_OCV) RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
 	    RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_RESULT)) run && \
-	  $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco \
-	    RUN_SCRIPT=$(SCRIPTS)/clock_flavor.tcl RUN_LOG_NAME_STEM=clock_flavor CLK_DB=$(TOP_ECO)/6_1_fill.odb \
+	  $(if $(filter 1,$(TOP_CLOCK_FLAVOR)),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco ENGINE_VIEW=$(ENGINE_OCV) \
+	    RUN_SCRIPT=$(SCRIPTS)/clock_flavor.tcl RUN_LOG_NAME_STEM=clock_flavor CLK_DB=$(TOP_FLAVOR)/6_1_fill.odb \
 	    CLK_SPEF=$(TOP_RESULT)/6_final.spef CLK_SDC=$(CLS_ROOT)/constraints/cls_top.func.sdc CLK_SDC_REFRESH=1) run && \
-	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
-	    RUN_LOG_NAME_STEM=eco_after_flavor ECO_SOURCE=$(TOP_RESULT) ECO_DB=$(TOP_ECO)/6_1_fill.odb ECO_KEEP_CLOCK=1) run &&) \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco ENGINE_VIEW=$(ENGINE_OCV) RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl \
+	    RUN_LOG_NAME_STEM=eco_after_flavor ECO_SOURCE=$(TOP_RESULT) ECO_DB=$(TOP_FLAVOR)/6_1_fill.odb ECO_KEEP_CLOCK=1) run &&) \
+	  true)
+	@touch $@
+
+# The timing ECO on the flavor ECO's database, with its own margins (ps)
+TOP_ECO_SETUP_MARGIN     = 5
+TOP_ECO_PORT_HOLD_MARGIN = 15
+# Signal nets of cells this near a changed one (um) are routed again too.
+TOP_ECO_NEIGHBOUR        = 2.0
+TOP_CLOSURE_FILES = $(TOP_BUILD)/eco.key $(SCRIPTS)/top_timing_eco.tcl
+$(eval $(call stage_key,cls_top,closure,$(TOP_CLOSURE_FILES),Finishing,$(DONT_USE_FLOW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) $(TOP_ECO_NEIGHBOUR)))
+
+$(TOP_BUILD)/closure.done: $(TOP_BUILD)/closure.key $(TOP_BUILD)/eco.done
+	@$(call timed,cls_top,closure,mkdir -p $(TOP_ECO) && \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=closure ENGINE_VIEW=$(ENGINE_OCV) \
+	    RUN_SCRIPT=$(SCRIPTS)/top_timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco ECO_DB=$(TOP_FLAVOR)/6_1_fill.odb \
+	    ECO_SPEF=$(TOP_RESULT)/6_final.spef ECO_SDC_SOURCE=$(TOP_RESULT)/6_final.sdc \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
+	    ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR)) run && \
 	  cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
-	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco) do-6_report do-gds)
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=closure ENGINE_VIEW=$(ENGINE_OCV)) do-6_report do-gds)
 	@touch $@
 
 # The top of the policy revision is the base's final layout, that of the
@@ -456,21 +534,21 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done
 # need a placement ECO. The base's routed top is taken as it stands, keyed on
 # its database, and is not built again here.
 TOP_POLICY       = $(TOP_BUILD)/results/asap7/cls_top/policy
-TOP_POLICY_FILES = $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(ENGINE_BUILD)/policy_views.key \
+TOP_POLICY_FILES = $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(ENGINE_BUILD)/policy_view_ocv.key \
                    $(SCRIPTS)/flavor_eco.tcl
 
 $(eval $(call stage_key,cls_top,policy,$(TOP_POLICY_FILES),Finishing,$(DONT_USE_FLOW)))
 
 # Its key reads the base's finished database, so it waits for it under make -j.
-$(TOP_BUILD)/policy.key: | $(TOP_BUILD)/eco.done
+$(TOP_BUILD)/policy.key: | $(TOP_BUILD)/closure.done
 
-$(TOP_BUILD)/policy.done: $(TOP_BUILD)/policy.key $(ENGINE_BUILD)/policy_views.done
+$(TOP_BUILD)/policy.done: $(TOP_BUILD)/policy.key $(ENGINE_BUILD)/policy_view_ocv.done
 	@$(call timed,cls_top,policy,\
 	  diff $(ENGINE_RESULT)/cls_engine.lef $(ENGINE_POLICY)/cls_engine.lef && mkdir -p $(TOP_POLICY) && \
-	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY) \
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY_OCV) \
 	    RUN_SCRIPT=$(SCRIPTS)/flavor_eco.tcl RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_ECO) ECO_KEEP_CLOCK=1) run && \
 	  cp $(TOP_ECO)/6_final.sdc $(TOP_POLICY)/6_final.sdc && \
-	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY)) do-6_report do-gds)
+	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy ENGINE_VIEW=$(ENGINE_POLICY_OCV)) do-6_report do-gds)
 	@touch $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top top-policy
@@ -481,5 +559,5 @@ top-place:     $(TOP_BUILD)/place.done $(TOP_BUILD)/check.done
 top-cts:       $(TOP_BUILD)/cts.done
 top-route:     $(TOP_BUILD)/route.done
 top-final:     $(TOP_BUILD)/final.done
-top-eco:       $(TOP_BUILD)/eco.done
+top-eco:       $(TOP_BUILD)/eco.done $(TOP_BUILD)/closure.done
 top:           top-place top-final top-eco

@@ -25,9 +25,24 @@ endif
 # written from the stage 6_views, the finished database and parasitics under
 # constraints without the clock ports' drive (scripts/view_sdc.py).
 # The base top's views come from its closure ECO's variant; the policy top
-# is timed on the policy engine's views.
-$(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/eco.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
-$(eval $(call stage_key,cls_top,policy_views,$(TOP_BUILD)/policy.key $(CLS_ROOT)/scripts/view_sdc.py,Views,$(VIEW_CORNERS)))
+# is timed on the policy engine's views. write_timing_model leaves the
+# derates out of the input checks: top_view_ocv.tcl measures their change and
+# engine_view_ocv.py moves the checks of the view as written
+# (cls_top_CORNER.model.lib) into cls_top_CORNER.lib.
+TOP_VIEW_FILES = $(CLS_ROOT)/scripts/view_sdc.py $(SCRIPTS)/top_view_ocv.tcl $(SCRIPTS)/engine_view_ocv.py
+$(eval $(call stage_key,cls_top,views,$(TOP_BUILD)/closure.key $(TOP_VIEW_FILES),Views,$(VIEW_CORNERS)))
+$(eval $(call stage_key,cls_top,policy_views,$(TOP_BUILD)/policy.key $(TOP_VIEW_FILES),Views,$(VIEW_CORNERS)))
+
+# top_view_ocv(variant, results, engine views): each corner's view as
+# written, then moved by the derates' change
+top_view_ocv = $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=$(1) \
+                 ENGINE_VIEW=$(3) ABSTRACT_SOURCE=6_views CORNERS=$(corner)) do-generate_abstract && \
+               mv $(2)/cls_top_$(corner).lib $(2)/cls_top_$(corner).model.lib && \
+               $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=$(1) ENGINE_VIEW=$(3) CORNERS=$(corner) \
+                 RUN_SCRIPT=$(SCRIPTS)/top_view_ocv.tcl RUN_LOG_NAME_STEM=view_ocv_$(corner) VIEW_STEM=6_views \
+                 VIEW_LIB=$(2)/cls_top_$(corner).model.lib VIEW_OCV_OUT=$(2)/cls_top_$(corner).changes.tsv) run && \
+               $(FLOW_PYTHON) $(SCRIPTS)/engine_view_ocv.py $(2)/cls_top_$(corner).model.lib \
+                 $(2)/cls_top_$(corner).changes.tsv $(2)/cls_top_$(corner).lib &&) true
 
 # view_stage(results): 6_views beside 6_final in one results folder. The
 # constraints are those that the flow would load with 6_final: 6_final.sdc
@@ -37,16 +52,14 @@ view_stage = ln -sfn 6_final.odb $(1)/6_views.odb && ln -sfn 6_final.spef $(1)/6
              sdc=$(1)/6_final.sdc && { test -f $$sdc || sdc=$(1)/6_1_fill.sdc; } && \
              $(FLOW_PYTHON) $(CLS_ROOT)/scripts/view_sdc.py $$sdc $(1)/6_views.sdc
 
-$(TOP_BUILD)/views.done: $(TOP_BUILD)/views.key $(TOP_BUILD)/eco.done
+$(TOP_BUILD)/views.done: $(TOP_BUILD)/views.key $(TOP_BUILD)/closure.done
 	@$(call timed,cls_top,views,$(call view_stage,$(TOP_ECO)) && \
-	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=eco \
-	    ABSTRACT_SOURCE=6_views CORNERS=$(corner)) do-generate_abstract &&) true)
+	  $(call top_view_ocv,closure,$(TOP_ECO),$(ENGINE_OCV)))
 	@touch $@
 
 $(TOP_BUILD)/policy_views.done: $(TOP_BUILD)/policy_views.key $(TOP_BUILD)/policy.done
 	@$(call timed,cls_top,policy_views,$(call view_stage,$(TOP_POLICY)) && \
-	  $(foreach corner,$(VIEW_CORNERS),$(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=policy \
-	    ENGINE_VIEW=$(ENGINE_POLICY) ABSTRACT_SOURCE=6_views CORNERS=$(corner)) do-generate_abstract &&) true)
+	  $(call top_view_ocv,policy,$(TOP_POLICY),$(ENGINE_POLICY_OCV)))
 	@touch $@
 
 .PHONY: top-views top-policy-views
@@ -56,11 +69,13 @@ top-policy-views: $(TOP_BUILD)/policy_views.done
 #-------------------------------------------------------------------------------
 # Hand-off
 #-------------------------------------------------------------------------------
-# handoff_level(revision, level, results): layout, views, netlist, parasitics,
-# constraints and pin plan of one level
+# handoff_level(revision, level, results[, timing views]): layout, views,
+# netlist, parasitics, constraints and pin plan of one level. The engine's
+# timing views are the corrected ones (view_ocv), timed at the edges that this
+# top gives the engine.
 handoff_level = folder=$(HANDOFF)/$(1)/$(2) && mkdir -p $$folder && \
                 cp $(3)/6_final.gds $$folder/$(2).gds && \
-                cp $(3)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(2)_$(corner).lib) $$folder/ && \
+                cp $(3)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(or $(4),$(3))/$(2)_$(corner).lib) $$folder/ && \
                 cp $(3)/6_final.v $$folder/$(2).v && \
                 cp $(3)/6_final.spef $$folder/$(2).spef && \
                 cp $(CLS_ROOT)/constraints/$(2).func.sdc $(CLS_ROOT)/constraints/$(2).shift.sdc $$folder/ && \
@@ -70,11 +85,11 @@ handoff_level = folder=$(HANDOFF)/$(1)/$(2) && mkdir -p $$folder && \
 # Both levels are compared before the target fails, so that every difference
 # is printed.
 .PHONY: handoff
-handoff: $(ENGINE_BUILD)/views.done $(ENGINE_BUILD)/policy_views.done \
+handoff: $(ENGINE_BUILD)/view_ocv.done $(ENGINE_BUILD)/policy_view_ocv.done \
          $(TOP_BUILD)/views.done $(TOP_BUILD)/policy_views.done
 	rm -rf $(HANDOFF)
-	$(call handoff_level,base,cls_engine,$(ENGINE_ECO))
-	$(call handoff_level,policy,cls_engine,$(ENGINE_POLICY))
+	$(call handoff_level,base,cls_engine,$(ENGINE_ECO),$(ENGINE_OCV))
+	$(call handoff_level,policy,cls_engine,$(ENGINE_POLICY),$(ENGINE_POLICY_OCV))
 	$(call handoff_level,base,cls_top,$(TOP_ECO))
 	$(call handoff_level,policy,cls_top,$(TOP_POLICY))
 	@status=0; for level in cls_engine cls_top; do \

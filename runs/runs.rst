@@ -82,6 +82,8 @@ R49    7a82b84      top       global route         -79.7     -3,773.4    10.0   
 R49    7a82b84      top       closure ECO          1.6       0.0         3.1         0         --       --
 R49    7a82b84      top       sign-off (clock)     1.6       0.0         3.1         0         0         1,963 um2
 R49    7a82b84      top       policy sign-off      1.6       0.0         3.1         0         0        1,963 um2
+R50    4b1ee78+     top       flavor ECO, views    -42.4     --          3.3         --        --       --
+R50    4b1ee78+     top       timing ECO, placed   -1.7      --          met         --        --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -150,6 +152,7 @@ again by the grid script of commit 756158b.
 * R43_R44_policy_route.rst: policy route checked on the spliced database, as a trial (R43) and whole on R42's engine (R44); 13 corner-spacing violations to one short, off by default.
 * R45_R48_closure_trials.rst: trials on R42's databases: port budgets after the flavor step (R45), clock gates, leaves and buffer removal at the top (R46, R48), the policy route with the boxed-in pin avoided (R47); the policy engine and both tops pass every sign-off item.
 * R49_release.rst: release run of the present files (the slave's ``busy``, the policy engine's load-order bench), in parts; all four levels sign off (recorded runs and ``--release``); flat timing, boundary skew and idle power miss.
+* R50_view_ocv.rst: the engine's views against flat timing: derates, input and clock edges left out of their checks; views corrected, on which the top reads -42.4 ps; a routed timing ECO of the top, not finished.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -206,3 +209,8 @@ runs, the engine laid out at 8 threads and the top at 12. The top's global-route
 is the flow's timing after the repair of that step, with the flow's SDC, and
 its closure-ECO row is ``signoff run --only slack,clocks,electrical`` on the
 finished top, which reports no TNS.
+R50 ran on R49's databases with the uncommitted changes of the commit that
+adds its record. Its first row is ``signoff run --only slack,electrical`` on
+the top after the flavor ECO on the engine's corrected views; its second is
+the timing ECO's own timing on the corrected views after sizing and before
+routing, with the routed base's parasitics, whose route did not end.

@@ -5,13 +5,14 @@ include = ["signoff/cls_top.limits.toml", "signoff/cls_top.bumps.toml"]
 design  = "designs/cls_top.json"
 patience = 4
 
-# The layout is that of the closure ECO on the routed top (flow variant eco,
-# flow/scripts/top_eco.tcl), whose netlist differs from the base flow's in
-# cell flavors alone.
+# The layout is that of the closure ECOs on the routed top: flavor swaps
+# (flow variant eco, flow/scripts/flavor_eco.tcl), then sized cells and port
+# hold buffers with their wires routed again (flow variant closure,
+# flow/scripts/top_timing_eco.tcl).
 [files]
 synth = "build/cls_top/results/asap7/cls_top/base/1_synth.v"
-odb   = "build/cls_top/results/asap7/cls_top/eco/6_final.odb"
-gds   = "build/cls_top/results/asap7/cls_top/eco/6_final.gds"
+odb   = "build/cls_top/results/asap7/cls_top/closure/6_final.odb"
+gds   = "build/cls_top/results/asap7/cls_top/closure/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,11 +30,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The engine's timing views are the corrected ones (flow/scripts/engine_view_ocv.tcl):
+# derated, and timed at the edges that this top gives the engine's inputs.
 [[macro]]
 name = "cls_engine"
 lef  = "build/cls_engine/results/asap7/cls_engine/base/cls_engine.lef"
 gds  = "build/cls_engine/results/asap7/cls_engine/base/cls_engine.gds"
-lib  = { slow = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_slow.lib", typical = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_typ.lib", fast = "build/cls_engine/results/asap7/cls_engine/base/cls_engine_fast.lib" }
+lib  = { slow = "build/cls_engine/results/asap7/cls_engine/ocv/cls_engine_slow.lib", typical = "build/cls_engine/results/asap7/cls_engine/ocv/cls_engine_typ.lib", fast = "build/cls_engine/results/asap7/cls_engine/ocv/cls_engine_fast.lib" }
 
 # Budgets of the ports that the specification leaves to the design: the
 # resets have the budget of their own interface, the scan chains that of the

@@ -17,7 +17,7 @@ gds   = "build/cls_top/results/asap7/cls_top/policy/6_final.gds"
 # clock tree: only the flavors of logic cells change, which the logic item
 # takes as sizes.
 [frozen]
-start  = "build/cls_top/results/asap7/cls_top/eco/6_final.odb"
+start  = "build/cls_top/results/asap7/cls_top/closure/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
@@ -37,12 +37,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# Views of the policy engine, from its flow variant
+# Views of the policy engine, from its flow variant; the timing views are the
+# corrected ones (flow/scripts/engine_view_ocv.tcl), as the base's are.
 [[macro]]
 name = "cls_engine"
 lef  = "build/cls_engine/results/asap7/cls_engine/policy/cls_engine.lef"
 gds  = "build/cls_engine/results/asap7/cls_engine/policy/6_final.gds"
-lib  = { slow = "build/cls_engine/results/asap7/cls_engine/policy/cls_engine_slow.lib", typical = "build/cls_engine/results/asap7/cls_engine/policy/cls_engine_typ.lib", fast = "build/cls_engine/results/asap7/cls_engine/policy/cls_engine_fast.lib" }
+lib  = { slow = "build/cls_engine/results/asap7/cls_engine/policy_ocv/cls_engine_slow.lib", typical = "build/cls_engine/results/asap7/cls_engine/policy_ocv/cls_engine_typ.lib", fast = "build/cls_engine/results/asap7/cls_engine/policy_ocv/cls_engine_fast.lib" }
 
 # Budgets of the ports that the specification leaves to the design: the
 # resets have the budget of their own interface, the scan chains that of the

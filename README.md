@@ -22,10 +22,14 @@ flavors of cells).
 ## Targets
 
 The targets of the specification are compared with the measured results of
-release 1.1 in the following table. Every figure comes from the release run
-R49 (`runs/R49_release.rst`): every level rebuilt from an empty `build/` at
-commit 7a82b84 with the Makefile's targets, the recorded `signoff` runs and
-`--release` runs of all four levels, `make handoff` and the own checks.
+release 1.1 in the following table. Every figure but the top's timing on the
+corrected engine views (R50, `runs/R50_view_ocv.rst`) comes from the release
+run R49 (`runs/R49_release.rst`): every level rebuilt from an empty `build/`
+at commit 7a82b84 with the Makefile's targets, the recorded `signoff` runs
+and `--release` runs of all four levels, `make handoff` and the own checks.
+The top's figures of R49 are those of its layout before the second closure
+ECO of this commit (flow variant `eco`), whose `signoff` timed the engines by
+the views as written.
 Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 10% derate and are estimates.
 
@@ -34,7 +38,7 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 | Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R49 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R49 |
 | Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF; met | R49 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | `signoff` on the top, which times the engines by their views: setup +1.6 ps at SS, hold +3.1 ps at FF; met. Flat timing of both netlists (`make flat-timing`): setup -43.4 ps at SS (89 endpoints, key lanes into `u_engine7`'s key registers), hold -5.5 ps at FF (2 scan inputs into `u_engine2`'s scan flops); missed | R49 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | Flat timing of both netlists (`make flat-timing`, the design's timing): setup -43.4 ps at SS (89 endpoints, key lanes into `u_engine7`'s key registers), hold -5.5 ps at FF (2 scan inputs into `u_engine2`'s scan flops), R49. `signoff` on the top with the engine's corrected views, after the flavor ECO: setup -42.4 ps at SS (34 endpoints), hold +3.3 ps at FF, R50. The +1.6 ps of R49's `signoff` rests on the views as written. Missed | R49, R50 |
 | Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R49 |
 | Top cells | 12,000 estimated | 14,916 finished (205,452 with the engines, `make cell-share`) | R49 |
 | Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R49 |
@@ -54,38 +58,58 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R49 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R49 |
 
-## Status at release 1.1
+## Status
 
-**Both levels are signed off in both revisions.** Each recorded `signoff`
-run of R49 gave SIGNOFF PASS, and so did each `signoff run --release`:
+**The design is not signed off.** By the requirements it is signed off when
+one sign-off run gives SIGNOFF PASS at every level and the project's own
+scripts pass. Flat timing, boundary skew and idle power fail, and the top is
+not signed off at this commit:
 
-| Revision | Level | `signoff --record` (R49) | `--release` (R49) |
+* **Flat timing is the design's timing.** The top's sign-off times the
+  engines by their Liberty views, and the views as `write_timing_model`
+  writes them were easy on every engine input: they leave the constraints'
+  derates out of their checks (29 ps at the worst key lane), assume a BUFx4's
+  19 ps edge at inputs that the routed top drives with edges of up to 308 ps,
+  and an ideal clock edge where the top brings 59 to 160 ps (run record R50,
+  section 1). The SIGNOFF PASS of the top in release 1.1 (R49, +1.6 ps) rests
+  on those views. Flat timing of the same netlists misses setup by 43.4 ps at
+  SS and hold by 5.5 ps at FF.
+* The engine's views are now timed again with the derates and at the edges
+  that the routed top gives the engine (`make engine-view-ocv`,
+  `flow/scripts/engine_view_ocv.tcl`), and the top's closure, sign-off and
+  hand-off read them. On them the top of R49 reads -42.4 ps at SS on the
+  path into `u_engine7` where flat timing reads -43.4 ps. `signoff run` on
+  the top after its flavor ECO on these views (R50, `--only slack,electrical`)
+  gives setup -42.4 ps at SS over 34 endpoints, hold +3.3 ps at FF, and two
+  engine scan inputs whose edges exceed the views' slew limits: **FAIL**.
+* The top's second closure ECO (`flow/scripts/top_timing_eco.tcl`, flow
+  variant `closure`), which sizes up 82 cells on those paths and buffers four
+  scan inputs of `u_engine2` and `u_engine3`, leaves one endpoint at -1.7 ps
+  on the corrected views before routing. Its detailed route of the top has
+  not run to its end: twice it stopped in the third iteration on an untouched
+  flop beside a changed cell (DRT-1231), and a restart that routes the
+  neighbours' nets as well had not ended at this commit (R50, section 3).
+  Neither top revision has a sign-off run on the corrected views, and flat
+  timing has not been run on a layout that meets them.
+* Both engine revisions are signed off (R49: SIGNOFF PASS recorded and with
+  `--release`); their layouts and RTL are unchanged.
+
+The sign-off state of each level at this commit is given in the following
+table.
+
+| Revision | Level | Last `signoff` run | State |
 |---|---|---|---|
-| base | `cls_engine` | **PASS**, 28 checks: setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF, port skew 35.9 ps, clock-pin slew 58.2 ps, drop 0.79% | **PASS** (29 pass) |
-| policy | `cls_engine` | **PASS**, 30 checks: 19 cells added, 5 resized, none moved; setup +1.5 ps, hold +0.9 ps; mutants 30 of 30 and 20 of 20 with the load-order bench | **PASS** (31 pass) |
-| base | `cls_top` | **PASS**, 29 checks: setup +1.6 ps at SS, hold +24.9, +13.0 and +3.1 ps at SS, TT and FF, port skew 20.6 ps, clock-pin slew 31.7 ps, drop 1.10% and 1.17%, DRC clean in 532 windows, LVS clean, mutants 30 of 30 and 20 of 20, levels on the engine's `--release` | **PASS** (30 pass, record among them) |
-| policy | `cls_top` | **PASS**, 30 checks: frozen 16 of 16 against the base top, setup +1.6 ps, hold +3.1 ps at FF, DRC clean in 532 windows, levels on the policy engine's `--release` | **PASS** (31 pass, record among them) |
+| base | `cls_engine` | R49 `--record` and `--release`: **PASS**, setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF | signed off |
+| policy | `cls_engine` | R49 `--record` and `--release`: **PASS**, 19 cells added, 5 resized, none moved | signed off |
+| base | `cls_top` | R49 `--record` and `--release`: **PASS** on the views as written; R50 `--only slack,electrical` on the corrected views after the flavor ECO: **FAIL**, setup -42.4 ps | not signed off |
+| policy | `cls_top` | R49 `--record` and `--release`: **PASS** on the views as written | not signed off: it is built on the base top's closure, which has not finished |
 
-Both revisions of both levels are built by `make` from committed files,
-with their databases, GDS, views and pin plans (`make handoff`, whose pin
-check passes on both levels). The project's own checks of R49 pass for scan
-shift through every chain of the base engine, the policy engine and the top
-(34 chains), the four-state reset, the floorplan rules of both levels with
-the engine's utilization, the SLVT and gated-flop shares, and the policy
-ECO's changes (19 added, 5 resized, none moved). They fail for flat timing
-(setup -43.4 ps, hold -5.5 ps), boundary skew and idle power, which the
-`signoff` command does not measure. Each miss stands in `signoff/pending`
-with its figure and cause, and `runs/R49_release.rst` gives the tools'
-lines.
-
-Release 1.0 (R42, `runs/R42_release.rst`) signed off the base engine alone,
-on the top RTL before commit 2a71fbc. The trials R45 to R48
-(`runs/R45_R48_closure_trials.rst`) found the causes of its top's misses,
-fixed by commits 4673118 (the top's port budgets read again after the
-clock-tree flavor step), a0725a8 (the top's clock gates beside their
-registers, own buffers for far leaf registers, the repair after global
-routing kept) and 05cf4fe (the policy route checked, the one unreachable pin
-kept, a flavor ECO after the patch), which R49 builds.
+The project's own checks of R49 pass for scan shift through every chain of
+both engine revisions and the top (34 chains), the four-state reset, the
+floorplan rules of both levels with the engine's utilization, the SLVT and
+gated-flop shares, and the policy ECO's changes. They fail for flat timing
+(setup -43.4 ps, hold -5.5 ps, R49), boundary skew and idle power. Each miss
+stands in `signoff/pending` with its figure and cause.
 
 ### Clock-tree flavor step
 
@@ -194,16 +218,17 @@ checks that they are installed.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the AHB-Lite slave's core-reset entry (`make slave-check`), the hand-off's pin check and view constraints on small inputs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
+| `make test` | The test run of CI: model self-check, generated cases against the committed ones, the four-state reset simulation, the AHB-Lite slave's core-reset entry (`make slave-check`), the hand-off's pin check, view constraints and view correction on small inputs, the top's bench, mutants and coverage by `signoff`, the engine flow through placement with its floorplan check, and `signoff --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff` on the engine and then on the top, each followed by its policy revision, and the project's own checks. Each step's exit status is kept in `build/signoff_status/` and the target fails when any step failed or did not run. `make -k -j3 FLOW_CORES=8 JOBS=4 signoff` signs off the engine and builds the policy engine while the top is laid out, and signs off the top's two revisions side by side. A top's sign-off process holds up to 14 GB: on a machine of 47 GB, the two at `-j 6` beside the top's views ran out of memory in R49, while `-j 6` beside `-j 3` did not |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make slave-check` | The AHB-Lite slave alone in Icarus (`tb/cls_ahb_slave_tb.v`): the core's idle level changes one fabric cycle after its reset level, as when the two synchronizers resolve one core edge in different fabric cycles, across a STATUS read and a COMMAND write; STATUS must never show `core_reset` = 1 with `busy` = 0, and the write must then get ERROR |
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), and with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40, R42) unless `ENGINE_CLOCK_FLAVOR=0`; the hold buffers are not part of the release |
-| `make top-eco` | The top's closure ECO on its routed database (`flow/scripts/flavor_eco.tcl`, flavor swaps alone), finished as flow variant `eco` with its GDS; its results are the base top's final layout (R38, R39, R42); it ends with clock-tree flavor swaps (R41, R42) unless `TOP_CLOCK_FLAVOR=0` |
-| `make engine-views` | The finished engine's LEF and its Liberty views, one corner a session |
-| `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
+| `make top-eco` | The top's closure ECOs on its routed database, both on the engine's corrected views: flavor swaps (`flow/scripts/flavor_eco.tcl`, flow variant `eco`, with clock-tree flavor swaps unless `TOP_CLOCK_FLAVOR=0`), then cells sized up on the paths under 5 ps of setup slack and buffers on input ports that meet hold at an engine by under 15 ps, with their nets routed again (`flow/scripts/top_timing_eco.tcl`, flow variant `closure`, R50), finished with its GDS; its results are the base top's final layout |
+| `make engine-views` | The finished engine's LEF and its Liberty views as `write_timing_model` writes them, one corner a session |
+| `make engine-view-ocv`, `make engine-policy-view-ocv` | The engine's corrected views: each input check and clock-to-output delay moved by the derates and by the edges that the routed top gives the engine's pins, each input limited to its edge (`flow/scripts/top_engine_slews.tcl`, `engine_view_ocv.tcl` and `engine_view_ocv.py`, R50); the top's closure, sign-off and hand-off read them |
+| `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners with the derates in their checks, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |
 | `make own-checks` | Scan shift through every chain of both final netlists, four-state reset, floorplan rules on the final databases, SLVT and gated-flop shares, idle against full-load power, flat timing and clock skew across the boundary |
 | `make bumps` | Regenerates the top's supply feed points (`signoff/cls_top.bumps.toml`) from its final database |
 | `make eco-src` | The RTL and bench of the parity policy revision: `eco/policy.patch` applied without fuzz to a copy of `rtl/` and `tb/` in `build/eco/src`; fails with a message when a hunk does not apply |
@@ -212,7 +237,7 @@ checks that they are installed.
 | `make eco-cells` | Cells of the policy change, from a synthesis of the base and the patched engine |
 | `make policy-cases`, `make policy-cases-check` | Regenerates `tests/policy/` from the reference model, or compares it with a fresh run |
 | `make engine-policy`, `make engine-policy-views` | The policy revision as a functional ECO on the finished engine of variant `eco`, routed with the spliced check of each round (`POLICY_ROUTE_CHECK=0` gives R42's unchecked route), given a flavor ECO of its logic cells, finished as flow variant `policy` with its GDS, and its views |
-| `make top-policy` | The base's top after its closure ECO, with a flavor ECO of its logic cells on the policy engine's views, finished as flow variant `policy` with the policy engine's views and GDS |
+| `make top-policy` | The base's top after its closure ECOs, with a flavor ECO of its logic cells on the policy engine's corrected views, finished as flow variant `policy` with those views and the policy engine's GDS |
 | `make policy-changes` | Cells that the policy ECO moved, resized, added and removed, each by name, and the supply wires compared with the base; fails above 100 added or 300 moved cells |
 | `make scan-engine-policy` | Scan shift through every chain of the policy engine's final netlist |
 | `make signoff-engine-eco`, `make signoff-top-eco` | `signoff` on each level of the policy revision, which `make signoff` runs after the base's |

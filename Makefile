@@ -180,8 +180,12 @@ idle-power:
 	scripts/idle_power.py --engine build/signoff/cls_engine build/idle/cls_engine \
 	  --top build/signoff/cls_top build/idle/cls_top
 
+# Flat timing of both revisions: each top's final netlist with its engine's,
+# from their sign-off runs, in both modes at SS, TT and FF.
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --out build/flat
+	@status=0; $(PYTHON) scripts/flat_timing.py --out build/flat || status=1; \
+	$(PYTHON) scripts/flat_timing.py --top build/signoff/cls_top_eco --engine build/signoff/cls_engine_eco \
+	  --out build/flat_policy || status=1; exit $$status
 
 clock-skew:
 	$(PYTHON) scripts/clock_skew.py --out build/flat --reuse

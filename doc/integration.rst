@@ -268,11 +268,12 @@ policy       Policy ECO on that engine (flow variant         The base top's layo
              ``policy``)                                     policy engine's views (flow variant ``policy``)
 ===========  ==============================================  ==================================================
 
-The base top of the hand-off is that of flow variant ``closure`` (R50). Its
+The base top of the hand-off is that of flow variant ``closure`` (R51). Its
 first closure ECO and clock-tree flavor step swap cell flavors alone; its
 second sizes up cells on the paths that miss setup on the engine's corrected
-views and buffers the input ports that meet hold at an engine by less than
-15 ps, and routes the nets of those cells again (``flow/scripts/top_timing_eco.tcl``).
+views, buffers the input ports that meet hold at an engine by less than
+15 ps and the paths that meet hold by less than 4 ps, and routes the whole
+top anew from its global route's guides (``flow/scripts/top_timing_eco.tcl``).
 Its ports, pins and supply grid are those of its variant ``base``, laid out
 in R49 from the present RTL.
 
@@ -446,14 +447,13 @@ register's clock-to-output and the wire.
 
 The setup, hold and clock-to-output arcs of the engine's ports stand in the
 Liberty views of the hand-off, corrected as section 9.3 gives. Their
-operating values at the top are those of the top's own timing. In the
-release run (R49) the top's sign-off, which timed the engines by the views
-as written, met setup by 1.6 ps at SS, from the top's east key lanes into
-``u_engine7``'s key port, and hold by 3.1 ps at FF. Flat timing of both
-netlists missed setup by 43.4 ps on the same paths and hold by 5.5 ps at FF
-from two scan inputs into ``u_engine2``'s scan flops. On the corrected views
-the top of R49 reads -42.4 ps on that path (R50); flat timing is the
-design's timing (README, ``signoff/pending``). The engine of the hand-off is
+operating values at the top are those of the top's own timing. Flat timing
+of both netlists is the design's timing (README, ``signoff/pending``). On
+the base top of R51 it misses setup by 21.4 ps at SS, from the top's east
+key lanes into ``u_engine7``'s key registers, and meets hold on every path
+across the engine boundary (the worst +5.1 ps at FF, from ``scan_in[11]``
+into ``u_engine2``). The top's sign-off on the corrected views reads the same
+key lane at -23.0 ps. The engine of the hand-off is
 built with the clock-tree flavor step (``ENGINE_CLOCK_FLAVOR=1``, the default
 since commit 7bed150), which moved the port registers' mean arrival by
 1.3 ps against R39.
@@ -497,18 +497,21 @@ The following items were not run or not checked.
   view reads the worst key lane within 1 ps of flat timing, hold at
   ``u_engine2``'s scan inputs 10 ps easier (the port budgets' reference,
   ``runs/R50_view_ocv.rst``, section 1), and the outputs of engines with sharp clock
-  edges up to 11 ps harder. The top's views were not compared with flat
-  timing of the top and a chip. The top's view correction ran on R49's top at
-  the slow corner only, and ``make handoff`` has not run since the views were
-  corrected.
+  edges up to 11 ps harder. The views are timed at the edges of the routed
+  base top (variant ``base``); on the top of R51, routed anew, 16 engine
+  inputs at SS have slower edges than their views were timed at, up to
+  244.8 ps against 152 ps, and the views are easy on those pins. The top's
+  views were not compared with flat timing of the top and a chip. The top's
+  view correction ran on R49's top at the slow corner only, and ``make
+  handoff`` has not run since the views were corrected.
 * Paths through the SRAMs rest on their derated typical view and are
   estimates at every corner (section 7).
 * The hand-off GDS was not checked for DRC or LVS beyond the sign-off runs of
   its level, and it holds no SRAM layout.
 * Current density was not checked, since ASAP7 gives no limits.
 * The design is not signed off (README). Both engine revisions are (R49).
-  The top was signed off in R49 on the engine's views as written, which were
-  easy by up to 44 ps; on the corrected views it misses setup, and its second
-  closure ECO, which routes its changes, has not finished. Flat timing of the
-  top with its engines, boundary skew and idle power, which sign-off does not
-  measure, miss their targets and stand in ``signoff/pending``.
+  Neither top revision passes its sign-off on the corrected views (R51:
+  setup -23.0 ps and -17.3 ps at SS, and engine input edges over the views'
+  limits). Flat timing of the top with its engines, boundary skew and idle
+  power, which sign-off does not measure, miss their targets and stand in
+  ``signoff/pending``.

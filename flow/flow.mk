@@ -504,12 +504,11 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.key $(TOP_BUILD)/final.done $(ENGINE_BUI
 	@touch $@
 
 # The timing ECO on the flavor ECO's database, with its own margins (ps)
-TOP_ECO_SETUP_MARGIN     = 5
+TOP_ECO_SETUP_MARGIN     = 10
 TOP_ECO_PORT_HOLD_MARGIN = 15
-# Signal nets of cells this near a changed one (um) are routed again too.
-TOP_ECO_NEIGHBOUR        = 2.0
+TOP_ECO_HOLD_MARGIN      = 4
 TOP_CLOSURE_FILES = $(TOP_BUILD)/eco.key $(SCRIPTS)/top_timing_eco.tcl
-$(eval $(call stage_key,cls_top,closure,$(TOP_CLOSURE_FILES),Finishing,$(DONT_USE_FLOW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) $(TOP_ECO_NEIGHBOUR)))
+$(eval $(call stage_key,cls_top,closure,$(TOP_CLOSURE_FILES),Finishing,$(DONT_USE_FLOW) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_PORT_HOLD_MARGIN) $(TOP_ECO_HOLD_MARGIN)))
 
 $(TOP_BUILD)/closure.done: $(TOP_BUILD)/closure.key $(TOP_BUILD)/eco.done
 	@$(call timed,cls_top,closure,mkdir -p $(TOP_ECO) && \
@@ -517,7 +516,7 @@ $(TOP_BUILD)/closure.done: $(TOP_BUILD)/closure.key $(TOP_BUILD)/eco.done
 	    RUN_SCRIPT=$(SCRIPTS)/top_timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco ECO_DB=$(TOP_FLAVOR)/6_1_fill.odb \
 	    ECO_SPEF=$(TOP_RESULT)/6_final.spef ECO_SDC_SOURCE=$(TOP_RESULT)/6_final.sdc \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) \
-	    ECO_NEIGHBOUR=$(TOP_ECO_NEIGHBOUR)) run && \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)) run && \
 	  cp $(TOP_RESULT)/6_final.sdc $(TOP_ECO)/6_final.sdc && \
 	  $(call orfs,cls_top,$(DONT_USE_FLOW),FLOW_VARIANT=closure ENGINE_VIEW=$(ENGINE_OCV)) do-6_report do-gds)
 	@touch $@

@@ -148,8 +148,17 @@ on R49's routed top:
   violations) stopped in its third iteration on
   ``u_key_deal.key_lane1_east[115]/D``. Each attempt took about 55 minutes
   to that point. The script now also routes again the signal nets of every
-  cell within 2 um of a changed one (1,480 cells, 2,123 nets in all); that
-  run started at 10:34 and had not ended at this commit.
+  cell within 2 um of a changed one (1,480 cells, 2,123 nets in all). Its
+  route stopped twice more on DRT-1231 (``u_result_output.result1_data[8]``'s
+  scan enable among them); the fourth attempt ran all 64 iterations and
+  ended with 2,161 violations (``timing_eco_drc.rpt``), after the commit of
+  this record had been written. 1,711 of them involve clock nets on M1 and
+  M2, 1,362 of these against the rails: the resizer had sized up 16 scan flops (SDFHx1 to
+  SDFHx2 and SDFHx4), whose clock nets then lost their wires and were routed
+  again beside the untouched wires around them with their non-default
+  spacing; each failed attempt added 184 such markers on M1 that no later
+  iteration removed. The committed flow therefore did not build a closed
+  top; R51 routes the ECO's top anew from its guides.
 
 4 Sign-off on the corrected views
 ---------------------------------
@@ -166,7 +175,7 @@ the views' slew limits catch an edge that they no longer hold for.
 5 Not done
 ----------
 
-* The timing ECO's route did not end in the session; no sign-off run, flat
+* The timing ECO's route did not converge (section 3); no sign-off run, flat
   timing or boundary skew was made on a layout closed on the corrected
   views, and the policy top was not built on it.
 * ``make handoff`` did not run; the top's view correction ran on R49's top

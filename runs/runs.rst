@@ -84,6 +84,9 @@ R49    7a82b84      top       sign-off (clock)     1.6       0.0         3.1    
 R49    7a82b84      top       policy sign-off      1.6       0.0         3.1         0         0        1,963 um2
 R50    4b1ee78+     top       flavor ECO, views    -42.4     --          3.3         --        --       --
 R50    4b1ee78+     top       timing ECO, placed   -1.7      --          met         --        --       --
+R51    eeb77ce+     top       timing ECO, routed   -23.0     -163.8      4.8         --        0        --
+R51    eeb77ce+     top       flat timing          -21.4     -152.5      -0.2        --        --       --
+R51    eeb77ce+     top       policy sign-off      -17.3     -47.3       4.8         --        --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7
@@ -153,6 +156,7 @@ again by the grid script of commit 756158b.
 * R45_R48_closure_trials.rst: trials on R42's databases: port budgets after the flavor step (R45), clock gates, leaves and buffer removal at the top (R46, R48), the policy route with the boxed-in pin avoided (R47); the policy engine and both tops pass every sign-off item.
 * R49_release.rst: release run of the present files (the slave's ``busy``, the policy engine's load-order bench), in parts; all four levels sign off (recorded runs and ``--release``); flat timing, boundary skew and idle power miss.
 * R50_view_ocv.rst: the engine's views against flat timing: derates, input and clock edges left out of their checks; views corrected, on which the top reads -42.4 ps; a routed timing ECO of the top, not finished.
+* R51_top_closure_route.rst: the top's timing ECO routed anew from its guides, clean; flat setup -21.4 ps and hold -0.2 ps, the top's sign-off on the corrected views -23.0 ps, lost in the new route's key-lane wires.
 
 R27, R30 and R31 ran on uncommitted changes to commit 2cdd38e, and their
 slack is that after the tree on placement parasitics. R27's overflow did not
@@ -213,4 +217,9 @@ R50 ran on R49's databases with the uncommitted changes of the commit that
 adds its record. Its first row is ``signoff run --only slack,electrical`` on
 the top after the flavor ECO on the engine's corrected views; its second is
 the timing ECO's own timing on the corrected views after sizing and before
-routing, with the routed base's parasitics, whose route did not end.
+routing, with the routed base's parasitics, whose route did not converge.
+R51 ran on R49's and R50's databases with the uncommitted changes of the
+commit that adds its record. Its first row is the base top's recorded
+sign-off run on the corrected views (DRC is that of the router), its second
+``make flat-timing`` of the base revision, whose hold column is at FF, and
+its third the policy top's recorded sign-off run.

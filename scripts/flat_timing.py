@@ -19,7 +19,7 @@ PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
 #-------------------------------------------------------------------------------
 # Kit
 #-------------------------------------------------------------------------------
-CORNERS  = {"slow": "SS", "fast": "FF"}
+CORNERS  = {"slow": "SS", "typ": "TT", "fast": "FF"}
 FLAVOURS = ["LVT", "SLVT", "RVT"]
 GROUPS   = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
             ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz")]
@@ -81,10 +81,10 @@ def add_inputs(parser):
                         help="sign-off OUT folder of cls_engine")
     parser.add_argument("--top-netlist", type=Path, help="in place of TOP/layout/final.v")
     parser.add_argument("--engine-netlist", type=Path, help="in place of ENGINE/layout/final.v")
-    parser.add_argument("--top-spef", help="in place of TOP/parasitics/CORNER.spef (CORNER is replaced by SS or FF)")
+    parser.add_argument("--top-spef", help="in place of TOP/parasitics/CORNER.spef (CORNER is replaced by SS, TT or FF)")
     parser.add_argument("--engine-spef", help="in place of ENGINE/parasitics/CORNER.spef")
     parser.add_argument("--instances", nargs="+", default=ENGINES, help="engine instances that get the engine SPEF")
-    parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "typ", "fast"])
     parser.add_argument("--unannotated-limit", type=int, default=10,
                         help="driven nets without parasitics that are tolerated")
     parser.add_argument("--jobs", type=int, choices=[1, 2], default=2, help="sta sessions at a time")

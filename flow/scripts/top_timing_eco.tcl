@@ -11,7 +11,9 @@
 # - Setup: the resizer sizes up cells on the paths under the setup margin at
 #   the slow corner (repair_timing with the sizeup move only: no new cells,
 #   no pin swaps, no clones), among them the buffers that drive the long key
-#   lanes, whose edges also reach the engines sharper.
+#   lanes, whose edges also reach the engines sharper. Its buffer move stops
+#   on the incremental global route here (RSZ-0074 on a key-lane flop's
+#   output, R51).
 # - Hold of the top's input ports into the engines: their budgets count from
 #   the mean clock arrival at the top's own registers, since the engines'
 #   registers lie inside their views. Over all registers, as flat timing
@@ -20,13 +22,15 @@
 #   ps. A path from an input port into an engine that meets hold at the fast
 #   corner by less than ECO_PORT_HOLD_MARGIN gets a buffer beside the engine
 #   pin.
+# - Hold of the top's own paths: hold buffers where a path meets hold by less
+#   than ECO_HOLD_MARGIN, as margin for the new route.
 # - Slew: an engine input whose edge exceeds the max_transition of the
 #   corrected view has its driver taken to the fast flavor.
 #
 # Only the new and resized cells move: every other cell is locked while the
-# placement is legalized. The nets on the changed cells' pins lose their
-# wires and are routed again by the detailed router, around the wires that
-# stay. The parasitics are the routed base's (ECO_SPEF); new nets have none
+# placement is legalized. The top is then routed anew from the global
+# route's guides, which the incremental global route has updated for the
+# changed nets. The parasitics are the routed base's (ECO_SPEF); new nets have none
 # until the final report extracts them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -141,6 +145,17 @@ foreach name [lsort -unique $ends] {
 eco_report "after port hold"
 
 #-------------------------------------------------------------------------------
+# Hold of the top's own paths
+#-------------------------------------------------------------------------------
+# The top is routed anew below, which moves each path's parasitics by a few
+# picoseconds, and the flavor ECO left the top's paths at +3.3 ps at the fast
+# corner (R50). Paths under ECO_HOLD_MARGIN get hold buffers from the
+# resizer, which keeps the setup slack that it finds.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 4.0}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose
+eco_report "after hold"
+
+#-------------------------------------------------------------------------------
 # Slew at the engines' inputs
 #-------------------------------------------------------------------------------
 set slew_swaps 0
@@ -203,59 +218,38 @@ dict for {name kind} $changed {
 }
 set changed_nets [dict size $nets]
 
-# Neighbours
-# Twice in R50 the router stopped in its third iteration with DRT-1231 on an
-# untouched flop beside a moved or resized cell (a scan input, a data input),
-# whose old wire then blocked the pin's last access point, and each restart
-# began the whole route again. The signal nets of every cell within
-# ECO_NEIGHBOUR um of a changed one are routed again as well.
-set reach [expr {round([expr {[info exists ::env(ECO_NEIGHBOUR)] ? $::env(ECO_NEIGHBOUR) : 2.0}] * $dbu)}]
-set boxes {}
-dict for {name kind} $changed {
-  set inst [$block findInst $name]
-  if {$kind eq "flavor" && [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} continue
-  set box [$inst getBBox]
-  set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
-  foreach area $boxes {
-    lassign $area a0 b0 a1 b1
-    if {$x1 < $a0 || $x0 > $a1 || $y1 < $b0 || $y0 > $b1} continue
-    incr neighbours
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      dict set nets [$net getName] $net
-    }
-    break
-  }
-}
 puts "TOP_TIMING_ECO cells: [dict get $counts new] new, [dict get $counts size] resized,\
-      [dict get $counts flavor] flavor swaps, [dict get $counts moved] moved, $neighbours neighbours;\
-      [dict size $nets] nets to route ($changed_nets on changed cells)"
+      [dict get $counts flavor] flavor swaps, [dict get $counts moved] moved; $changed_nets nets on changed cells"
 
 #-------------------------------------------------------------------------------
 # Route
 #-------------------------------------------------------------------------------
 global_route -end_incremental
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+# In their incremental mode the global and detailed routers leave the old wires
+# in place around the changed nets. In R50 that route rerouted the clock nets
+# of 16 resized scan flops, whose non-default spacing then broke against the
+# rails at 1,700 places that no iteration mended (2,161 violations after 64
+# iterations), and twice stopped on an untouched pin beside a moved cell
+# (DRT-1231). Every signal and clock wire is therefore removed, the global
+# route's guides are kept, and the whole top is routed anew, as the base flow
+# routed it.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-# The router can stop on an untouched pin that has lost its access point
-# beside its old wire (DRT-1231): that pin's net is routed anew, and the route
-# runs again.
+puts "TOP_TIMING_ECO route: wires of $destroyed nets removed, guides kept"
+# The router can stop on a pin that has no access point (DRT-1231): that
+# pin's net is routed anew, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt} message]
+  set failed [catch {detailed_route -verbose 1 -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt \
+                       -output_maze $::env(RESULTS_DIR)/timing_eco_maze.log} message]
   set output [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || $attempt >= 4} { error $message }
+  if {![llength $pins] || $attempt >= 3} { error $message }
   foreach {line name} $pins {
     set slash [string last / $name]
     set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
@@ -264,6 +258,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 }
+if {![design_is_routed]} { fail "unrouted nets after the detailed route" }
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -9,10 +9,10 @@ round-robin to eight copies of the hardened engine `cls_engine` (eleven SRAMs
 each, 88 in all), gathers their results and holds an AHB-Lite slave through
 which software writes and reads back the tables.
 
-<img src="runs/cls_top_r49.png" width="480" alt="Finished cls_top of the release run R49 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
+<img src="runs/cls_top_r51.png" width="480" alt="Finished cls_top of R51 at 823.7 x 316.8 um, covered by its M8 and M9 supply straps">
 
-The picture shows the finished top of the release run R49 (flow variant
-`eco`, the flow's final image, scaled with ImageMagick's `convert`): the
+The picture shows the finished top of R51 (flow variant `closure`, the
+flow's final image, scaled with ImageMagick's `convert`): the
 eight engines in one row between the north and south strips, under the M8
 and M9 straps of the top's grid that run to the die's edge. The finished
 engine is in `runs/cls_engine_outline_route.png` (R32, whose placement and
@@ -21,15 +21,15 @@ flavors of cells).
 
 ## Targets
 
-The targets of the specification are compared with the measured results of
-release 1.1 in the following table. Every figure but the top's timing on the
-corrected engine views (R50, `runs/R50_view_ocv.rst`) comes from the release
-run R49 (`runs/R49_release.rst`): every level rebuilt from an empty `build/`
-at commit 7a82b84 with the Makefile's targets, the recorded `signoff` runs
-and `--release` runs of all four levels, `make handoff` and the own checks.
-The top's figures of R49 are those of its layout before the second closure
-ECO of this commit (flow variant `eco`), whose `signoff` timed the engines by
-the views as written.
+The targets of the specification are compared with the measured results in
+the following table. The engine's figures come from the release run R49
+(`runs/R49_release.rst`): every level rebuilt from an empty `build/` at
+commit 7a82b84 with the Makefile's targets, the recorded `signoff` runs and
+`--release` runs of all four levels, `make handoff` and the own checks. The
+top's timing, clock, slew and drop figures and the boundary skew come from
+R51 (`runs/R51_top_closure_route.rst`), the top after its timing ECO routed
+anew (flow variant `closure`), timed on the engine's corrected views
+(R50, `runs/R50_view_ocv.rst`) and flat; its other figures are R49's.
 Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 10% derate and are estimates.
 
@@ -38,7 +38,7 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 | Key to result latency | 19 cycles, fixed | 19 at both levels (`signoff` bench) | R49 |
 | Throughput | 2,380.95 Mlookups/s (64-byte frames at 1.6 Tb/s) | 2,380.95 Mlookups/s, table writes in the free slots | R49 |
 | Core clock, engine | 800 ps at SS, 0.63 V, 100 C | `signoff`: setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF; met | R49 |
-| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | Flat timing of both netlists (`make flat-timing`, the design's timing): setup -43.4 ps at SS (89 endpoints, key lanes into `u_engine7`'s key registers), hold -5.5 ps at FF (2 scan inputs into `u_engine2`'s scan flops), R49. `signoff` on the top with the engine's corrected views, after the flavor ECO: setup -42.4 ps at SS (34 endpoints), hold +3.3 ps at FF, R50. The +1.6 ps of R49's `signoff` rests on the views as written. Missed | R49, R50 |
+| Core clock, top and engine boundary | 800 ps at SS, 0.63 V, 100 C | Flat timing of both netlists (`make flat-timing`, the design's timing), base revision: setup -21.4 ps at SS (20 endpoints, key lanes into `u_engine7`'s key registers), met at TT and FF; hold met at SS (+0.9 ps) and TT (+3.7 ps), -0.2 ps at FF in both modes (1 endpoint, `scan_in[32]` into a table-sequencer register); every boundary path meets hold. `signoff` on the top with the engine's corrected views: setup -23.0 ps at SS (23 endpoints), hold +4.8 ps at FF, and 16 engine input edges slower than the views' limits at SS. Missed | R51 |
 | Engine cells | 20,000 estimated | 17,862 synthesized, 23,817 placed, 3,843 um2 of cells | R49 |
 | Top cells | 12,000 estimated | 14,916 finished (205,452 with the engines, `make cell-share`) | R49 |
 | Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R49 |
@@ -49,7 +49,7 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 | Data slew | at most 320 ps | engine 303.8 ps, top 262.9 ps at SS; met | R49 |
 | Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.70% (VSS); top 1.10% (VDD) and 1.17% (VSS) at the bump sites; met | R49 |
 | Idle power | at most 15% of full load, standard cells | engine 24.7%, top 15.5%, design 21.1% (`scripts/idle_power.py`); missed | R49 |
-| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 69.6 ps from their mean at SS and 47.1 ps at FF, single pairs up to 84.3 ps apart (`scripts/clock_skew.py`); missed | R49 |
+| Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 68.3 ps from their mean at SS, 53.9 ps at TT and 47.1 ps at FF, single pairs up to 82.8 ps apart (`scripts/clock_skew.py`); missed | R51 |
 | Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 |
 | Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R49 |
 | Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R49 |
@@ -62,8 +62,8 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 
 **The design is not signed off.** By the requirements it is signed off when
 one sign-off run gives SIGNOFF PASS at every level and the project's own
-scripts pass. Flat timing, boundary skew and idle power fail, and the top is
-not signed off at this commit:
+scripts pass. Neither top revision passes its sign-off, and flat timing,
+boundary skew and idle power fail:
 
 * **Flat timing is the design's timing.** The top's sign-off times the
   engines by their Liberty views, and the views as `write_timing_model`
@@ -71,26 +71,26 @@ not signed off at this commit:
   derates out of their checks (29 ps at the worst key lane), assume a BUFx4's
   19 ps edge at inputs that the routed top drives with edges of up to 308 ps,
   and an ideal clock edge where the top brings 59 to 160 ps (run record R50,
-  section 1). The SIGNOFF PASS of the top in release 1.1 (R49, +1.6 ps) rests
-  on those views. Flat timing of the same netlists misses setup by 43.4 ps at
-  SS and hold by 5.5 ps at FF.
-* The engine's views are now timed again with the derates and at the edges
-  that the routed top gives the engine (`make engine-view-ocv`,
+  section 1). The engine's views are therefore timed again with the derates
+  and at the edges of the routed top (`make engine-view-ocv`,
   `flow/scripts/engine_view_ocv.tcl`), and the top's closure, sign-off and
-  hand-off read them. On them the top of R49 reads -42.4 ps at SS on the
-  path into `u_engine7` where flat timing reads -43.4 ps. `signoff run` on
-  the top after its flavor ECO on these views (R50, `--only slack,electrical`)
-  gives setup -42.4 ps at SS over 34 endpoints, hold +3.3 ps at FF, and two
-  engine scan inputs whose edges exceed the views' slew limits: **FAIL**.
-* The top's second closure ECO (`flow/scripts/top_timing_eco.tcl`, flow
-  variant `closure`), which sizes up 82 cells on those paths and buffers four
-  scan inputs of `u_engine2` and `u_engine3`, leaves one endpoint at -1.7 ps
-  on the corrected views before routing. Its detailed route of the top has
-  not run to its end: twice it stopped in the third iteration on an untouched
-  flop beside a changed cell (DRT-1231), and a restart that routes the
-  neighbours' nets as well had not ended at this commit (R50, section 3).
-  Neither top revision has a sign-off run on the corrected views, and flat
-  timing has not been run on a layout that meets them.
+  hand-off read these corrected views.
+* The top's timing ECO (`flow/scripts/top_timing_eco.tcl`, flow variant
+  `closure`) sizes up cells on the key lanes, buffers four engine scan inputs
+  and routes the whole top anew from its guides (R51). Flat timing of the
+  result: setup -21.4 ps at SS over 20 endpoints (R49's layout: -43.4 ps;
+  release 1.0: -26.0 ps), met at TT and FF; hold met at every boundary path
+  and at SS and TT, and missed by 0.2 ps at FF in both modes on one path of
+  the top's own scan chain (`scan_in[32]`), which sign-off reads at no less
+  than +4.8 ps (the port budgets' reference, R50 section 1).
+* The new route gave some long key-lane wires more capacitance than the
+  routed base that the ECO was sized on (`net13511`: 17.1 to 29.5 fF at the
+  same length and layers), so the top's `signoff` on the corrected views
+  reads setup -23.0 ps at SS where the ECO had reached -1.7 ps, and 16 engine
+  input edges at SS are slower than the views were timed at (the worst
+  244.8 ps against 152 ps at `u_engine6/key_lane1[3]`): **FAIL** in slack
+  and electrical. The policy top, built on it, reads -17.3 ps and the same
+  edges (R51).
 * Both engine revisions are signed off (R49: SIGNOFF PASS recorded and with
   `--release`); their layouts and RTL are unchanged.
 
@@ -101,15 +101,16 @@ table.
 |---|---|---|---|
 | base | `cls_engine` | R49 `--record` and `--release`: **PASS**, setup +1.5 ps at SS, hold +0.9 ps at SS, +3.7 ps at TT, +1.9 ps at FF | signed off |
 | policy | `cls_engine` | R49 `--record` and `--release`: **PASS**, 19 cells added, 5 resized, none moved | signed off |
-| base | `cls_top` | R49 `--record` and `--release`: **PASS** on the views as written; R50 `--only slack,electrical` on the corrected views after the flavor ECO: **FAIL**, setup -42.4 ps | not signed off |
-| policy | `cls_top` | R49 `--record` and `--release`: **PASS** on the views as written | not signed off: it is built on the base top's closure, which has not finished |
+| base | `cls_top` | R51 `--record` on the corrected views: **FAIL**, setup -23.0 ps at SS, 16 engine input edges over the views' limits | not signed off |
+| policy | `cls_top` | R51 `--record` on the policy engine's corrected views: **FAIL**, setup -17.3 ps at SS, 15 engine input edges over the views' limits | not signed off |
 
 The project's own checks of R49 pass for scan shift through every chain of
 both engine revisions and the top (34 chains), the four-state reset, the
 floorplan rules of both levels with the engine's utilization, the SLVT and
-gated-flop shares, and the policy ECO's changes. They fail for flat timing
-(setup -43.4 ps, hold -5.5 ps, R49), boundary skew and idle power. Each miss
-stands in `signoff/pending` with its figure and cause.
+gated-flop shares, and the policy ECO's changes; they ran on R49's layouts.
+Flat timing (R51: setup -21.4 ps, hold -0.2 ps), boundary skew (R51) and
+idle power (R49) fail. Each miss stands in `signoff/pending` with its figure
+and cause.
 
 ### Clock-tree flavor step
 
@@ -225,7 +226,7 @@ checks that they are installed.
 | `make engine-place`, `make top-place` | Synthesis, floorplan and placement of each level into `build/` |
 | `make engine-final`, `make top-final` | Clock tree, routing, finishing and GDS of each level |
 | `make engine-eco` | The engine's closure ECO on its routed database (`flow/scripts/engine_eco.tcl`), finished as a flow variant of its own with its GDS; with `ENGINE_HOLD_BUFFERS=1` it ends with routed hold buffers and a detailed route of the whole engine (R37), and with clock-tree flavor swaps (`flow/scripts/clock_flavor.tcl`, R40, R42) unless `ENGINE_CLOCK_FLAVOR=0`; the hold buffers are not part of the release |
-| `make top-eco` | The top's closure ECOs on its routed database, both on the engine's corrected views: flavor swaps (`flow/scripts/flavor_eco.tcl`, flow variant `eco`, with clock-tree flavor swaps unless `TOP_CLOCK_FLAVOR=0`), then cells sized up on the paths under 5 ps of setup slack and buffers on input ports that meet hold at an engine by under 15 ps, with their nets routed again (`flow/scripts/top_timing_eco.tcl`, flow variant `closure`, R50), finished with its GDS; its results are the base top's final layout |
+| `make top-eco` | The top's closure ECOs on its routed database, both on the engine's corrected views: flavor swaps (`flow/scripts/flavor_eco.tcl`, flow variant `eco`, with clock-tree flavor swaps unless `TOP_CLOCK_FLAVOR=0`), then cells sized up on the paths under 10 ps of setup slack, buffers on input ports that meet hold at an engine by under 15 ps and hold buffers on paths under 4 ps, with the whole top routed anew from its guides (`flow/scripts/top_timing_eco.tcl`, flow variant `closure`, R51), finished with its GDS; its results are the base top's final layout |
 | `make engine-views` | The finished engine's LEF and its Liberty views as `write_timing_model` writes them, one corner a session |
 | `make engine-view-ocv`, `make engine-policy-view-ocv` | The engine's corrected views: each input check and clock-to-output delay moved by the derates and by the edges that the routed top gives the engine's pins, each input limited to its edge (`flow/scripts/top_engine_slews.tcl`, `engine_view_ocv.tcl` and `engine_view_ocv.py`, R50); the top's closure, sign-off and hand-off read them |
 | `make handoff` | The hand-off of both revisions, engine and top, in `build/handoff/<revision>/<level>/` (GDS, LEF, Liberty at three corners with the derates in their checks, netlist, SPEF, mode SDCs, pin plan). It fails when the two revisions' pins differ (Integration Notes, section 7) |

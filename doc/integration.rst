@@ -239,8 +239,8 @@ cls_top      2%      Present grid and bump sites, VSS       1.21%       R35, R36
 cls_top      2%      Top of R42, VSS                        1.23%       R42
 cls_engine   1%      Engine of R49, VDD                     0.79%       R49
 cls_engine   1%      Engine of R49, VSS                     0.70%       R49
-cls_top      2%      Top of R49, VDD                        1.10%       R49
-cls_top      2%      Top of R49, VSS                        1.17%       R49
+cls_top      2%      Top of R51, VDD                        1.10%       R51
+cls_top      2%      Top of R51, VSS                        1.17%       R51
 ===========  ======  =====================================  ==========  ===========
 
 The policy revision draws the same supply figures at both levels in R36,

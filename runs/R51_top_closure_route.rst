@@ -172,23 +172,38 @@ base flow.
 5 Sign-off runs
 ---------------
 
-``signoff run signoff/cls_top.toml -j 6 --record``, lines of its log:
+``signoff run signoff/cls_top.toml -j 6 --record`` (6,413 s beside the
+policy top's run), the check lines of its log with figures of its
+``report.json``:
 
 .. code-block:: text
 
-   FAIL  electrical   7 of 13 items passed
    FAIL  slack        29 of 30 items passed: setup/func/SS -0.023023 ns,
-                      u_key_deal.key_lane1_east[3] to u_engine7/key_lane1[3]
-   PASS  lvs          7 of 7 items passed
-   PASS  ir           2 of 2 items passed
-   PASS  routing      5 of 5 items passed
-   PASS  (lock, size, structure, design, parasitics, corners, placement,
-          equiv, grid, constrained, clocks, exceptions, sdc, crossings, rtl,
-          macros, power, bench, coverage, gatesim)
+                      u_key_deal.key_lane1_east[3] to u_engine7/key_lane1[3],
+                      23 of 6325 endpoints; hold 0.0249 ns at SS, 0.0121 at
+                      TT, 0.004822 at FF
+   FAIL  electrical   7 of 13 items passed: 16 pins over at SS, 19 at TT,
+                      20 at FF, all engine inputs over the corrected views'
+                      max_transition
+   PASS  clocks       port skew 19.9 ps at SS, 17.9 at TT, 18.6 at FF
+                      (core_clk, 362 port registers); clock-pin slew 30.8 ps
+   PASS  ir           drop 1.10 % (VDD) and 1.17 % (VSS) at the bump sites
+   PASS  routing      0 violations, 0 shorts, 0 of 15852 nets open
+   PASS  drc          0 violations in 532 of 2656 windows
+   PASS  lvs          0 shorts, 0 of 15854 nets open
+   PASS  lock, size, structure, design, parasitics, corners, placement,
+         equiv, grid, constrained, exceptions, sdc, crossings, rtl, macros,
+         power, bench, coverage, gatesim, mutants, levels, goals
+   SIGNOFF FAIL cls_top (not signed off): 27 passed; failed: slack,
+     electrical
 
-Its DRC and the policy top's recorded run (``signoff run
-signoff/cls_top_eco.toml -j 5 --record``, which fails slack and electrical
-with the figures of section 4) had not ended when this record was written.
+Cell area 1,975.2 um2 (R49: 1,962.8 um2), wire length 547,832 um.
+
+``signoff run signoff/cls_top_eco.toml -j 5 --record`` on the policy top
+fails slack (setup -17.3 ps at SS, ``u_key_deal.key_lane1_east[124]`` to
+``u_engine7/key_lane1[124]``, 7 endpoints, 47.3 ps in all; hold +24.9, +12.1
+and +4.8 ps) and electrical (15 engine input pins over the views' limits at
+SS, 19 at TT, 20 at FF); its DRC had not ended when this record was written.
 
 6 Trial: flavor swaps after the routed ECO
 ------------------------------------------

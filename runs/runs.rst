@@ -84,7 +84,7 @@ R49    7a82b84      top       sign-off (clock)     1.6       0.0         3.1    
 R49    7a82b84      top       policy sign-off      1.6       0.0         3.1         0         0        1,963 um2
 R50    4b1ee78+     top       flavor ECO, views    -42.4     --          3.3         --        --       --
 R50    4b1ee78+     top       timing ECO, placed   -1.7      --          met         --        --       --
-R51    eeb77ce+     top       timing ECO, routed   -23.0     -163.8      4.8         --        0        --
+R51    eeb77ce+     top       timing ECO, routed   -23.0     -163.8      4.8         --        0        1,975 um2
 R51    eeb77ce+     top       flat timing          -21.4     -152.5      -0.2        --        --       --
 R51    eeb77ce+     top       policy sign-off      -17.3     -47.3       4.8         --        --       --
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
@@ -220,6 +220,6 @@ the timing ECO's own timing on the corrected views after sizing and before
 routing, with the routed base's parasitics, whose route did not converge.
 R51 ran on R49's and R50's databases with the uncommitted changes of the
 commit that adds its record. Its first row is the base top's recorded
-sign-off run on the corrected views (DRC is that of the router), its second
+sign-off run on the corrected views, its second
 ``make flat-timing`` of the base revision, whose hold column is at FF, and
 its third the policy top's recorded sign-off run.

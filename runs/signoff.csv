@@ -35,20 +35,20 @@ cls_top,bench_full_load_from_ns,21662.9
 cls_top,bench_full_load_to_ns,25047.9
 cls_top,bench_latency_cycles,19
 cls_top,bench_lookup_mpps,2380.95
-cls_top,cell_area_um2,1962.8
+cls_top,cell_area_um2,1975.23
 cls_top,core_area_um2,258403
 cls_top,die_area_um2,260926
 cls_top,excepted_endpoints,736
 cls_top,exceptions,12
-cls_top,hold_slack_ns,0.00313
+cls_top,hold_slack_ns,0.004822
 cls_top,latency_spread_cycles,0
 cls_top,max_delays_ns,0.8
 cls_top,period_ns,0.8
-cls_top,power_mw,583.116
-cls_top,setup_slack_ns,0.001635
+cls_top,power_mw,583.243
+cls_top,setup_slack_ns,-0.023023
 cls_top,synth_cells,5441
 cls_top,timed_endpoints,12989
-cls_top,wire_length_um,548071
+cls_top,wire_length_um,547832
 cls_top_eco,bench_full_load_from_ns,21662.9
 cls_top_eco,bench_full_load_to_ns,25047.9
 cls_top_eco,bench_latency_cycles,19

@@ -28,8 +28,9 @@ commit 7a82b84 with the Makefile's targets, the recorded `signoff` runs and
 `--release` runs of all four levels, `make handoff` and the own checks. The
 top's timing, clock, slew and drop figures and the boundary skew come from
 R51 (`runs/R51_top_closure_route.rst`), the top after its timing ECO routed
-anew (flow variant `closure`), timed on the engine's corrected views
-(R50, `runs/R50_view_ocv.rst`) and flat; its other figures are R49's.
+anew (flow variant `closure`): its recorded `signoff` run on the engine's
+corrected views (R50, `runs/R50_view_ocv.rst`) and flat timing. Its cell
+counts, shares and idle power are R49's, of the layout before that ECO.
 Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 10% derate and are estimates.
 
@@ -44,17 +45,17 @@ Figures that cross an SRAM rest on the kit's typical-only SRAM view with a
 | Engine utilization | 52% outside macros at RTL freeze | 50.6% finished (`make floorplan-final`) | R49 |
 | SLVT share | at most 32% of cells | engine 3.7%, top 6.7%, design 3.9% | R49 |
 | Gated flops | at least 90% | engine 99.3%, top 94.8%, design 99.1% | R49 |
-| Skew at port registers | within 40 ps of the mean at every corner | engine 35.9 ps at SS, 31.4 ps at TT, 28.9 ps at FF; top 20.6 ps, 19.5 ps and 19.7 ps; met | R49 |
-| Clock-pin slew | at most 60 ps at TT | engine 58.2 ps, top 31.7 ps; met | R49 |
-| Data slew | at most 320 ps | engine 303.8 ps, top 262.9 ps at SS; met | R49 |
-| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.70% (VSS); top 1.10% (VDD) and 1.17% (VSS) at the bump sites; met | R49 |
+| Skew at port registers | within 40 ps of the mean at every corner | engine 35.9 ps at SS, 31.4 ps at TT, 28.9 ps at FF (R49); top 19.9 ps, 17.9 ps and 18.6 ps (R51); met | R49, R51 |
+| Clock-pin slew | at most 60 ps at TT | engine 58.2 ps (R49), top 30.8 ps (R51); met | R49, R51 |
+| Data slew | at most 320 ps | engine 303.8 ps (R49); top: no pin over 320 ps, but 16 engine input pins at SS over the corrected views' own limits, the worst 244.8 ps against 152 ps (R51); met for the target | R49, R51 |
+| Static IR drop | top 2%, engine 1% | engine 0.79% (VDD) and 0.70% (VSS) (R49); top 1.10% (VDD) and 1.17% (VSS) at the bump sites (R51); met | R49, R51 |
 | Idle power | at most 15% of full load, standard cells | engine 24.7%, top 15.5%, design 21.1% (`scripts/idle_power.py`); missed | R49 |
 | Boundary skew | 30 ps between registers across the boundary | the top's boundary registers spread 68.3 ps from their mean at SS, 53.9 ps at TT and 47.1 ps at FF, single pairs up to 82.8 ps apart (`scripts/clock_skew.py`); missed | R51 |
 | Action output path reserve | 100 ps of setup slack at placement, for the parity policy | not needed: the policy revision puts its logic after the result register | R08, R23 |
 | Engine die area | at most 22,540 um2 (outline goal) | 22,535 um2, met | R49 |
 | Top die area | at most 261,600 um2 (outline goal) | 260,926 um2, met | R49 |
 | Engine channels | at most 12 um between engines | 10.42 um between engines, 10.81 um between facing SRAMs | R33, R36 |
-| DRC, LVS | clean | all four levels pass | R49 |
+| DRC, LVS | clean | both engine revisions pass (R49); base top passes (R51: 0 DRC violations in 532 windows, 0 shorts, 0 opens) | R49, R51 |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 30 of 30 and 20 of 20 | R49 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.3% of branches; engine 99.6% and 98.5% | R49 |
 

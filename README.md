@@ -94,6 +94,10 @@ boundary skew and idle power fail:
   edges (R51).
 * Both engine revisions are signed off (R49: SIGNOFF PASS recorded and with
   `--release`); their layouts and RTL are unchanged.
+* No ECO script became obsolete with the new top. The timing ECO's earlier
+  route, which routed only the changed nets and their neighbours' and did
+  not converge (R50), is the form of `flow/scripts/top_timing_eco.tcl` at
+  commit eeb77ce.
 
 The sign-off state of each level at this commit is given in the following
 table.

@@ -203,7 +203,11 @@ Cell area 1,975.2 um2 (R49: 1,962.8 um2), wire length 547,832 um.
 fails slack (setup -17.3 ps at SS, ``u_key_deal.key_lane1_east[124]`` to
 ``u_engine7/key_lane1[124]``, 7 endpoints, 47.3 ps in all; hold +24.9, +12.1
 and +4.8 ps) and electrical (15 engine input pins over the views' limits at
-SS, 19 at TT, 20 at FF); its DRC had not ended when this record was written.
+SS, 19 at TT, 20 at FF); every other check passes, DRC (0 violations in 532
+windows, 7,689 s), LVS, routing, frozen (the policy top's cells and wires
+against the base's), IR (1.10 % and 1.17 %), clocks (port skew 19.9 ps at
+SS) and levels among them: SIGNOFF FAIL cls_top_eco (not signed off): 28
+passed; failed: slack, electrical.
 
 6 Trial: flavor swaps after the routed ECO
 ------------------------------------------

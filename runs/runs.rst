@@ -86,7 +86,7 @@ R50    4b1ee78+     top       flavor ECO, views    -42.4     --          3.3    
 R50    4b1ee78+     top       timing ECO, placed   -1.7      --          met         --        --       --
 R51    eeb77ce+     top       timing ECO, routed   -23.0     -163.8      4.8         --        0        1,975 um2
 R51    eeb77ce+     top       flat timing          -21.4     -152.5      -0.2        --        --       --
-R51    eeb77ce+     top       policy sign-off      -17.3     -47.3       4.8         --        --       --
+R51    eeb77ce+     top       policy sign-off      -17.3     -47.3       4.8         --        0        1,975 um2
 =====  ===========  ========  ===================  ========  ==========  ==========  ========  =======  ===========
 
 The global-placement figures of R01, R02, R05 and R08 are -3.7, -21.1, -34.7

@@ -53,17 +53,17 @@ cls_top_eco,bench_full_load_from_ns,21662.9
 cls_top_eco,bench_full_load_to_ns,25047.9
 cls_top_eco,bench_latency_cycles,19
 cls_top_eco,bench_lookup_mpps,2380.95
-cls_top_eco,cell_area_um2,1962.8
+cls_top_eco,cell_area_um2,1975.23
 cls_top_eco,core_area_um2,258403
 cls_top_eco,die_area_um2,260926
 cls_top_eco,excepted_endpoints,736
 cls_top_eco,exceptions,12
-cls_top_eco,hold_slack_ns,0.00313
+cls_top_eco,hold_slack_ns,0.004822
 cls_top_eco,latency_spread_cycles,0
 cls_top_eco,max_delays_ns,0.8
 cls_top_eco,period_ns,0.8
-cls_top_eco,power_mw,583.132
-cls_top_eco,setup_slack_ns,0.001637
+cls_top_eco,power_mw,583.275
+cls_top_eco,setup_slack_ns,-0.017291
 cls_top_eco,synth_cells,5441
 cls_top_eco,timed_endpoints,12989
-cls_top_eco,wire_length_um,548071
+cls_top_eco,wire_length_um,547832

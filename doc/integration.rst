@@ -245,7 +245,7 @@ cls_top      2%      Top of R51, VSS                        1.17%       R51
 
 The policy revision draws the same supply figures at both levels in R36,
 R39 and R42 (0.79% in its engine). The top of R42 drops 1.10% on VDD. The
-policy top of R49 drops 1.10% on VDD and 1.17% on VSS.
+policy top of R51 drops 1.10% on VDD and 1.17% on VSS.
 
 7 Hand-Off Views
 ================

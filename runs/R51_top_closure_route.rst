@@ -50,7 +50,8 @@ views of R50.
   base top).
 * ``signoff run signoff/cls_top.toml -j 6 --record`` and
   ``signoff run signoff/cls_top_eco.toml -j 5 --record``, side by side.
-* ``make flat-timing`` (section 4).
+* ``scripts/flat_timing.py`` on each revision's sign-off outputs, with the
+  arguments of ``make flat-timing``, then ``make clock-skew`` (section 4).
 
 3 Timing ECO
 ------------
